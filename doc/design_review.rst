@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reading alone. Each finding below is a
+fault shown with a concrete failing case. The fix is part of the plan and of the interface specification, and no
+requirement was eased to make a case pass. Severity is serious where data, ordering or a signed-off target is lost,
+and minor where the plan was incomplete but a correct reading existed.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A probe and a store commit accepted in one cycle both read the single-port probe tag copy in the next cycle,
+       and dropping ``pr_ready`` in that cycle is too late.
+     - serious
+     - A store reads the probe tag copy no earlier than the second cycle after acceptance, and ``pr_ready`` drops in
+       the cycle before every use of that copy other than a probe.
+     - testbench, store commit run: probe and store accepted in one cycle; pipeline model
+   * - R2
+     - Two partial stores to one word in consecutive cycles: the second reads before the first writes and then
+       writes back the first one's old byte. Words ``b`` and ``b+4`` lose a check byte the same way.
+     - serious
+     - Stores run in order, and each forwards its merged word and check entry to younger stores of the same set,
+       bank and way.
+     - testbench, store commit run: back-to-back partial stores to one word and to words ``b`` and ``b+4``; pipeline
+       model
+   * - R3
+     - A probe finds its line in S in way 2 and the refill fills another way, so the line is valid twice. From O,
+       stale L2 data then stands beside the dirty copy.
+     - serious
+     - An upgrade keeps the line in its own way and takes no victim. Its data is written only over a line in S.
+     - testbench, upgrade run: from S and from O; messages and pipeline models
+   * - R4
+     - A refill beat freed its buffer slot only after the victim steps, so four credits gave one line every 2.5 to
+       4 cycles against the required two.
+     - serious
+     - The victim is chosen and evicted at allocation, beats are written as they arrive, and the refill buffer has
+       six beats and six credits. The plan derives the credit loop.
+     - testbench, workload run: ``refill_cycles_per_line``
+   * - R5
+     - A check entry holds the bytes of words ``b`` and ``b+4`` and the macro has no bit mask, so writing beat 0
+       destroys one byte and beat 1 the other.
+     - serious
+     - The way keeps beat 0's check bytes and writes each check entry once, with beat 1.
+     - testbench, refill run: loads of all eight words of a refilled line with ECC checked
+   * - R6
+     - With a refill every two cycles, one refill's invalidate and another's new tag fall on the tag-write bus in
+       the same cycle.
+     - minor
+     - There is no invalidate write. A reservation hides hits on the victim way until the new tag is written.
+     - testbench, workload run
+   * - R7
+     - Upgrades pin every way of a set, two more misses to it take all refill credits and wait for a way, and the
+       upgrades' grants wait for credits. One enabled way makes it easier.
+     - serious
+     - The victim is chosen at allocation, and a miss is allocated only while its set has an eligible way, else it
+       is replayed.
+     - testbench, one-set run: upgrades and misses filling a set with all ways and with one way enabled; messages
+       model
+   * - R8
+     - Streaming stores make every victim dirty. With both writeback lines full and L2 holding its credits, the next
+       victim is read with nowhere to go and then overwritten.
+     - serious
+     - An eviction reserves a writeback line before it reads, refill data waits for its eviction, and L2 returns
+       writeback credits without waiting for refill credits.
+     - testbench, writeback run: streaming stores with writeback credits withheld; messages model
+   * - R9
+     - A core reset with requests outstanding and beats buffered: L2 keeps its credits and sends into the reset, so
+       credits are lost or old data arrives under a reused id.
+     - serious
+     - ``l2_link_up``. While it is low, L2 sends nothing and forgets the cache's requests and credits, and both sides
+       restart from their reset credits. A core reset alone is stated to be destructive.
+     - testbench, reset run: core reset in mid-traffic, then an access in the first ready cycle; messages model
+   * - R10
+     - A double-bit error in a dirty word is seen by the victim check, but the writeback beat cannot carry it, and L2
+       stores the bad word with fresh check bits. A partial store does the same in place.
+     - serious
+     - Per-word poison on both L2 channels, poisoned words stored with a fixed double-error pattern, partial stores
+       that keep the poison, and an ECC log with counts.
+     - testbench, error-injection run: single and double errors in data and tags on the load, store and victim paths
+   * - R11
+     - A way disabled at boot is enabled again in the core by a core reset alone, while the register still shows it
+       disabled.
+     - minor
+     - The core fetches the mask after every core reset, and its ports wait for it.
+     - testbench, reset run: core reset with a way disabled
+   * - R12
+     - With one enabled way, loads to two lines of one set evict each other before either is sent again.
+     - minor
+     - A way written by a refill in the last 16 cycles is not eligible as a victim.
+     - testbench, one-set run: one way enabled
+   * - R13
+     - A reset synchronizer needs flops with an asynchronous reset, which the kit's scan flops lack.
+     - minor
+     - Synchronizer flops stay off the scan chains, and ``scan_mode`` bypasses them.
+     - scan shift simulation; clock-domain crossing check
+   * - R14
+     - Choosing the victim at refill time puts SRAM read, tag check, 340 um to the east column, victim choice and the
+       way back to the SRAMs in one cycle, about 1,209 ps against 1,141 ps.
+     - serious
+     - The victim is chosen at allocation from registered hit and valid vectors, and the MSHR records set and way.
+     - setup timing of the placed and routed design at SS; flat timing script
+   * - R15
+     - The top's buffers, encoders, OR-reduction and repeaters come to about 22,000 to 28,000 cells against 16,000,
+       and a way's contents to about 8,000 to 10,000 against 21,000.
+     - serious
+     - None to the design. The estimates are stated, the first synthesis decides, and ``WAYS`` and the outline follow
+       from it. Nothing is padded or cut to reach a count.
+     - first synthesis run record
+   * - R16
+     - About 1,100 way pins on an edge of 84 to 90 um need more slots than M5 gives at two-track spacing.
+     - minor
+     - Way pins go on M5 and M3.
+     - floorplan check script; global routing overflow
+   * - R17
+     - Every macro has its pins on one short edge, and the banks and check macros need 131 um of pin edge, more than
+       a way of about 90 um offers along one side.
+     - serious
+     - Banks and check macros stand in two columns along the way's side edges with pins toward the middle, and the
+       tag macros in two stacks by the channel edge.
+     - floorplan script; placement run of the way
+   * - R18
+     - Each store commit takes the probe tag copy for one or two cycles, so with a store behind every probe the probe
+       rate is at most one in two cycles.
+     - serious
+     - None to the structure, since the requirements fix 112 SRAMs with one tag copy a port. The sharing is stated,
+       and the rate of one probe a cycle is measured without store commits or refills.
+     - testbench, workload run: ``probes_per_cycle``, and a mixed run that reports the rate with commits
+   * - R19
+     - 550 ps of budgeted clock insertion becomes 578 ps with the 5% late derate, against a limit of 590 ps.
+     - minor
+     - Both insertion budgets are stated with the derate included.
+     - clock insertion and skew script at SS and FF
+
+Second reading
+--------------
+
+A second reading of the plan found five more faults. The plan as reviewed allowed each of them, and each is fixed in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A way whose line has an outstanding upgrade is chosen as the victim of another miss. The upgrade's grant then
+       arrives late and writes its state over the other line.
+     - serious
+     - A way with an outstanding upgrade is excluded from victim choice.
+     - testbench, upgrade run: misses to the upgrade's set while the grant is held back; messages model
+   * - R21
+     - A store is answered with replay, and a younger store to the same word, accepted before the replay was seen,
+       is written ahead of it.
+     - serious
+     - Every younger store accepted up to the cycle in which the replay response is at the pins is also replayed.
+     - testbench, store commit run: replay of an older store with a younger store to the same word; pipeline model
+   * - R22
+     - An upgrade of a line held in O is granted E, and the line's dirty data is then held as clean and dropped at
+       its eviction.
+     - serious
+     - An upgrade of a line held in O ends in M whatever the grant.
+     - testbench, upgrade run: from O with grant E, then eviction of the line; messages model
+   * - R23
+     - A replayed store leaves nothing requesting its line, so the core can retry it forever.
+     - serious
+     - The core probes a replayed store's line until the probe hits. A probe never merges into a shared request and
+       is replayed instead, so it always ends with a unique request or a hit.
+     - testbench, store commit run: replayed store followed by probes until hit; pipeline model
+   * - R24
+     - A reset asserted while L2 is running reaches the synchronously reset flops asynchronously, through the
+       synchronizer's asynchronous flops, at any point of the cycle.
+     - serious
+     - Two ordinary flops follow each reset synchronizer, so the assertion also reaches the domain's logic at a
+       clock edge.
+     - clock-domain crossing check; four-state reset simulation; testbench, reset run: core reset in mid-traffic

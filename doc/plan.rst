@@ -1,0 +1,637 @@
+DAVOS-L1D plan
+==============
+
+DAVOS-L1D is the 32 KB, eight-way, non-blocking L1 data cache of the application core, built in ASAP7 for 850 MHz.
+It has two levels. The way partition ``l1d_way`` holds the memories of one way and is hardened once and placed eight
+times. The top level ``l1d_cache`` holds the port logic, way select, the MSHR file, pseudo-LRU state, the refill and
+writeback buffers and the AHB-Lite bridge. What is seen at the ports and registers is given in the interface
+specification, which this plan does not repeat.
+
+Design
+------
+
+Organization
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Value
+   * - ways (``WAYS``)
+     - 8 planned, 6 (24 KB) accepted if the first synthesis calls for it
+   * - sets, line, word
+     - 64 sets, 64 B lines, eight 64-bit words a line
+   * - indexing
+     - virtual index (page offset ``idx[11:0]``), physical tag of 36 bits, line address of 42 bits
+   * - states
+     - MOESI, 3 bits, held in the probe tag copy only
+   * - data ECC
+     - SEC-DED (72,64), Hsiao code, 8 check bits a word
+   * - tag ECC
+     - SEC-DED, 7 check bits over 39 bits, corrected before the compare
+   * - MSHRs
+     - 16, each with line address, kind, set and way
+   * - replacement
+     - pseudo-LRU, a tree of 7 bits a set
+
+Memories of a way
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram7_128x64``
+     - 4
+     - Data banks. Bank ``b`` holds words ``b`` and ``b+4`` of every line at address ``{set, word[2]}``.
+   * - ``fakeram7_64x21``
+     - 4
+     - Check bytes of bank ``b`` at address ``set``. Bits 7:0 hold word ``b``, bits 15:8 word ``b+4``, and bits
+       20:16 are written 0.
+   * - ``fakeram7_64x28``
+     - 6
+     - Three tag copies, one for each load port and one for the probe port, each two macros wide. The load copies
+       hold ``{tag, valid, check}``, the probe copy ``{tag, state, check}``.
+
+The macros have no bit mask, so a check entry is always written whole. A refill keeps beat 0's check bytes in the way
+and writes each entry once with beat 1, and every store commit reads and rewrites its check entry. A refill writes
+all three tag copies. A change of state alone (E to M by a store) writes only the probe copy, which is therefore the
+only copy that knows dirtiness and write permission.
+
+SRAM contents are not reset. After the core reset, a sweep of 64 cycles writes every tag entry of every copy as
+invalid with correct check bits, in all ways at once, while the way-disable mask is fetched from the fabric domain.
+
+Pipelines
+~~~~~~~~~
+
+Cycles are counted from ``s0``, in which the index is at the pins. Every input is registered at the edge where it
+enters and every output leaves from a flop. Ready outputs come from registered state only, because an input that
+arrives 470 ps into the cycle cannot reach an output due 590 ps before the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Loads and probes
+   * - s0
+     - Valid and index at the west pins, registered there.
+   * - s1
+     - Index broadcast to all ways. Each way arbitrates its banks and reads the port's tag copy, the data bank and the
+       check macro. Physical tag and first kill at the pins.
+   * - s2
+     - In each way, tag correction and compare, word and check byte selected, hit, valid, state and gated data
+       registered at the way's outputs. The top compares the line addresses with the 16 MSHRs from registered
+       addresses. Second kill at the pins.
+   * - s3
+     - Way outputs OR-reduced along the channel. Hit and valid vectors reach the MSHR file, which merges or allocates
+       in this cycle and chooses the victim of a new entry.
+   * - s4
+     - SEC-DED correction of the selected word and load response registered. Probe response at the pins.
+   * - s5
+     - Load response at the pins.
+
+A spare cycle stays in each round trip, for a station flop where flat timing after placement needs one. A station on
+the load return would make the load latency 6, the requirements' limit, and the interface specification would change
+with it. The tag compare (s2) and the MSHR allocation (s3) are in different cycles, and a request allocated in s3 is
+bypassed to the request behind it.
+
+Store commits
+~~~~~~~~~~~~~
+
+Store commits share the probe tag copy. An accepted store waits in a two-entry queue. No earlier than the second
+cycle after acceptance, it reads the probe copy, its check entry and its word in all ways. The ways compare in the
+next cycle, and the top then selects the hit way, corrects the old word, merges the new bytes, encodes the word and
+writes it with its check entry to the hit way. ``pr_ready`` drops in the cycle before each of the store's uses of the
+probe copy, which are the read and, for a line in E, the write of state M. Stores run in order, and each forwards its
+merged word and check entry to younger stores of the same set, bank and way that read before it wrote. A replayed
+store replays every younger store accepted up to the cycle in which its response is at the pins.
+
+Misses, evictions and refills
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The victim is chosen when the MSHR is allocated, in s3, from the registered valid vector and the pseudo-LRU state.
+The choice skips disabled ways, ways reserved by another MSHR, ways with an outstanding upgrade and ways refilled
+within the last 16 cycles. The victim way is then reserved until the new tag is written, and a lookup or store that
+hits it is replayed. An upgrade records the line's own way and reserves nothing.
+
+An eviction runs only for a valid victim. It reserves a line of the two-line writeback buffer, waits while a store to
+the same set and way is in flight, reads the probe copy for the victim's tag and state, and reads the two halves of a
+dirty victim into the buffer. Beats leave on writeback credits.
+
+Refill beats enter the six-beat refill buffer. Once the MSHR's eviction is done, the refill is written in three
+steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Step
+     - Earliest cycle
+     - Action
+   * - beat
+     - ``p``
+     - Beat at the east pins, registered there.
+   * - buffer
+     - ``p+1``
+     - Beat written into the refill buffer and check bytes encoded.
+   * - W0
+     - ``p+2``
+     - Beat 0 written to the four banks of the way, its check bytes held in the way. A credit is returned.
+   * - W1
+     - ``p+3``
+     - Beat 1 written to the four banks and the four check macros. A credit is returned.
+   * - W2
+     - ``p+4``
+     - Tag and granted state written to all three tag copies. The retire window begins.
+   * - retire
+     - ``p+6``
+     - Every lookup that read the tags before W2 has passed s3. The wake-up pulse follows.
+
+A credit pulse is at the pins one cycle after its write step, at ``p+3`` for the beat of cycle ``p``, and L2 can
+use it from ``p+4``. A credit therefore returns to L2 four cycles after it was spent, and the interface allows five.
+With six credits, L2 can send a beat every cycle, so a line refills in two cycles with one credit to spare for a
+station on the refill bus.
+
+For an upgrade of a line held in S, the refill data is written over the line. A line held in O keeps its own dirty
+data, the beats are dropped as they leave the buffer, and the line ends in M. A request for a line still in the
+writeback buffer is held until the line's last beat has left.
+
+Hazards settled
+~~~~~~~~~~~~~~~
+
+The interface specification settles each hazard below, and the protocol models check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Hazard
+     - Rule
+   * - A load reads a line while it is evicted or overwritten.
+     - The victim way is reserved from allocation until the new tag is written, and hits on it are replayed.
+   * - A miss on a line whose refill has just written its tag.
+     - A miss that matches an MSHR in its retire window is replayed. The MSHR retires only after every lookup that
+       read the tags before its tag write has passed s3.
+   * - A re-request overtakes its own writeback.
+     - Lookups of a line in the writeback buffer are replayed, and its request waits for the last beat. L2 handles
+       both channels in order.
+   * - An upgrade places the line in a second way or overwrites dirty data.
+     - An upgrade keeps its own way, is never a victim, writes data only over S, and ends in M from O.
+   * - Refills into one set with too few eligible ways.
+     - The victim is chosen at allocation, and a miss without an eligible way is replayed.
+   * - A store's line is reserved between its tag check and its write.
+     - An eviction waits while a store to its set and way is in flight, and a store that checks after the
+       reservation is replayed.
+   * - Stores back to back to one word or check entry.
+     - Stores run in order with forwarding.
+   * - A replayed store is overtaken by a younger one.
+     - Every younger store accepted until the replay is seen is replayed too.
+   * - A replayed store has nothing requesting its line.
+     - The core probes the line until hit, and a probe never merges into a shared request.
+   * - A load after an accepted store to the same word.
+     - The load is replayed until the store has written.
+   * - Way disable changes while lines are in flight.
+     - The mask affects victim choice only, and allocations already made keep their way.
+   * - A core reset alone with transfers outstanding on the L2 channels.
+     - ``l2_link_up`` falls, and both sides restart from their reset credits.
+
+Size
+----
+
+The requirements estimate 21,000 cells for a way and 16,000 for the top. The contents above suggest fewer for a way,
+about 8,000 to 10,000 cells with about 700 flops, and more for the top, about 22,000 to 28,000 cells with about 5,600
+flops, since the top holds the refill and writeback buffers, the encoders, the OR-reduction and the repeaters. Both
+are estimates. The first synthesis decides, and ``WAYS`` is then set within 6 to 8 to come nearest the requirements'
+184,000 cells. The specification's planned counts, which bound each synthesized netlist at 1.5 times, are 42,000
+cells for the way and 32,000 for the top, and both estimates lie below them.
+
+Floorplan
+---------
+
+Way partition
+~~~~~~~~~~~~~
+
+Every fakeram has all its pins on its left edge on M4. The macro area of one way is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 14 14 16
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um²)
+     - Total (um²)
+     - Pin edge (um)
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 4
+     - 361.2
+     - 1,444.6
+     - 21.60
+   * - ``fakeram7_64x21``
+     - 5.51 x 11.20
+     - 4
+     - 61.7
+     - 246.8
+     - 11.20
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - 6
+     - 87.8
+     - 526.7
+     - 6.00
+   * - all
+     -
+     - 14
+     -
+     - 2,218.1
+     -
+
+The way's cells are estimated at 10,000, the upper end of the range above, with about 700 scan flops of 0.365 um²
+and 9,300 other cells of about 0.09 um² on average, which is about 1,100 um². This is an estimate until the first
+synthesis of the way replaces it. At the specification's utilization of 54%, counted over macros and cells, the
+way's core is (2,218 + 1,100) / 0.54 = 6,145 um² (estimate).
+
+The macros stand in two columns along the way's west and east edges, with their pins toward the middle, so the west
+column is mirrored (MY). From south to north, each column holds a data bank, its check macro, the check macro of the
+other bank, that bank, and a stack of three tag macros against the north edge, which faces the channel. A column is
+2 x 21.6 + 2 x 11.2 + 3 x 6.0 = 83.6 um of macro. With gaps of 0.576 um and each macro snapped to the M4 pitch, it
+needs 88.0 um, which sets the core's height. The width then follows from the area, 6,145 / 88.02 = 69.9 um, so the
+core is 69.9 x 88.0 um (54.0% utilization) and the outline, with a 1.08 um margin, is 72.0 x 90.2 um. Both are
+estimates until the first synthesis.
+
+Every one of the way's 1,179 pins is on the north edge, between the two tag stacks, where the macros leave M3 free.
+That span is 69.9 - 2 x 14.63 = 40.6 um, which holds 846 M5 tracks and 1,128 M3 tracks. The M5 power straps take
+about 8% of both. Pins on every M5 track and every second M3 track give about 1,300 slots, 10% more than the pins
+(estimate). Macros block M1 to M4, and M5 passes over them. The pins are ordered along the edge by bus, with the
+lookup and store buses toward the west, the tag-write, refill and victim buses toward the east, and clock, reset and
+scan between them.
+
+Top level
+~~~~~~~~~
+
+The eight ways form a 4 x 2 array. The lower row is placed R0 and the upper row MX, so every way's pins and clock pin
+face the horizontal channel between the rows. Ways in one row are 5.4 um apart, and those plain channels carry no
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - west logic column
+     - 51.4 wide
+     - Port registers, arbitration, store queue and merge, ECC correction, load and probe responses, beside the
+       load-store unit pins.
+   * - way array
+     - 4 x 72.0 + 3 x 5.4
+     - Eight ways in two rows.
+   * - channel
+     - 24.3 high
+     - OR-reduction of load returns, probe results and victims, drivers of the lookup, store, refill and tag-write
+       buses, any stations, and the horizontal trunk of the clock tree.
+   * - east logic column
+     - 76.9 wide
+     - MSHR file, L2 interface, refill buffer and its encoders, victim check and writeback buffer.
+   * - north strip
+     - 10.8 high
+     - AHB-Lite bridge, registers and fabric-domain logic, the reset synchronizers and the clock entry.
+   * - margin
+     - 2.16 on each side
+     - Power grid edge.
+
+The core's height is 2 x 90.2 + 24.3 + 10.8 = 215.5 um, which rounds up to 216.0 um on the row and M4 grid. The row of
+ways is 4 x 72.0 + 3 x 5.4 = 304.3 um wide. The top's cells are estimated at 3,800 um² (about 5,600 scan flops and
+19,400 other cells), and with 30% added for scan, the clock tree and repair, at 50% density they need 9,850 um². The
+channel and the north strip offer 10,680 um², so the logic alone does not need the columns to be wide. The outline's
+2:1 ratio sets them instead, at 2 x 216.0 - 304.3 = 127.7 um together, shared 40% west and 60% east. The core is then
+432.9 x 216.0 um and the outline 437.2 x 220.3 um (1.98:1). All of these are estimates. The top's cells fill about a
+tenth of the area outside the ways, and the spare area holds the repeaters and stations of the long buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``ld0_``, ``ld1_``, ``ld_wake_``, ``pr_``, ``sc_``
+     - 434
+     - M4
+   * - east
+     - ``l2_``
+     - 624
+     - M4
+   * - north
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_``, ``scan_``
+     - 172
+     - M5, with ``clk`` at the middle of the edge
+   * - south
+     - none
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Signal routing
+     - Power
+   * - way
+     - M2 to M5
+     - Rails on M1 and M2, straps on M5 every 5.4 um, which are the way's supply pins. The macros' M4 supply bars
+       meet the straps above them.
+   * - top
+     - M2 to M7, over the ways on M6 and M7 only
+     - Straps on M6 and M7, which join the ways' M5 straps, M8 and M9 for power only, supply pins on M9.
+
+Long buses
+~~~~~~~~~~
+
+The buses run along the channel on M6, and on M4 where no way lies below, and reach the way pins on M5 and M3. Each way output is gated by its hit or
+its enable, so the return buses are OR-reduced in the channel. The top routes over the ways and needs no
+feedthrough in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 12 18
+
+   * - Bus
+     - Width (bits)
+     - Direction
+     - Layers
+     - Station
+   * - load lookup, two ports
+     - 2 x 46
+     - west to all ways
+     - M6
+     - none planned
+   * - probe-copy lookup
+     - 43, and 8 victim selects
+     - west to all ways
+     - M6
+     - none planned
+   * - store read request
+     - 10
+     - west to all ways
+     - M6
+     - none planned
+   * - lookup addresses to the MSHR file
+     - about 130
+     - west to east
+     - M6
+     - none planned
+   * - load return
+     - 2 x 72, and 80 of hit, busy, valid and tag-error vectors
+     - ways to west
+     - M6
+     - spare cycle
+   * - probe results
+     - 71
+     - ways to west and east
+     - M6
+     - none planned
+   * - store read return
+     - 80
+     - ways to west
+     - M6
+     - none planned
+   * - store write
+     - 89, and 8 enables
+     - west to ways
+     - M6
+     - none planned
+   * - refill write
+     - 295, and 8 enables
+     - east to all ways
+     - M6
+     - spare cycle
+   * - victim read
+     - 288 back, 7 and 8 enables out
+     - ways to east
+     - M6
+     - spare cycle
+   * - tag write
+     - 62, and 8 enables
+     - east to all ways
+     - M6
+     - none planned
+
+The bus plan's repeaters, and the worst flat slack of each segment, come from the placed and routed design and are
+added under "Figures from runs".
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 14 16 28
+
+   * - Clock (SDC name)
+     - Port
+     - Mode
+     - Period
+     - Setup / hold uncertainty
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - func
+     - 1.176 ns
+     - 35 / 8 ps
+     - ways, core ports, L2 channels
+   * - ``fabric_clk``
+     - ``hclk``
+     - func
+     - 2.5 ns
+     - 75 / 8 ps
+     - AHB-Lite registers
+   * - scan shift
+     - ``clk``, ``hclk``
+     - shift
+     - 10 ns
+     - 35 / 8 ps
+     - every scan chain
+
+The two functional clocks are asynchronous to each other. Setup is signed off at SS and hold at SS and FF, with 5%
+OCV. Corners are the kit's SS, TT and FF.
+
+The core clock enters at the middle of the north edge. A trunk runs south to the channel and then east and west along
+it, with a tap at each way's clock pin and at each top logic region. The top's own flops are delayed to the ways'
+arrival, so that skew across both levels stays within 100 ps. SRAM clock pins hang on the register tree. Clock gates
+(``ICGx*_ASAP7_75t_R``) sit on register groups that load under an enable, such as buffer entries, MSHR entries and
+response registers, with their test enable on ``scan_en``. The fabric clock enters beside the AHB-Lite pins and feeds
+only the north strip.
+
+Insertion from the block pin to any flop or SRAM is limited to 590 ps across both levels. It is budgeted at 300 ps
+from the block pin to a way's clock pin and 250 ps from there to any flop or SRAM. With the 5% late derate the two
+become 315 ps and 263 ps, 578 ps in all, which leaves 12 ps against the limit. The primary threshold voltage is LVT,
+with RVT and SLVT allowed, and SLVT stays under 25% of cells.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+A core cycle leaves 1,176 - 35 = 1,141 ps after setup uncertainty. The SRAM figures come from the typical-only
+fakeram view (clock to output 218 ps, setup 50 ps) with the 10% derate of a typical-only view, so every figure through
+a macro is an estimate. Flop figures are taken from the kit's SS library at 20 ps clock slew and 3 fF load (clock to
+output about 70 ps, setup about 25 ps) with the 5% derate, and are estimates too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 22 30
+
+   * - Stage
+     - Path
+     - Fixed parts (ps)
+     - Left for wires and logic (ps)
+   * - s1
+     - top flop, lookup broadcast across the block, bank arbitration in the way, SRAM input
+     - 74 clock to output, 55 SRAM setup
+     - 1,012 (estimate)
+   * - s2
+     - SRAM output, tag correction and compare, data gating, way output flop
+     - 240 SRAM clock to output, 25 setup
+     - 876 (estimate)
+   * - s3
+     - way output flop, OR-reduction along the channel, MSHR allocation and victim choice
+     - 74 clock to output, 25 setup
+     - 1,042 (estimate)
+
+The refill write and the victim read follow the s1 and s3 paths with the east column in place of the west one. The
+longest wire of each spans the row of ways, about 300 um, plus the width of the column that it starts or ends in.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, so clock insertion cancels. The time left is
+for the path between the pin and its port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Time left inside the block
+   * - ``ld*``, ``pr_``
+     - 470 ps
+     - 590 ps
+     - 646 ps from pin to flop (less 25 ps setup), 551 ps from clock to pin (477 ps after clock to output)
+   * - ``sc_``
+     - 530 ps
+     - 590 ps
+     - 586 ps from pin to flop, 551 ps from clock to pin
+   * - ``l2_``
+     - 645 ps
+     - 645 ps
+     - 471 ps from pin to flop, 496 ps from clock to pin (422 ps after clock to output)
+   * - ``ahb_``
+     - 1.25 ns
+     - 1.25 ns
+     - 1,150 ps from pin to flop, 1,175 ps from clock to pin
+   * - all, shift mode
+     - 2.0 ns
+     - 2.0 ns
+     - more than 7.9 ns
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+The way partition's own budgets follow from the stage table. Way inputs come from top flops up to about 400 um away,
+so the top keeps 650 ps of the cycle for clock to output and the broadcast, and the way has 491 ps from its pin to
+its registers and SRAM pins. Way outputs leave way flops and cross the channel to a register in a top column, so the
+top keeps 705 ps, and the way has 436 ps for clock to output and the wire to its north edge. In the way's
+constraints, every input therefore has an input delay of 650 ps and every output an output delay of 705 ps. Flat
+timing across both levels is the check of this split.
+
+Resets and scan
+---------------
+
+Each reset is asynchronous at its pin. In its own domain it passes two flops with an asynchronous reset, which are
+not scan flops, and then two ordinary flops, so that both its assertion and its release reach the domain's logic at a
+clock edge. All other flops reset synchronously from the last flop, because the kit's scan flops have no asynchronous
+reset. ``scan_mode`` takes each reset straight from its pin. A reset of one domain alone leaves the other running.
+
+Scan is full. Every flop except the synchronizers is on a chain, and every chain holds one clock domain. Each way has
+4 chains of about 175 flops (estimate). The top has 7 core-domain chains of about 800 flops each (estimate, 5,600
+flops) and 1 fabric-domain chain, which makes 40 chains with eight ways. Chains are stitched by location.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops add. The top takes 1.5%,
+from its M9 supply pins to the ways' M5 pins, and each way takes 1.5% from its M5 pins to its cells and macros. At the
+typical corner's 0.7 V, each share is 10.5 mV. The macro power assumed for the analysis is 2.0 mW for each
+``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28`` or ``fakeram7_64x21``, which is 14.0 mW for a way
+(20 mA at 0.7 V) and 112 mW for eight ways. The cells' power comes from the activity of the sustained workload run.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 33 33
+
+   * - Level
+     - Module
+     - Configuration
+     - Limits
+   * - way partition
+     - ``l1d_way``
+     - ``signoff/l1d_way.toml``
+     - ``signoff/l1d_way.limits.toml``
+   * - top
+     - ``l1d_cache``
+     - ``signoff/l1d_cache.toml``
+     - ``signoff/l1d_cache.limits.toml``
+
+The limits are the specification's and are not changed. The way is signed off first, and the top then uses its
+views. The project's own scripts cover scan shift through every chain, a four-state reset simulation, flat timing of
+both levels at SS and FF with extracted parasitics, clock insertion and skew across both levels, the SLVT share,
+partition utilization, channel widths, pin sides, macro orientation and routing layers.
+
+Figures from runs
+-----------------
+
+No synthesis, placement or routing has been run yet. Every figure above that is marked as an estimate stands until
+the run that measures it. The table below is filled in from the run records as they are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - way cells and cell area
+     - 10,000 cells, 1,100 um²
+     - not yet measured
+   * - way core and outline
+     - 69.9 x 88.0 um, 72.0 x 90.2 um
+     - not yet measured
+   * - top cells
+     - 22,000 to 28,000
+     - not yet measured
+   * - top outline
+     - 437.2 x 220.3 um
+     - not yet measured
+   * - clock insertion, top and way
+     - 315 ps and 263 ps, derated
+     - not yet measured
+   * - clock skew across both levels
+     - within 100 ps
+     - not yet measured
+   * - worst flat slack of each long bus segment, repeaters
+     - none
+     - not yet measured
