@@ -1,0 +1,52 @@
+export PLATFORM = asap7
+export DESIGN_NAME = l1d_way
+export DESIGN_NICKNAME = l1d_way
+
+WAY_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export L1D_COMMON = $(abspath $(WAY_FLOW_DIR)/../common)
+export L1D_SDC_FILE = $(abspath $(WAY_FLOW_DIR)/../constraints/l1d_way_func.sdc)
+
+# macros
+WAY_SRAMS = fakeram7_128x64 fakeram7_64x28 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach m,$(WAY_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(WAY_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# synthesis
+export VERILOG_FILES = $(WAY_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(L1D_SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# corners for repair and reports
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# scan enable stays free through the flow
+export L1D_SCAN_ENABLE_FREE = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(WAY_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(WAY_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(WAY_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(WAY_FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_RESIZE_TCL = $(L1D_COMMON)/place_repair.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(L1D_COMMON)/pre_cts.tcl
+export POST_CTS_TCL = $(L1D_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,76 @@
+WAY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+WAY_BUILD = $(WAY_ROOT)/build/flow/l1d_way
+WAY_RESULTS = $(WAY_BUILD)/results/asap7/l1d_way/base
+WAY_STAMPS = $(WAY_BUILD)/stamps
+
+WAY_RTL ?= $(addprefix $(WAY_ROOT)/rtl/,l1d_pkg.sv) \
+  $(filter-out $(WAY_ROOT)/rtl/l1d_pkg.sv,$(sort $(wildcard $(addprefix $(WAY_ROOT)/rtl/,l1d_way*.sv l1d_sram_*.sv l1d_*_ecc_*.sv l1d_clock_gate.sv))))
+
+# DFFHQx4 has no scan twin; the platform sets this list, so it goes on the command line
+WAY_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+WAY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(WAY_ROOT)/flow/l1d_way/config.mk \
+  WORK_HOME=$(WAY_BUILD) NUM_CORES=8 \
+  WAY_RTL="$(WAY_RTL)" DONT_USE_CELLS="$(WAY_DONT_USE)"
+
+# stage inputs, hashed by content
+WAY_SYNTH_INPUTS = $(WAY_RTL) $(WAY_ROOT)/flow/l1d_way/config.mk $(WAY_ROOT)/flow/constraints/l1d_way_func.sdc
+WAY_FLOORPLAN_INPUTS = $(WAY_STAMPS)/synth $(wildcard $(WAY_ROOT)/flow/l1d_way/*.tcl) $(WAY_ROOT)/flow/common/scan.tcl
+WAY_PLACE_INPUTS = $(WAY_STAMPS)/floorplan $(WAY_ROOT)/flow/common/place_repair.tcl
+WAY_ABSTRACT_INPUTS = $(WAY_STAMPS)/place $(WAY_ROOT)/flow/common/abstract.tcl
+
+# run a stage when the hash of its inputs differs from the one its last good run
+# left, or its result is gone
+# $(1) stage, $(2) inputs, $(3) result, $(4) command
+define way_stage
+	@mkdir -p $(WAY_STAMPS)
+	@hash=$$({ cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(WAY_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(3) ]; then \
+	  echo "l1d_way $(1): up to date"; \
+	else \
+	  rm -f $(WAY_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "l1d_way $(1): $$(( $$(date +%s) - start )) s" | tee -a $(WAY_BUILD)/stage_times.txt; \
+	  echo $$hash > $(WAY_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: way-synth way-floorplan way-place way-abstract
+way-synth:
+	$(call way_stage,synth,$(WAY_SYNTH_INPUTS),$(WAY_RESULTS)/1_synth.odb,\
+	  $(WAY_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+way-floorplan: way-synth
+	$(call way_stage,floorplan,$(WAY_FLOORPLAN_INPUTS),$(WAY_RESULTS)/2_floorplan.odb,\
+	  $(WAY_ORFS) do-floorplan)
+
+way-place: way-floorplan
+	$(call way_stage,place,$(WAY_PLACE_INPUTS),$(WAY_RESULTS)/3_place.odb,\
+	  $(WAY_ORFS) do-place)
+
+way-abstract: way-place
+	$(call way_stage,abstract,$(WAY_ABSTRACT_INPUTS),$(WAY_RESULTS)/l1d_way_fast.lib,\
+	  for corner in slow typ fast; do \
+	    $(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/flow/common/abstract.tcl \
+	      CORNERS=$$corner ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  done)
+
+# floorplan targets held on the placed way
+.PHONY: way-check-floorplan
+way-check-floorplan: way-place
+	$(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(WAY_RESULTS)/3_place.odb
+
+# picture of the placed way
+WAY_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_128x64.lef fakeram7_64x28.lef fakeram7_64x21.lef)
+
+.PHONY: way-picture
+way-picture: way-place
+	$(WAY_ORFS) 3_place.odb.def
+	klayout -zz -r $(WAY_ROOT)/flow/common/layout_image.py -rd def_file=$(WAY_RESULTS)/3_place.odb.def \
+	  -rd lefs="$(WAY_LEFS)" -rd image=$(WAY_BUILD)/l1d_way_place.png
