@@ -866,7 +866,7 @@ The registers are 32 bits wide, at offsets within the cache's 4 KB AHB-Lite wind
      - 0x0000_0000
    * - 0x0C
      - ECC_SYNDROME
-     - [7:0] syndrome (bits 6:0 for a tag error, bit 7 then 0)
+     - [7:0] syndrome of a data error (0 for a tag error)
      - ro
      - 0x0000_0000
    * - 0x10
@@ -907,7 +907,9 @@ written back when a later mask enables the way again and it is chosen as a victi
 ``ECC_STATUS``, ``ECC_ADDR`` and ``ECC_SYNDROME`` describe the logged error. Bits 1:0 of ``ECC_STATUS`` are never both
 set. Writing 1 to any of bits 2:0 clears that bit, and once bits 1:0 are both clear the next event is recorded as the
 first. The source, address and syndrome keep their values until another error is recorded. For a single-bit error in
-check bit ``i``, the syndrome has only bit ``i`` set.
+check bit ``i`` of a data word, the syndrome has only bit ``i`` set. A tag error records syndrome 0, because a way
+reports only whether its tag was corrected or uncorrectable: a syndrome for each of its three tag copies would add 21
+pins to an edge that is already full.
 
 ``ECC_COUNT`` counts the events taken, corrected and uncorrectable apart. Each count stops at 0xFFFF.
 
