@@ -3,7 +3,6 @@ package l1d_pkg;
   // geometry
   localparam int SETS = 64;
   localparam int SET_BITS = 6;
-  localparam int WORDS_PER_LINE = 8;
   localparam int BANKS = 4;
   localparam int TAG_BITS = 36;
   localparam int LINE_ADDR_BITS = 42;
@@ -31,5 +30,22 @@ package l1d_pkg;
   localparam logic [1:0] GRANT_E = 2'd1;
   localparam logic [1:0] GRANT_O = 2'd2;
   localparam logic [1:0] GRANT_M = 2'd3;
+
+  // top engine sizes
+  localparam int WRITEBACK_LINES = 2;
+  localparam int SWEEP_CYCLES = 64;
+
+  // a way refilled this recently is not chosen as a victim
+  localparam int RECENT_REFILL_CYCLES = 16;
+  localparam int RECENT_REFILL_ENTRIES = 8;
+
+  // check byte flip that marks a poisoned word
+  localparam logic [7:0] POISON_FLIP = 8'h03;
+
+  // sources of ECC events
+  localparam logic [1:0] ECC_SOURCE_LOAD = 2'd0;
+  localparam logic [1:0] ECC_SOURCE_STORE = 2'd1;
+  localparam logic [1:0] ECC_SOURCE_VICTIM = 2'd2;
+  localparam logic [1:0] ECC_SOURCE_TAG = 2'd3;
 
 endpackage

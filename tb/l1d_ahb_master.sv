@@ -82,6 +82,12 @@ module l1d_ahb_master (
     end while (!sampled_ready && wait_cycles < 200);
   endtask
 
+  // Bus outputs change 200 ps after a rising edge. Verilator with --timing lets an assignment that a task makes
+  // right at the edge reach the design's flops of that same edge.
+  task automatic after_edge();
+    #0.2;
+  endtask
+
   // called at a rising edge of hclk; the address phase starts in the cycle that follows
   task automatic transfer_now(input logic [11:0] addr, input logic write, input logic [2:0] size,
                               input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
@@ -89,12 +95,14 @@ module l1d_ahb_master (
     while (busy)
       @(posedge hclk);
     busy = 1'b1;
+    after_edge();
     ahb_hsel <= 1'b1;
     ahb_haddr <= addr;
     ahb_htrans <= HTRANS_NONSEQ;
     ahb_hwrite <= write;
     ahb_hsize <= size;
     wait_ready(wait_cycles);
+    after_edge();
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
     ahb_hwdata <= write ? wdata : 32'h0;
@@ -125,18 +133,21 @@ module l1d_ahb_master (
     while (busy)
       @(posedge hclk);
     busy = 1'b1;
+    after_edge();
     ahb_hsel <= 1'b1;
     ahb_haddr <= write_addr;
     ahb_htrans <= HTRANS_NONSEQ;
     ahb_hwrite <= 1'b1;
     ahb_hsize <= 3'd2;
     wait_ready(wait_cycles);
+    after_edge();
     ahb_haddr <= read_addr;
     ahb_hwrite <= 1'b0;
     ahb_hwdata <= wdata;
     wait_ready(wait_cycles);
     if (sampled_resp)
       l1d_tb.fail($sformatf("AHB: ERROR on a word write to %h", write_addr));
+    after_edge();
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
     ahb_hwdata <= 32'h0;
@@ -156,12 +167,14 @@ module l1d_ahb_master (
     while (busy)
       @(posedge hclk);
     busy = 1'b1;
+    after_edge();
     ahb_hsel <= 1'b1;
     ahb_haddr <= 12'h004;
     ahb_htrans <= trans;
     ahb_hwrite <= 1'b1;
     ahb_hsize <= 3'd2;
     finish_cycle();
+    after_edge();
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
     ahb_hwdata <= 32'hffff_ffff;
