@@ -224,7 +224,6 @@ module l1d_cache
   logic [2:0]                             refill_lookup_way;
   logic                                   w2_booked;
   logic [MSHR_ID_BITS-1:0]                w2_booked_id;
-  logic [SET_BITS-1:0]                    store_head_set;
   logic [WAYS-1:0]                        store_write_ways_2;
   logic [WAYS-1:0]                        store_write_ways_3;
   logic [1:0][WAYS-1:0]                   tag_error_hit;
@@ -252,8 +251,9 @@ module l1d_cache
   logic                                   store_modify_need;
   logic                                   store_write_now;
   logic                                   store_inject;
-  logic [7:0]                             store_inflight_valid;
-  logic [7:0][SET_BITS-1:0]               store_inflight_set;
+  logic [3:0]                             store_inflight_valid;
+  logic [3:0][SET_BITS-1:0]               store_inflight_set;
+  logic [3:0][2:0]                        store_inflight_way;
   logic                                   store_read_next;
   logic [SET_BITS-1:0]                    store_read_set_next;
   logic [TAG_BITS-1:0]                    store_read_tag_s1;
@@ -534,13 +534,13 @@ module l1d_cache
     .store_head_valid     (store_head_valid),
     .store_head_noop      (store_head_noop),
     .store_head_bank      (store_head_bank),
-    .store_head_set       (store_head_set),
     .store_issue          (store_issue),
     .store_modify_need    (store_modify_need),
     .store_write_ways_2   (store_write_ways_2),
     .store_write_ways_3   (store_write_ways_3),
     .store_inflight_valid (store_inflight_valid),
     .store_inflight_set   (store_inflight_set),
+    .store_inflight_way   (store_inflight_way),
     .store_write_now      (store_write_now),
     .store_inject         (store_inject),
     .inject_data_arm      (inject_data_arm),
@@ -671,7 +671,6 @@ module l1d_cache
     .head_valid        (store_head_valid),
     .head_noop         (store_head_noop),
     .head_bank         (store_head_bank),
-    .head_set          (store_head_set),
     .issue             (store_issue),
     .modify_need       (store_modify_need),
     .write_ways_2      (store_write_ways_2),
@@ -681,6 +680,7 @@ module l1d_cache
     .inject_mask       (inject_data_mask),
     .inflight_valid    (store_inflight_valid),
     .inflight_set      (store_inflight_set),
+    .inflight_way      (store_inflight_way),
     .read_next         (store_read_next),
     .read_set_next     (store_read_set_next),
     .read_tag_s1       (store_read_tag_s1),

@@ -45,13 +45,13 @@ module l1d_slot_sched
   input  logic                            store_head_valid,
   input  logic                            store_head_noop,
   input  logic [1:0]                      store_head_bank,
-  input  logic [SET_BITS-1:0]             store_head_set,
   output logic                            store_issue,
   input  logic                            store_modify_need,
   input  logic [WAYS-1:0]                 store_write_ways_2,
   input  logic [WAYS-1:0]                 store_write_ways_3,
-  input  logic [7:0]                      store_inflight_valid,
-  input  logic [7:0][SET_BITS-1:0]        store_inflight_set,
+  input  logic [3:0]                      store_inflight_valid,
+  input  logic [3:0][SET_BITS-1:0]        store_inflight_set,
+  input  logic [3:0][2:0]                 store_inflight_way,
   input  logic                            store_write_now,
   output logic                            store_inject,
 
@@ -80,7 +80,6 @@ module l1d_slot_sched
   logic                         tag_ok;
   logic                         evict_conflict;
   logic                         evict_ok;
-  logic                         store_blocked;
   logic [1:0]                   store_wait;
   logic                         store_starving;
   logic                         store_ok;
@@ -108,8 +107,7 @@ module l1d_slot_sched
   assign modify_release = probe_modify[2] & ~store_modify_need;
   assign probe_slot_free = ~probe_busy[2] | modify_release;
 
-  // a store that has waited three cycles for a read slot goes before new refill, victim, tag and eviction slots;
-  // one held back by the eviction of its own set does not count
+  // a store that has waited three cycles for a read slot goes before new refill, victim, tag and eviction slots
   assign store_starving = store_wait == 2'd3;
 
   // probe copy at distance 2: refill tag write, eviction read, store read, else a probe
@@ -117,8 +115,8 @@ module l1d_slot_sched
 
   always_comb begin
     evict_conflict = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      if (store_inflight_valid[i] & (store_inflight_set[i] == evict_set)) begin
+    for (int i = 0; i < 4; i++) begin
+      if (store_inflight_valid[i] & (store_inflight_set[i] == evict_set) & (store_inflight_way[i] == evict_way)) begin
         evict_conflict = 1'b1;
       end
     end
@@ -132,10 +130,9 @@ module l1d_slot_sched
   assign way_booked = (refill_ok ? refill_way_bit : '0) | (victim_ok ? evict_way_bit : '0);
 
   // a store reads its bank in every way at distance 2, so no refill write or victim read may be in that slot;
-  // it writes its bank at 8 and may write E to M at 9; a store to a set waiting for its eviction waits
+  // it writes its bank at 8 and may write E to M at 9
   assign store_bank = 4'd1 << store_head_bank;
-  assign store_blocked = evict_request & (store_head_set == evict_set);
-  assign store_ok = store_head_valid & ~store_head_noop & probe_slot_free & ~tag_ok & ~evict_ok & ~store_blocked & ~|way_booked & ~|way_busy & ((store_bank_busy[2] & store_bank) == 4'd0);
+  assign store_ok = store_head_valid & ~store_head_noop & probe_slot_free & ~tag_ok & ~evict_ok & ~|way_booked & ~|way_busy & ((store_bank_busy[2] & store_bank) == 4'd0);
   assign store_issue = store_ok | (store_head_valid & store_head_noop);
 
   assign probe_slot_used = (probe_busy[2] & ~modify_release) | tag_ok | evict_ok | store_ok;
@@ -171,7 +168,7 @@ module l1d_slot_sched
       ld0_ready <= ready_enable & ~tag_ok;
       ld1_ready <= ready_enable & ~tag_ok;
       pr_ready <= ready_enable & ~probe_slot_used;
-      if (store_head_valid & ~store_head_noop & ~store_ok & ~store_blocked) begin
+      if (store_head_valid & ~store_head_noop & ~store_ok) begin
         store_wait <= store_starving ? store_wait : store_wait + 2'd1;
       end else begin
         store_wait <= '0;

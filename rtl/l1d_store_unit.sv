@@ -20,7 +20,6 @@ module l1d_store_unit
   output logic                        head_valid,
   output logic                        head_noop,
   output logic [1:0]                  head_bank,
-  output logic [SET_BITS-1:0]         head_set,
   input  logic                        issue,
   output logic                        modify_need,
   output logic [WAYS-1:0]             write_ways_2,
@@ -28,8 +27,9 @@ module l1d_store_unit
   output logic                        write_now,
   input  logic                        inject,
   input  logic [7:0]                  inject_mask,
-  output logic [7:0]                  inflight_valid,
-  output logic [7:0][SET_BITS-1:0]    inflight_set,
+  output logic [3:0]                  inflight_valid,
+  output logic [3:0][SET_BITS-1:0]    inflight_set,
+  output logic [3:0][2:0]             inflight_way,
 
   // probe copy read through the lookup front
   output logic                        read_next,
@@ -97,6 +97,7 @@ module l1d_store_unit
   logic [1:0]                 count;
   logic [1:0]                 count_next;
   logic [TAG_BITS-1:0]        head_tag;
+  logic [SET_BITS-1:0]        head_set;
   logic [2:0]                 head_word;
   logic [63:0]                head_data;
   logic [7:0]                 head_mask;
@@ -463,15 +464,11 @@ module l1d_store_unit
   assign write_ways_2 = m_write ? (WAYS'(1) << m_way) : '0;
   assign write_ways_3 = e_write ? (WAYS'(1) << e_way) : '0;
 
-  // sets with a store between its booking and its E to M write
-  always_comb begin
-    for (int i = A; i <= P; i++) begin
-      inflight_valid[i] = stage_valid[i] & ~stage_noop[i];
-      inflight_set[i] = stage_set[i];
-    end
-    inflight_valid[7] = f_valid;
-    inflight_set[7] = source_set[2];
-  end
+  // stores in E, M, P and F that passed their reservation check and will write their way; a store that checks
+  // later finds the way of any eviction reserved, since the reservation is made cycles before the eviction asks
+  assign inflight_valid = {source_valid[2], source_valid[1], m_write, e_write};
+  assign inflight_set = {source_set[2], source_set[1], m_set, e_set};
+  assign inflight_way = {source_way[2], source_way[1], m_way, e_way};
 
   // a load whose word has an accepted store not yet written is replayed
   always_ff @(posedge clk) begin

@@ -2,16 +2,17 @@
 # the project's test command: each step counts once, and the last line gives the totals
 set -u
 cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/ci
 
 passed=0
 failed=0
 failures=()
 
-step() {
+count() {
   local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@"; then
+  local status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "-- $name passed"
   else
@@ -21,9 +22,58 @@ step() {
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  "$@"
+  count "$name" $?
+}
+
+# a step that runs beside the others; its output is printed when it is collected
+background_names=()
+background_pids=()
+step_beside() {
+  local name=$1
+  shift
+  echo "== $name (beside): $*"
+  "$@" > build/ci/$name.log 2>&1 &
+  background_names+=("$name")
+  background_pids+=($!)
+}
+
+collect() {
+  local index
+  for index in "${!background_pids[@]}"; do
+    wait "${background_pids[$index]}"
+    local status=$?
+    echo "== ${background_names[$index]} output"
+    cat build/ci/${background_names[$index]}.log
+    count "${background_names[$index]}" $status
+  done
+}
+
+way_results=build/flow/l1d_way/results/asap7/l1d_way/base
+top_results=build/flow/l1d_cache/results/asap7/l1d_cache/base
+
 # sources, lock and bench at both levels
-step way-bench signoff run signoff/l1d_way.toml --only lock,design,bench --out build/ci/l1d_way.bench
-step top-bench signoff run signoff/l1d_cache.toml --only lock,design,bench --out build/ci/l1d_cache.bench
+step way-bench signoff run signoff/l1d_way.toml --only lock,design,bench -j 4 --out build/ci/l1d_way.bench
+step top-bench signoff run signoff/l1d_cache.toml --only lock,design,bench -j 4 --out build/ci/l1d_cache.bench
+
+# mutants of each level's modules, beside the flow
+step_beside top-mutants signoff run signoff/l1d_cache.toml --only mutants -j 3 --out build/ci/l1d_cache.mutants
+step_beside way-mutants signoff run signoff/l1d_way.toml --only mutants -j 3 --out build/ci/l1d_way.mutants
+
+# the way through global placement, held to its floorplan and constraints
+step way-place make way-abstract
+step way-floorplan make way-check-floorplan
+step way-early signoff run signoff/l1d_way.toml --early $way_results/3_place.odb -j 4 --out build/ci/l1d_way.early
+
+# the top's synthesized netlist against its constraints
+step top-synth make top-synth TOP_NUM_CORES=8
+step top-early signoff run signoff/l1d_cache.toml --early $top_results/1_2_yosys.v -j 4 --out build/ci/l1d_cache.early
+
+collect
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
