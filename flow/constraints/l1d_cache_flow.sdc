@@ -1,0 +1,13 @@
+source $::env(TOP_FUNC_SDC)
+
+# The flow leaves scan enable and scan mode free, so that placement, repair and hold fixing
+# also see the shift and reset bypass paths. Sign-off holds them in each mode's own constraints.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# Both change only between shift and capture, at the 10 ns shift clock, so they are bounded
+# loosely here: held to the core period, their trees of several thousand loads would steer
+# the timing-driven placement.
+set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set_max_delay 4000 -from [get_ports {scan_en scan_mode}]

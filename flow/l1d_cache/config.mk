@@ -1,0 +1,62 @@
+TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = l1d_cache
+export DESIGN_NICKNAME = l1d_cache
+
+# way abstract, from the way's placed database
+WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base
+export WAY_LEF ?= $(WAY_ABSTRACT)/l1d_way.lef
+export WAY_LIB_SLOW ?= $(WAY_ABSTRACT)/l1d_way_slow.lib
+export WAY_LIB_TYP ?= $(WAY_ABSTRACT)/l1d_way_typ.lib
+export WAY_LIB_FAST ?= $(WAY_ABSTRACT)/l1d_way_fast.lib
+export ADDITIONAL_LEFS = $(WAY_LEF)
+export ADDITIONAL_LIBS = $(WAY_LIB_SLOW)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WAY_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WAY_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# constraints
+export TOP_FUNC_SDC = $(TOP_ROOT)/flow/constraints/l1d_cache_func.sdc
+export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/l1d_cache_flow.sdc
+export SDC_FILE = $(TOP_FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# synthesis
+TOP_RTL ?= $(filter-out $(wildcard $(TOP_ROOT)/rtl/l1d_way*.sv $(TOP_ROOT)/rtl/l1d_sram_*.sv),$(wildcard $(TOP_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export TIE_SEPARATION = 5
+
+# floorplan
+export L1D_COMMON = $(TOP_ROOT)/flow/common
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+# the row halo beside a way is more than half a plain channel, so those channels get no rows
+export MACRO_ROWS_HALO_X = 3.024
+# rows keep 3.24 um from the ways' pin edges, for the pin escape
+export MACRO_ROWS_HALO_Y = 3.24
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement settings stand apart, so that changing them leaves synthesis and floorplan as they are
+include $(TOP_FLOW)/place.mk
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,6 @@
+export PLACE_DENSITY = 0.45
+
+# Routability-driven placement inflated the cells by 70 to 180% and diverged with its overflow
+# stuck just above the target, so the cells are spread by the lower density instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl

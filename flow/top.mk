@@ -1,0 +1,90 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOP_CONFIG := $(TOP_ROOT)/flow/l1d_cache/config.mk
+TOP_BUILD := $(TOP_ROOT)/build/flow/l1d_cache
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/base
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+TOP_NUM_CORES ?= 4
+
+# the way's abstract
+TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base
+TOP_WAY_LEF ?= $(TOP_WAY_ABSTRACT)/l1d_way.lef
+TOP_WAY_LIB_SLOW ?= $(TOP_WAY_ABSTRACT)/l1d_way_slow.lib
+TOP_WAY_LIB_TYP ?= $(TOP_WAY_ABSTRACT)/l1d_way_typ.lib
+TOP_WAY_LIB_FAST ?= $(TOP_WAY_ABSTRACT)/l1d_way_fast.lib
+TOP_WAY_VIEWS = $(TOP_WAY_LEF) $(TOP_WAY_LIB_SLOW) $(TOP_WAY_LIB_FAST)
+
+# The platform sets DONT_USE_CELLS after the design's settings, so it is passed here.
+# DFFHQx4 has no scan twin and would stay out of the chains.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_RTL ?= $(filter-out $(wildcard $(TOP_ROOT)/rtl/l1d_way*.sv $(TOP_ROOT)/rtl/l1d_sram_*.sv),$(wildcard $(TOP_ROOT)/rtl/*.sv))
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' \
+  WAY_LEF=$(TOP_WAY_LEF) WAY_LIB_SLOW=$(TOP_WAY_LIB_SLOW) WAY_LIB_TYP=$(TOP_WAY_LIB_TYP) WAY_LIB_FAST=$(TOP_WAY_LIB_FAST)
+
+TOP_SETTINGS = $(TOP_CONFIG) $(TOP_ROOT)/flow/l1d_cache/layer_rc.tcl \
+  $(wildcard $(TOP_ROOT)/flow/constraints/l1d_cache_*.sdc) $(TOP_WAY_VIEWS)
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/l1d_cache/,floorplan.tcl post_floorplan.tcl pins.tcl pdn.tcl) \
+  $(TOP_ROOT)/flow/common/scan.tcl
+TOP_PLACE_SCRIPTS = $(TOP_ROOT)/flow/l1d_cache/place.mk $(wildcard $(TOP_ROOT)/flow/l1d_cache/post_*place*.tcl)
+
+# A stage runs again only when the content of one of its inputs changes: its hash file is
+# rewritten only then, and the stage's database depends on that file's date alone.
+define top_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(TOP_DONT_USE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# $(1) stage, $(2) ORFS targets
+define top_stage
+	@start=$$(date +%s); $(TOP_ORFS) $(2) && \
+	  echo "l1d_cache $(1): $$(( $$(date +%s) - start )) s, $$(date -u +%FT%TZ)" | tee -a $(TOP_BUILD)/stage_times.txt
+endef
+
+.PHONY: top-synth top-floorplan top-place top-always
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_BUILD)/synth.hash: top-always
+	$(call top_hash,$(TOP_RTL) $(TOP_SETTINGS))
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_FLOORPLAN_SCRIPTS))
+
+$(TOP_BUILD)/place.hash: $(TOP_RESULTS)/2_floorplan.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(call top_stage,synth,synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
+	$(call top_stage,floorplan,do-floorplan)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
+	$(call top_stage,place,do-place)
+
+.PHONY: top-place-report top-check-floorplan
+top-place-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+top-check-floorplan: $(TOP_RESULTS)/3_place.odb
+	TOP_ODB=$< TOP_CONFIG=$(TOP_CONFIG) openroad -no_init -exit $(TOP_ROOT)/scripts/check_top_floorplan.tcl
+
+# layout picture of the placed top
+TOP_PICTURE = $(TOP_BUILD)/l1d_cache_place.png
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_WAY_LEF)
+
+.PHONY: top-picture
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/l1d_cache/picture.py
+	ODB_FILE=$< DEF_FILE=$(TOP_BUILD)/3_place.def openroad -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture.py $(TOP_BUILD)/3_place.def $@ $(TOP_LEFS)
