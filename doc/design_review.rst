@@ -105,7 +105,7 @@ Findings
      - scan shift simulation; clock-domain crossing check
    * - R14
      - Choosing the victim at refill time puts SRAM read, tag check, 340 um to the east column, victim choice and the
-       way back to the SRAMs in one cycle, about 1,209 ps against 1,141 ps.
+       way back to the SRAMs in one cycle, about 1,209 ps (estimate) against 1,141 ps.
      - serious
      - The victim is chosen at allocation from registered hit and valid vectors, and the MSHR records set and way.
      - setup timing of the placed and routed design at SS; flat timing script
@@ -114,13 +114,14 @@ Findings
        and a way's contents to about 8,000 to 10,000 against 21,000.
      - serious
      - None to the design. The estimates are stated, the first synthesis decides, and ``WAYS`` and the outline follow
-       from it. Nothing is padded or cut to reach a count.
-     - first synthesis run record
+       from it. Nothing is padded or cut to reach a count. The first counts are 5,586 cells for the way and 36,716
+       for the top's core-domain logic, and eight ways are kept.
+     - run way-place-1; first Yosys count of the top
    * - R16
      - About 1,100 way pins on an edge of 84 to 90 um need more slots than M5 gives at two-track spacing.
      - minor
      - Way pins go on M5 and M3.
-     - floorplan check script; global routing overflow
+     - floorplan check script; global routing overflow (see R25)
    * - R17
      - Every macro has its pins on one short edge, and the banks and check macros need 131 um of pin edge, more than
        a way of about 90 um offers along one side.
@@ -187,3 +188,34 @@ the specification.
      - Two ordinary flops follow each reset synchronizer, so the assertion also reaches the domain's logic at a
        clock edge.
      - clock-domain crossing check; four-state reset simulation; testbench, reset run: core reset in mid-traffic
+
+After the first runs
+--------------------
+
+The first synthesis and placement of the way, and the top's RTL, gave two more findings. The first is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The way came out at a quarter of its estimated size, so at 54% its pin edge is 61 um, not the 84 to 90 um
+       assumed in R16. Its 1,179 pins take every M5 track and every second M3 track, and global routing of the
+       placed way overflows by 1,295 in the top 20 um of the way.
+     - serious
+     - Open. The next step is named in the run record of way-place-1.
+     - run way-place-1 and its global-route probe
+   * - R26
+     - The MSHR file in the east column receives the way outputs in s3, and the probe's answer decided there must
+       leave a west flop in s4, so the decision crosses the block twice in one cycle.
+     - serious
+     - The MSHR directory (line addresses, merge compare and allocation, victim choice and pseudo-LRU, probe
+       answers, retire and the wake-up) sits in the west column beside the port registers. The east column keeps
+       each entry's copy for L2 requests, evictions and refills (miss engine, refill buffer, writeback buffer). What
+       could break is that copy, which must follow the west's entry.
+     - testbench: refill, writeback and random runs

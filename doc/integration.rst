@@ -84,8 +84,9 @@ outputs with a 4 fF load.
      - 2.0 ns
      - 2.0 ns
 
-Clock insertion from the block's clock pin to any flop or SRAM is at most 590 ps, and skew across both levels is
-within 100 ps, so the load-store unit and L2 can match it.
+Clock insertion from the block's clock pin to any flop or SRAM is limited to 590 ps, and skew across both levels to
+100 ps, so the load-store unit and L2 can match it. Neither has been measured yet, since no clock tree has been
+built.
 
 Clocks and resets
 -----------------
@@ -145,5 +146,7 @@ allowed.
 Status
 ------
 
-No view has been built yet, and nothing has been signed off. The run records list each run and its result as the
-work proceeds.
+No hand-off view has been built yet, and nothing has been signed off. The way has been synthesized and placed, and
+its placed abstract (63.612 x 90.180 um) serves the top's floorplan, but it does not yet route at its target
+utilization. The block's outline is estimated at 436.3 x 220.3 um in the plan. The run records list each run and its
+result as the work proceeds.

@@ -638,12 +638,16 @@ Store commits
 A store commit is accepted into a queue of two entries (see the numbers table), and stores are processed in order of
 acceptance. A store reads its line's tag and state in the probe tag copy of every way, its check entry and its word no
 earlier than the second cycle after acceptance, and compares in the next cycle. If the line is present in E or M in a
-way that is not reserved, the store merges its bytes, encodes the word and writes it in that way. A line in E becomes M
-with the write, in the probe tag copy only.
+way that is not reserved in the cycle of the compare, the store merges its bytes, encodes the word and writes it in
+that way. A line in E becomes M with the write, in the probe tag copy only. The word is written, and the store's
+response is at the pins, six cycles after the read, so a response comes eight cycles after acceptance at the
+earliest.
 
 Every accepted store gets exactly one response, in order of acceptance, within the store response bound. The response
 is written (``sc_resp_replay`` = 0) or replay (``sc_resp_replay`` = 1). A store is answered with replay and not written
-when its line is absent, is present in S or O, or is present in a reserved way.
+when its line is absent, is present in S or O, or is present in a way that is reserved in the cycle of its compare.
+A way reserved after that cycle is not evicted before the store has written it. Loads and probes never delay a store
+commit. Refills, evictions and older stores can, and the bound holds with any traffic on them.
 
 When a store is answered with replay, every younger store already accepted, and every store accepted in the cycle in
 which that replay response is at the pins, is also answered with replay, in order, whatever its own line. Stores
@@ -717,8 +721,10 @@ L2 sends a beat only while it holds a refill credit. It holds six credits at res
 uses one for each beat, and gains one for each ``l2_rf_credit`` pulse, from the cycle after the pulse. The cache
 returns one credit each time a beat leaves its refill buffer, whether the beat is written or, for an upgrade of a line
 held in O, dropped. At most one credit returns a cycle. Once the victims of the line and of every line that arrived
-before it are evicted, both of the line's credit pulses are at the pins within the credit return bound after its
-beat 1. L2 can therefore send a beat every cycle, and a line refills in two cycles.
+before it are evicted, and while no store commit is in progress and no dirty victim is being read, both of the line's
+credit pulses are at the pins within the credit return bound after its beat 1. Store commits and victim reads share
+the banks with refill writes and can delay the credits by a few cycles. Without them, L2 can send a beat every cycle,
+and a line refills in two cycles.
 
 A word whose poison bit is set is stored poisoned, and any later read of it reports an uncorrectable error.
 
@@ -790,8 +796,8 @@ Requests that meet
      - Allocations made before the new mask reaches the core may still fill a way that it disables. Later allocations
        follow the new mask. Lines already in a disabled way keep hitting and are written by stores.
    * - A store to a line whose way is chosen as a victim
-     - The eviction waits while a store to that set and way is in flight. A store that checks its tag after the
-       reservation is replayed.
+     - A store whose compare falls in a cycle in which the way is reserved is replayed. A store that compared
+       earlier is written before the eviction reads the line, which then carries the store's data.
 
 ECC
 ---

@@ -3,9 +3,9 @@ DAVOS-L1D plan
 
 DAVOS-L1D is the 32 KB, eight-way, non-blocking L1 data cache of the application core, built in ASAP7 for 850 MHz.
 It has two levels. The way partition ``l1d_way`` holds the memories of one way and is hardened once and placed eight
-times. The top level ``l1d_cache`` holds the port logic, way select, the MSHR file, pseudo-LRU state, the refill and
-writeback buffers and the AHB-Lite bridge. What is seen at the ports and registers is given in the interface
-specification, which this plan does not repeat.
+times. The top level ``l1d_cache`` holds the port logic, way select, the MSHR directory and miss engine, pseudo-LRU
+state, the refill and writeback buffers and the AHB-Lite bridge. What is seen at the ports and registers is given in
+the interface specification, which this plan does not repeat.
 
 Design
 ------
@@ -20,7 +20,7 @@ Organization
    * - Parameter
      - Value
    * - ways (``WAYS``)
-     - 8 planned, 6 (24 KB) accepted if the first synthesis calls for it
+     - 8, kept after the first synthesis (see Size)
    * - sets, line, word
      - 64 sets, 64 B lines, eight 64-bit words a line
    * - indexing
@@ -30,7 +30,8 @@ Organization
    * - data ECC
      - SEC-DED (72,64), Hsiao code, 8 check bits a word
    * - tag ECC
-     - SEC-DED, 7 check bits over 39 bits, corrected before the compare
+     - SEC-DED, 7 check bits over 39 bits, corrected before the compare. A way reports only corrected or
+       uncorrectable, so the log records syndrome 0 for a tag error.
    * - MSHRs
      - 16, each with line address, kind, set and way
    * - replacement
@@ -86,46 +87,92 @@ arrives 470 ps into the cycle cannot reach an output due 590 ps before the next 
        check macro. Physical tag and first kill at the pins.
    * - s2
      - In each way, tag correction and compare, word and check byte selected, hit, valid, state and gated data
-       registered at the way's outputs. The top compares the line addresses with the 16 MSHRs from registered
-       addresses. Second kill at the pins.
+       registered at the way's outputs. The MSHR directory compares the line addresses with its 16 entries. Second
+       kill at the pins.
    * - s3
-     - Way outputs OR-reduced along the channel. Hit and valid vectors reach the MSHR file, which merges or allocates
-       in this cycle and chooses the victim of a new entry.
+     - Way outputs OR-reduced along the channel. Hit and valid vectors reach the MSHR directory in the west column,
+       which answers, merges or allocates in this cycle.
    * - s4
-     - SEC-DED correction of the selected word and load response registered. Probe response at the pins.
+     - SEC-DED correction of the selected word and load response registered. Probe response at the pins. The victim
+       of a new MSHR is chosen, and its way is reserved from here on.
    * - s5
      - Load response at the pins.
 
 A spare cycle stays in each round trip, for a station flop where flat timing after placement needs one. A station on
 the load return would make the load latency 6, the requirements' limit, and the interface specification would change
-with it. The tag compare (s2) and the MSHR allocation (s3) are in different cycles, and a request allocated in s3 is
-bypassed to the request behind it.
+with it. The tag compare (s2), the MSHR allocation (s3) and the victim choice (s4) are in different cycles, and an
+allocation and its victim are bypassed to the requests behind them until the directory's compares hold them.
 
 Store commits
 ~~~~~~~~~~~~~
 
-Store commits share the probe tag copy. An accepted store waits in a two-entry queue. No earlier than the second
-cycle after acceptance, it reads the probe copy, its check entry and its word in all ways. The ways compare in the
-next cycle, and the top then selects the hit way, corrects the old word, merges the new bytes, encodes the word and
-writes it with its check entry to the hit way. ``pr_ready`` drops in the cycle before each of the store's uses of the
-probe copy, which are the read and, for a line in E, the write of state M. Stores run in order, and each forwards its
-merged word and check entry to younger stores of the same set, bank and way that read before it wrote. A replayed
+Store commits share the probe tag copy. An accepted store waits in a two-entry queue, and stores leave it in order.
+The store at the head is issued when the slot scheduler gives it the probe copy, and its bank in every way, two cycles
+later. From its issue cycle ``i``, which is its acceptance cycle at the earliest, a store runs a fixed pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - ``i+2``
+     - Probe copy, check entry and word read in every way.
+   * - ``i+3``
+     - Tags compared in the ways. The reservations of the store's set are taken.
+   * - ``i+4``
+     - Way outputs OR-reduced and registered.
+   * - ``i+5``
+     - Write permission (E or M) and reservation of the hit way decided, old word checked.
+   * - ``i+6``
+     - Forwarding, merge and encoding. A replay decided here also dooms every younger store.
+   * - ``i+7``
+     - Write held. The E to M slot is given back if the line is not in E.
+   * - ``i+8``
+     - Word and check entry written to the hit way. Response at the pins.
+   * - ``i+9``
+     - State M written to the probe copy, for a line that was in E.
+
+A store is therefore written, and answered, six cycles after its read and at least eight cycles after its
+acceptance. ``pr_ready`` drops in the cycle before each of the store's uses of the probe copy. Each store forwards
+its merged word and check entry to younger stores of the same set, bank and way that read before it wrote. A replayed
 store replays every younger store accepted up to the cycle in which its response is at the pins.
+
+The reservations are taken in the cycle after the read, and a store whose hit way is reserved then is replayed. A
+refill tag write in that cycle has already replaced the line that the read found, but the way is still reserved in
+that cycle, so the store cannot write the new line. A reservation made later belongs to an MSHR whose eviction can be
+granted no earlier than four cycles after its allocation, and an eviction waits for every store that has passed its
+reservation check and will still write the eviction's set and way (stores in cycles ``i+5`` to ``i+8``). Such a store
+writes the line before the eviction reads it, and its data leaves with the victim.
+
+The slot scheduler hands out the probe copy two cycles ahead, in the order refill tag write, eviction read, store
+read, and a probe takes the slot when nothing else has it. A store read also needs its bank free in every way, so it
+waits for refill writes and victim reads booked in any way, and for an older store's write to the same bank. Loads and
+probes never delay a store. A store that has waited three cycles at the head goes ahead of every new refill write,
+victim read, refill tag write and eviction. From then on only slots already given away can hold it: the second cycle
+of a refill write or victim read booked in the cycle before, and the bank writes and E to M writes of older stores,
+which fall six and seven cycles after their issue. Those end by the store's eighth cycle at the head, so a store is
+issued at most seven cycles after it reaches the head. It reaches the head in its acceptance cycle, or, behind an
+older queued store, in the cycle after that store is issued, which is at most eight cycles after acceptance. The
+response is then at the pins at most 8 + 7 + 8 = 23 cycles after acceptance, within the store response bound of 24.
+In turn, a waiting store can delay refill writes, victim reads and refill tag writes by a few cycles.
 
 Misses, evictions and refills
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The victim is chosen when the MSHR is allocated, in s3, from the registered valid vector and the pseudo-LRU state.
-The choice skips disabled ways, ways reserved by another MSHR, ways with an outstanding upgrade and ways refilled
-within the last 16 cycles. The victim way is then reserved until the new tag is written, and a lookup or store that
-hits it is replayed. An upgrade records the line's own way and reserves nothing.
+An MSHR is allocated in s3, and its victim is chosen in s4 from the valid vector and eligible ways registered in s3
+and the pseudo-LRU state. The choice skips disabled ways, ways reserved by another MSHR, ways with an outstanding
+upgrade and ways refilled within the last 16 cycles. The victim way is then reserved until the new tag is written, and
+a lookup or store that hits it is replayed. An upgrade records the line's own way and reserves nothing. The
+directory sends each new entry (line address, kind and way) to the east column in the cycle after s4, where the miss
+engine keeps its own copy for the L2 request, the eviction and the refill.
 
-An eviction runs only for a valid victim. It reserves a line of the two-line writeback buffer, waits while a store to
-the same set and way is in flight, reads the probe copy for the victim's tag and state, and reads the two halves of a
-dirty victim into the buffer. Beats leave on writeback credits.
+An eviction runs only for a valid victim. It reserves a line of the two-line writeback buffer, waits while a store
+that has passed its reservation check will still write the same set and way, reads the probe copy for the victim's
+tag and state, and reads the two halves of a dirty victim into the buffer. Beats leave on writeback credits.
 
-Refill beats enter the six-beat refill buffer. Once the MSHR's eviction is done, the refill is written in three
-steps:
+Refill beats enter the six-beat refill buffer. A line is written once both its beats are in the buffer and its
+MSHR's eviction is done. For a line whose beat 1 is at the pins in cycle ``p``, the steps are:
 
 .. list-table::
    :header-rows: 1
@@ -134,29 +181,36 @@ steps:
    * - Step
      - Earliest cycle
      - Action
-   * - beat
+   * - beat 1
      - ``p``
-     - Beat at the east pins, registered there.
-   * - buffer
+     - Beat at the east pins, registered into the buffer. Beat 0 came in an earlier cycle.
+   * - grant
      - ``p+1``
-     - Beat written into the refill buffer and check bytes encoded.
-   * - W0
+     - The slot scheduler grants W0 and W1.
+   * - encode
      - ``p+2``
-     - Beat 0 written to the four banks of the way, its check bytes held in the way. A credit is returned.
-   * - W1
+     - Beat 0 read from the buffer and its check bytes encoded.
+   * - W0
      - ``p+3``
-     - Beat 1 written to the four banks and the four check macros. A credit is returned.
-   * - W2
+     - Beat 0 written to the four banks of the way, its check bytes held in the way. A credit pulse is at the pins.
+   * - W1
      - ``p+4``
+     - Beat 1 written to the four banks and the four check macros. A credit pulse is at the pins.
+   * - W2
+     - ``p+5``
      - Tag and granted state written to all three tag copies. The retire window begins.
    * - retire
-     - ``p+6``
-     - Every lookup that read the tags before W2 has passed s3. The wake-up pulse follows.
+     - ``p+8``
+     - Every lookup that read the tags before W2 has passed s3, and the MSHR is freed.
+   * - wake-up
+     - ``p+9``
+     - ``ld_wake_valid`` at the pins.
 
-A credit pulse is at the pins one cycle after its write step, at ``p+3`` for the beat of cycle ``p``, and L2 can
-use it from ``p+4``. A credit therefore returns to L2 four cycles after it was spent, and the interface allows five.
-With six credits, L2 can send a beat every cycle, so a line refills in two cycles with one credit to spare for a
-station on the refill bus.
+With beats back to back, each credit pulse is at the pins four cycles after its own beat, and L2 can use it in the
+next cycle, so a credit is back in use five cycles after it was spent. With six credits, L2 can send a beat every
+cycle, so a line refills in two cycles with one cycle to spare for a station on the refill bus. A store waiting for
+its read slot, a store write to the line's way and a victim read booked in that way can each hold W0 back by a cycle
+or more, so the interface's credit bound is given without them.
 
 For an upgrade of a line held in S, the refill data is written over the line. A line held in O keeps its own dirty
 data, the beats are dropped as they leave the buffer, and the line ends in M. A request for a line still in the
@@ -186,8 +240,8 @@ The interface specification settles each hazard below, and the protocol models c
    * - Refills into one set with too few eligible ways.
      - The victim is chosen at allocation, and a miss without an eligible way is replayed.
    * - A store's line is reserved between its tag check and its write.
-     - An eviction waits while a store to its set and way is in flight, and a store that checks after the
-       reservation is replayed.
+     - A store takes the reservations in the cycle after its tag read and is replayed if its way is reserved then.
+       An eviction waits for every store past that check that will write its set and way.
    * - Stores back to back to one word or check entry.
      - Stores run in order with forwarding.
    * - A replayed store is overtaken by a younger one.
@@ -204,12 +258,19 @@ The interface specification settles each hazard below, and the protocol models c
 Size
 ----
 
-The requirements estimate 21,000 cells for a way and 16,000 for the top. The contents above suggest fewer for a way,
-about 8,000 to 10,000 cells with about 700 flops, and more for the top, about 22,000 to 28,000 cells with about 5,600
-flops, since the top holds the refill and writeback buffers, the encoders, the OR-reduction and the repeaters. Both
-are estimates. The first synthesis decides, and ``WAYS`` is then set within 6 to 8 to come nearest the requirements'
-184,000 cells. The specification's planned counts, which bound each synthesized netlist at 1.5 times, are 42,000
-cells for the way and 32,000 for the top, and both estimates lie below them.
+The requirements estimate 21,000 cells for a way and 16,000 for the top, 184,000 in all with eight ways. The way
+synthesizes to 5,586 cells (5,572 standard cells and 14 macros), of which 617 are flops and 6 clock gates (run
+way-place-1). That is about a quarter of the requirements' estimate and below the plan's own estimate of 8,000 to
+10,000 cells. After scan insertion, port buffers and repair, the placed way holds 7,334 cells besides 818 taps. A
+first Yosys count of the top's core-domain logic, with the way as a black box, gives 36,716 ASAP7 cells (9,472 flops,
+45 clock gates), against the requirements' 16,000 and the plan's estimate of 22,000 to 28,000.
+
+``WAYS`` stays at 8, the number within 6 to 8 that comes nearest the requirements' total. The design still falls far
+short of it, with about 8 x 5,600 + 37,000 = 82,000 cells against 184,000, and nothing is padded to close the gap. The
+specification's planned counts, which bound each synthesized netlist at 1.5 times, are 42,000 cells for the way and
+32,000 for the top. The way lies well below its bound. The top's first count exceeds its planned count but lies
+below the bound of 48,000, and the fabric domain and scan insertion are still to be added to it. The top's placed
+figures follow in the run records.
 
 Floorplan
 ---------
@@ -254,25 +315,30 @@ Every fakeram has all its pins on its left edge on M4. The macro area of one way
      - 2,218.1
      -
 
-The way's cells are estimated at 10,000, the upper end of the range above, with about 700 scan flops of 0.365 um²
-and 9,300 other cells of about 0.09 um² on average, which is about 1,100 um². This is an estimate until the first
-synthesis of the way replaces it. At the specification's utilization of 54%, counted over macros and cells, the
-way's core is (2,218 + 1,100) / 0.54 = 6,145 um² (estimate).
-
 The macros stand in two columns along the way's west and east edges, with their pins toward the middle, so the west
-column is mirrored (MY). From south to north, each column holds a data bank, its check macro, the check macro of the
-other bank, that bank, and a stack of three tag macros against the north edge, which faces the channel. A column is
-2 x 21.6 + 2 x 11.2 + 3 x 6.0 = 83.6 um of macro. With gaps of 0.576 um and each macro snapped to the M4 pitch, it
-needs 88.0 um, which sets the core's height. The width then follows from the area, 6,145 / 88.02 = 69.9 um, so the
-core is 69.9 x 88.0 um (54.0% utilization) and the outline, with a 1.08 um margin, is 72.0 x 90.2 um. Both are
-estimates until the first synthesis.
+column is mirrored (MY). From south to north, each column holds two data banks, their two check macros and a stack of
+three tag macros against the north edge, which faces the channel. Data bank ``b`` and check macro ``b`` stand in the
+same column. A column is 2 x 21.6 + 2 x 11.2 + 3 x 6.0 = 83.6 um of macro. With gaps of 0.576 um and each macro
+snapped to the M4 pitch, it needs 88.02 um, which sets the core's height. A soft blockage in front of each macro's pin
+edge keeps room for the hold buffers that the fakeram inputs need.
 
-Every one of the way's 1,179 pins is on the north edge, between the two tag stacks, where the macros leave M3 free.
-That span is 69.9 - 2 x 14.63 = 40.6 um, which holds 846 M5 tracks and 1,128 M3 tracks. The M5 power straps take
-about 8% of both. Pins on every M5 track and every second M3 track give about 1,300 slots, 10% more than the pins
-(estimate). Macros block M1 to M4, and M5 passes over them. The pins are ordered along the edge by bus, with the
-lookup and store buses toward the west, the tag-write, refill and victim buses toward the east, and clock, reset and
-scan between them.
+The width follows from the area at the specification's utilization of 54%, counted over macros and cells. The
+synthesized cells, with every flop counted as a scan flop, take 699 um², so the core is (2,218 + 699) / 0.54 / 88.02
+= 61.4 um wide, which rounds up to 61.452 um. The core is 61.452 x 88.020 um and the outline, with a 1.08 um margin,
+63.612 x 90.180 um. After placement the utilization is 56.0% (run way-place-1).
+
+Every one of the way's 1,179 pins is on the north edge. The pins are ordered along the edge by bus, with the lookup
+and store buses toward the west, the tag-write, refill and victim buses toward the east, and clock, reset and scan
+between them. Macros block M1 to M4, and M5 passes over them. Pins on every second track of M5 and M3 are too few for
+the 61 um edge, so the pins take every M5 track, also over the tag stacks as far as the check macros below them, and
+every second M3 track between the tag stacks, where the macros leave M3 free. That gives 1,272 slots for the 1,179
+pins, with the clock on an M5 slot.
+
+The design review assumed a pin edge of 84 to 90 um. Because the way came out at a quarter of its estimated size, the
+edge is 61 um, and global routing of the placed way overflows by 1,295 (1,040 of it on M3) in the top 20 um of the
+way, where about 1,000 nets from the pins must spread past the macro columns. Probes at lower utilization gave an
+overflow of 193 at 48% (69 um wide) and none at 42% (79 um wide). The way does not route at 54% yet. This is open
+(finding R25 of the design review), and the next step is named in the run record of way-place-1.
 
 Top level
 ~~~~~~~~~
@@ -289,19 +355,21 @@ logic.
      - Size (um)
      - Contents
    * - west logic column
-     - 51.4 wide
-     - Port registers, arbitration, store queue and merge, ECC correction, load and probe responses, beside the
-       load-store unit pins.
+     - 64.5 wide
+     - Port registers, slot scheduler, store queue and merge, ECC correction, load and probe responses, and the
+       MSHR directory (line addresses, merge compare and allocation, victim choice and pseudo-LRU, probe answers,
+       retire and wake-up), beside the load-store unit pins.
    * - way array
-     - 4 x 72.0 + 3 x 5.4
+     - 4 x 63.6 + 3 x 5.4
      - Eight ways in two rows.
    * - channel
      - 24.3 high
      - OR-reduction of load returns, probe results and victims, drivers of the lookup, store, refill and tag-write
        buses, any stations, and the horizontal trunk of the clock tree.
    * - east logic column
-     - 76.9 wide
-     - MSHR file, L2 interface, refill buffer and its encoders, victim check and writeback buffer.
+     - 96.8 wide
+     - Miss engine with its copy of each MSHR entry (L2 requests, evictions, tag writes and the sweep), L2
+       interface, refill buffer and its encoders, victim check and writeback buffer.
    * - north strip
      - 10.8 high
      - AHB-Lite bridge, registers and fabric-domain logic, the reset synchronizers and the clock entry.
@@ -309,13 +377,19 @@ logic.
      - 2.16 on each side
      - Power grid edge.
 
-The core's height is 2 x 90.2 + 24.3 + 10.8 = 215.5 um, which rounds up to 216.0 um on the row and M4 grid. The row of
-ways is 4 x 72.0 + 3 x 5.4 = 304.3 um wide. The top's cells are estimated at 3,800 um² (about 5,600 scan flops and
-19,400 other cells), and with 30% added for scan, the clock tree and repair, at 50% density they need 9,850 um². The
-channel and the north strip offer 10,680 um², so the logic alone does not need the columns to be wide. The outline's
-2:1 ratio sets them instead, at 2 x 216.0 - 304.3 = 127.7 um together, shared 40% west and 60% east. The core is then
-432.9 x 216.0 um and the outline 437.2 x 220.3 um (1.98:1). All of these are estimates. The top's cells fill about a
-tenth of the area outside the ways, and the spare area holds the repeaters and stations of the long buses.
+The MSHR directory sits in the west column, next to the port registers, because the probe's answer must leave a
+west flop in s4 and the directory decides it in s3 from the way outputs. With the directory in the east, that
+decision would cross the block twice in one cycle. The east column keeps each entry's copy for L2 requests, evictions
+and refills.
+
+The core's height is 2 x 90.18 + 24.3 + 10.8 = 215.5 um, which rounds up to 216.0 um on the row and M4 grid. The row
+of ways is 4 x 63.61 + 3 x 5.4 = 270.6 um wide. The first count of the top holds 9,472 flops and 27,244 other cells,
+about 3,460 um² of scan flops at 0.365 um² and 2,450 um² of other cells at about 0.09 um² (estimate). With 30% added
+for scan, the clock tree and repair, at 50% density they need about 15,400 um². The channel and the north strip offer
+9,500 um², and the rest would fit in columns 27 um wide together. The outline's 2:1 ratio sets them instead, at
+2 x 216.0 - 270.6 = 161.4 um together, shared 40% west and 60% east. The core is then 432.0 x 216.0 um and the outline
+436.3 x 220.3 um (1.98:1). All of these are estimates until the top is placed. The top's cells fill about an eighth of
+the area outside the ways, and the spare area holds the repeaters and stations of the long buses.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +425,7 @@ tenth of the area outside the ways, and the spare area holds the repeaters and s
      - Power
    * - way
      - M2 to M5
-     - Rails on M1 and M2, straps on M5 every 5.4 um, which are the way's supply pins. The macros' M4 supply bars
+     - Rails on M1 and M2, straps on M5 every 4.32 um, which are the way's supply pins. The macros' M4 supply bars
        meet the straps above them.
    * - top
      - M2 to M7, over the ways on M6 and M7 only
@@ -360,9 +434,11 @@ tenth of the area outside the ways, and the spare area holds the repeaters and s
 Long buses
 ~~~~~~~~~~
 
-The buses run along the channel on M6, and on M4 where no way lies below, and reach the way pins on M5 and M3. Each way output is gated by its hit or
-its enable, so the return buses are OR-reduced in the channel. The top routes over the ways and needs no
-feedthrough in them.
+The buses run along the channel on M6, and on M4 where no way lies below, and reach the way pins on M5 and M3. Each
+way output is gated by its hit or its enable, so the return buses are OR-reduced in the channel. The top routes over
+the ways and needs no feedthrough in them. Between the two columns run the directory's new entries and the slot
+grants eastward, and the slot requests, the writeback buffer's lines, the victims' error events and the end of the
+sweep westward.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +464,14 @@ feedthrough in them.
      - west to all ways
      - M6
      - none planned
-   * - lookup addresses to the MSHR file
-     - about 130
+   * - new MSHR entries, E to M tag writes, slot grants
+     - 112
      - west to east
+     - M6
+     - none planned
+   * - slot requests, writeback buffer lines, victim error events, end of the sweep
+     - 134
+     - east to west
      - M6
      - none planned
    * - load return
@@ -504,12 +585,12 @@ output about 70 ps, setup about 25 ps) with the 5% derate, and are estimates too
      - 240 SRAM clock to output, 25 setup
      - 876 (estimate)
    * - s3
-     - way output flop, OR-reduction along the channel, MSHR allocation and victim choice
+     - way output flop, OR-reduction along the channel, MSHR merge and allocation in the west column
      - 74 clock to output, 25 setup
      - 1,042 (estimate)
 
 The refill write and the victim read follow the s1 and s3 paths with the east column in place of the west one. The
-longest wire of each spans the row of ways, about 300 um, plus the width of the column that it starts or ends in.
+longest wire of each spans the row of ways, about 270 um, plus the width of the column that it starts or ends in.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -564,8 +645,9 @@ clock edge. All other flops reset synchronously from the last flop, because the 
 reset. ``scan_mode`` takes each reset straight from its pin. A reset of one domain alone leaves the other running.
 
 Scan is full. Every flop except the synchronizers is on a chain, and every chain holds one clock domain. Each way has
-4 chains of about 175 flops (estimate). The top has 7 core-domain chains of about 800 flops each (estimate, 5,600
-flops) and 1 fabric-domain chain, which makes 40 chains with eight ways. Chains are stitched by location.
+4 chains of about 155 flops (617 flops in its synthesis). The top has 7 core-domain chains of about 1,350 flops each
+(9,472 flops in its first count) and 1 fabric-domain chain, which makes 40 chains with eight ways. Chains are stitched
+by location, and their lengths are estimates until scan is inserted.
 
 Power
 -----
@@ -604,34 +686,66 @@ partition utilization, channel widths, pin sides, macro orientation and routing 
 Figures from runs
 -----------------
 
-No synthesis, placement or routing has been run yet. Every figure above that is marked as an estimate stands until
-the run that measures it. The table below is filled in from the run records as they are made.
+Both levels have been synthesized and placed (runs way-place-1 and top-place-1). Every other figure above that is
+marked as an estimate stands until the run that measures it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 26 22 32 20
 
    * - Figure
      - Estimate
      - Measured
-   * - way cells and cell area
-     - 10,000 cells, 1,100 um²
-     - not yet measured
-   * - way core and outline
-     - 69.9 x 88.0 um, 72.0 x 90.2 um
-     - not yet measured
-   * - top cells
+     - Run
+   * - way cells, synthesized
+     - 8,000 to 10,000, about 700 flops
+     - 5,586 (5,572 standard cells and 14 macros), 617 flops, 6 clock gates
+     - way-place-1
+   * - way cells, placed
+     - none
+     - 7,334 besides 818 taps, 809 um² of standard cells
+     - way-place-1
+   * - way core
+     - 69.9 x 88.0 um at 54.0%
+     - 61.452 x 88.020 um at 56.0%
+     - way-place-1
+   * - way pin slots on the north edge
+     - about 1,300 on 40.6 um
+     - 1,272 on 61 um for 1,179 pins
+     - way-place-1
+   * - way global-route overflow
+     - none
+     - 1,295 (M3 1,040)
+     - way-place-1, global-route probe
+   * - top core-domain cells, way as a black box
+     - 22,000 to 28,000, about 5,600 flops
+     - 36,716, 9,472 flops, 45 clock gates
+     - first Yosys count of the top
+   * - top cells, synthesized and placed
      - 22,000 to 28,000
-     - not yet measured
+     - 47,387 after synthesis (9,525 flops), 60,353 after placement, 8,033 um²
+     - top-place-1
    * - top outline
-     - 437.2 x 220.3 um
-     - not yet measured
+     - 436.3 x 220.3 um
+     - 476.064 x 239.760 um, channel 43.2 um, plain channels 5.508 um
+     - top-place-1
+   * - worst setup slack at placement, SS
+     - none
+     - way +2.2 ps, top -3.0 ps
+     - way-place-1, top-place-1
+   * - top global-route overflow
+     - none
+     - 112,000 in a trial route after placement
+     - top-place-1
    * - clock insertion, top and way
      - 315 ps and 263 ps, derated
      - not yet measured
+     -
    * - clock skew across both levels
      - within 100 ps
      - not yet measured
+     -
    * - worst flat slack of each long bus segment, repeaters
      - none
      - not yet measured
+     -
