@@ -145,9 +145,11 @@ load and probe latency seen. The third column names the findings of the design r
      - Two loads, and a load and a probe, to one new line in one cycle (one MSHR, unique for the probe). Back-to-back
        loads to one new line (one L2 request). Two new lines in one cycle (port 0 allocated, port 1 replayed), and a
        probe before a load. Sixteen misses with L2 holding its refills and its request ready, then a seventeenth line
-       (replay), a merge into a held MSHR, and probes of a new line and of a line with a shared request (replay).
-       One set with a miss for every way outstanding (the next is replayed). Random miss-heavy traffic over 64 sets
-       with L2 answering in any order, and requests withdrawn while not taken.
+       (replay), a merge into a held MSHR, and probes of a new line and of a line with a shared request (replay). One
+       set with a miss for every way outstanding (the next is replayed). With each way in turn as the one enabled way,
+       sixteen misses in sixteen sets, each with a dirty line in that way: every victim leaves once while L2 holds the
+       refills, loads and probes of the victim lines are then replayed, and after the refills the victim lines miss.
+       Random miss-heavy traffic over 64 sets with L2 answering in any order, and requests withdrawn while not taken.
      - R5, R7
      -
    * - ``+test=writeback +seed=3``
@@ -174,11 +176,15 @@ load and probe latency seen. The third column names the findings of the design r
      -
      -
    * - ``+test=ecc +seed=6``
-     - Bus rules: sizes, alignment, unmapped offsets, IDLE and BUSY, a read directly after a write, read-only
-       fields. Single and double data errors by injection on the load, store and victim paths, a flip applied by a
-       store write, and L2 poison on a load, a partial store and a victim, each with the log read back (status,
-       address, way, syndrome, counts). Log priority, overflow, write-one-to-clear and count clear. Single and double
-       tag errors. A fabric reset that disarms injection and clears the log, and a flip armed through a core reset.
+     - Bus rules: sizes, alignment, unmapped offsets (also those that share their low address bits with a register, read
+       0 and ignore writes), IDLE and BUSY, a read directly after a write, read-only fields. Single and double data
+       errors by injection on the load, store and victim paths, a flip applied by a store write, and L2 poison on a
+       load, a partial store and a victim, each with the log read back (status, address, way, syndrome, counts). Log
+       priority, overflow, write-one-to-clear and count clear. Single and double tag errors. A fabric reset that disarms
+       injection and clears the log, a flip armed through a core reset, and a data flip armed across an upgrade from O,
+       which writes no data and leaves the flip to the next refill. In every way, each of the seven tag check bits
+       flipped alone (corrected, loads on both ports and the probe hit) and two flipped together (both load ports answer
+       with an error, the probe hits).
      - R10
      -
    * - ``+test=oneset +seed=7``
@@ -280,17 +286,22 @@ the message and pipeline models guards.
      - Stores back to back on one word and on words ``b`` and ``b+4`` with loads behind them, and an older store
        replayed with younger ones behind it.
    * - victim exclusion after a refill
-     - Two lines of one set alternating in one enabled way.
+     - Two lines of one set alternating in one enabled way. Loads of another line of the set in every cycle
+       around a refill, of which those accepted in the cycle of the wake-up pulse and the seven after it are
+       replayed.
    * - link drop
      - A core reset with refills in flight, with beats and credits sent while the link is down.
 
 Not covered
 -----------
 
-The testbench does not check which way a victim takes, since the specification leaves the pseudo-LRU order and
-the choice among invalid ways open. Replays are checked only where the specification fixes the outcome, and otherwise
-only for progress. The ECC counters are not driven to saturation. The scan chains and the four-state reset behaviour
-are checked by their own simulations, not by this testbench.
+The testbench does not check which way a victim takes, since the specification leaves the pseudo-LRU order and the
+choice among invalid ways open, except where a single enabled way fixes it. Nor does it check the order in which two
+full writeback lines leave, which the specification does not fix. Tag check flips of more than two bits are not
+injected, because the specification does not name the tag code and so gives no outcome for them. Replays are checked
+only where the specification fixes the outcome, and otherwise only for progress. The ECC counters are not driven to
+saturation. The scan chains and the four-state reset behaviour are checked by their own simulations, not by this
+testbench.
 
 Running
 -------

@@ -515,6 +515,7 @@ module l1d_tests;
     line_t line;
     line_t lines[$];
     int misses;
+    int written;
 
     l2_random(12, 0, 100, 2);
     set_grants(30, 30, 20, 20);
@@ -664,6 +665,11 @@ module l1d_tests;
       void'(push_load(0, word_addr(lines[i], 7), 1'b1, 1'b0, 1'b0));
     drain();
 
+    // every MSHR with every way as its victim
+    for (int way = 0; way < ways; way++)
+      every_mshr_one_way(way, 2000 + 40 * way);
+    set_way_disable(8'h00);
+
     // random misses with L2 in any order
     l2_random(40, 15, 70, 6);
     l1d_tb.traffic.set_count = 64;
@@ -680,6 +686,77 @@ module l1d_tests;
     l1d_tb.ld1.change_percent = 0;
     l1d_tb.prober.change_percent = 0;
     expect_ecc_clean("refill");
+  endtask
+
+  // one enabled way: every MSHR evicts the dirty line of that way, which stays reserved until the refill
+  task automatic every_mshr_one_way(int way, int number);
+    line_t lines[$];
+    int ids[$];
+    int seen [int];
+    int kind0;
+    int kind2;
+    int mshr0;
+    int mshr2;
+    int written;
+    logic [63:0] data;
+    logic error;
+
+    set_way_disable(only_way(way));
+    for (int i = 0; i < 16; i++) begin
+      lines.push_back(test_line(number + i, 4 * i + 3));
+      fill(lines[i], GRANT_M);
+    end
+    cycles(20);
+    l1d_tb.l2.hold_all = 1'b1;
+    hold_ports();
+    ids.delete();
+    for (int i = 0; i < 16; i++)
+      ids.push_back(l1d_tb.ld0.push(word_addr(test_line(number + 20 + i, 4 * i + 3), i % 8), 1'b0, 1'b0, 1'b0));
+    release_ports();
+    seen.delete();
+    foreach (ids[i]) begin
+      wait_load(0, ids[i], kind0, data, error, mshr0);
+      if (kind0 != KIND_MISS)
+        fail($sformatf("one enabled way %0d: miss %0d of 16 in a free set gives kind %0d", way, i, kind0));
+      else if (seen.exists(mshr0))
+        fail($sformatf("one enabled way %0d: MSHR %0d given to two lines", way, mshr0));
+      else
+        seen[mshr0] = i;
+    end
+    for (int waited = 0; waited < 2000; waited++) begin
+      written = 0;
+      foreach (lines[i])
+        written += l1d_tb.l2.count_writebacks(lines[i]);
+      if (written == 16)
+        break;
+      @(posedge l1d_tb.clk);
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (l1d_tb.l2.count_writebacks(lines[i]) != 1)
+        fail($sformatf("one enabled way %0d: dirty victim %h written back %0d times while its refill is held",
+                       way, lines[i], l1d_tb.l2.count_writebacks(lines[i])));
+      for (int port = 0; port < 2; port++) begin
+        load_once(port, word_addr(lines[i], (i + 2 * port) % 8), kind0, mshr0);
+        if (kind0 != KIND_REPLAY)
+          fail($sformatf("one enabled way %0d: load on port %0d of line %h in the reserved way gives kind %0d",
+                         way, port, lines[i], kind0));
+      end
+      probe_once(word_addr(lines[i], 0), kind2, mshr2);
+      if (kind2 != KIND_REPLAY)
+        fail($sformatf("one enabled way %0d: probe of line %h in the reserved way gives kind %0d", way, lines[i],
+                       kind2));
+    end
+    l1d_tb.l2.hold_all = 1'b0;
+    drain();
+    for (int i = 0; i < 16; i++) begin
+      load_present(i % 2, word_addr(test_line(number + 20 + i, 4 * i + 3), 5),
+                   $sformatf("one enabled way %0d, refilled line", way));
+      load_once(1 - i % 2, word_addr(lines[i], 6), kind0, mshr0);
+      if (kind0 != KIND_MISS)
+        fail($sformatf("one enabled way %0d: load of line %h after its way was refilled gives kind %0d", way,
+                       lines[i], kind0));
+    end
+    drain();
   endtask
 
   // dirty victims, writeback and refill credit stalls, and a re-request of a line in the writeback buffer
@@ -1041,6 +1118,7 @@ module l1d_tests;
     logic error;
     logic [31:0] rdata;
     logic ahb_error;
+    logic [11:0] offset;
 
     l2_random(6, 0, 100, 2);
 
@@ -1059,6 +1137,20 @@ module l1d_tests;
     expect_register(12'h100, 32'h0, 32'hffff_ffff, "offset outside the map");
     expect_register(12'h01c, 32'h0, 32'hffff_ffff, "offset after STATUS");
     expect_register(12'hffc, 32'h0, 32'hffff_ffff, "last offset");
+
+    // offsets outside the map that share low address bits with a register
+    write_register(REG_WAY_DISABLE, 32'h0000_005a);
+    write_register(REG_ERR_INJECT, 32'h0000_3ca5);
+    for (int high = 5; high <= 12; high++)
+      for (int slot = 0; slot < 8; slot++) begin
+        offset = (high == 12 ? 12'hfe0 : 12'(1 << high)) | 12'(4 * slot);
+        write_register(offset, 32'hffff_ffff);
+        expect_register(offset, 32'h0, 32'hffff_ffff, "offset outside the map");
+      end
+    expect_register(REG_WAY_DISABLE, 32'h0000_005a, 32'hffff_ffff, "writes outside the map are ignored");
+    expect_register(REG_ERR_INJECT, 32'h0000_3ca5, 32'hffff_ffff, "writes outside the map are ignored");
+    write_register(REG_WAY_DISABLE, 32'h0);
+    write_register(REG_ERR_INJECT, 32'h0);
     l1d_tb.ahb.idle_transfer(2'b00);
     l1d_tb.ahb.idle_transfer(2'b01);
     l1d_tb.ahb.write_then_read(REG_ERR_INJECT, 32'h0000_7f5a, REG_ERR_INJECT, rdata);
@@ -1282,7 +1374,91 @@ module l1d_tests;
     line = test_line(513, 14);
     load(1, word_addr(line, 0));
     expect_ecc_log(1'b0, SOURCE_LOAD, 14, 0, way, 8'h08, 1, 0, 1'b0, "flip armed through a core reset");
+
+    // an upgrade of a line held in O writes no data, so an armed data flip waits for the next refill
+    clear_ecc_log();
+    line = test_line(514, 15);
+    fill(line, GRANT_O);
+    write_register(REG_ERR_INJECT, 32'h0001_0040);
+    fabric_cycles(24);
+    l1d_tb.l2.force_grant[line] = int'(GRANT_E);
+    probe(word_addr(line, 0));
+    l1d_tb.l2.force_grant.delete(line);
+    for (int w = 0; w < 8; w++)
+      load(w % 2, word_addr(line, w));
+    fabric_cycles(16);
+    cycles(16);
+    expect_register(REG_ERR_INJECT, 32'h0001_0040, 32'h0003_00ff, "data flip still armed after an upgrade from O");
+    line = test_line(515, 16);
+    fill(line, GRANT_E);
+    expect_ecc_log(1'b0, SOURCE_LOAD, 16, 0, way, 8'h40, 1, 0, 1'b0, "data flip taken by the refill after an upgrade");
+    clear_ecc_log();
+
+    test_tag_columns();
     set_way_disable(8'h00);
+  endtask
+
+  // every tag check bit in every way: a single flip is corrected in every copy, a double flip is reported
+  task automatic test_tag_columns();
+    line_t line;
+    int kind;
+    int mshr;
+    logic error;
+    logic [6:0] flip;
+    logic [31:0] status;
+    logic [31:0] count;
+
+    for (int way = 0; way < ways; way++) begin
+      set_way_disable(only_way(way));
+      clear_ecc_log();
+      for (int column = 0; column < 7; column++) begin
+        line = test_line(1500 + 8 * way + column, 32 + column);
+        write_register(REG_ERR_INJECT, 32'h0002_0000 | (32'h100 << column));
+        fabric_cycles(24);
+        fill(line, GRANT_E);
+        probe_once(word_addr(line, 0), kind, mshr);
+        if (kind != KIND_HIT)
+          fail($sformatf("tag check bit %0d flipped in way %0d: probe gives kind %0d, expected a hit", column, way,
+                         kind));
+        for (int port = 0; port < 2; port++) begin
+          load_once(port, word_addr(line, 2 * column % 8 + port), kind, mshr);
+          if (kind != KIND_HIT)
+            fail($sformatf("tag check bit %0d flipped in way %0d: load on port %0d gives kind %0d, expected a hit",
+                           column, way, port, kind));
+        end
+      end
+      fabric_cycles(24);
+      cycles(24);
+      read_register(REG_ECC_STATUS, status);
+      read_register(REG_ECC_COUNT, count);
+      if (status[1:0] != 2'b01 || int'(status[5:4]) != SOURCE_TAG || count[31:16] != 0 || count[15:0] == 0)
+        fail($sformatf("single tag check-bit flips in way %0d: ECC_STATUS %h ECC_COUNT %h", way, status, count));
+
+      // double flip: the entry is used as read and every load hit answers with an error
+      clear_ecc_log();
+      flip = 7'(1 << (way % 7)) | 7'(1 << ((way + 2 + way / 7) % 7));
+      line = test_line(1580 + way, 40 + way);
+      write_register(REG_ERR_INJECT, 32'h0002_0000 | {17'h0, flip, 8'h00});
+      fabric_cycles(24);
+      l1d_tb.l2.mark_next_tag_uncorrectable = 1'b1;
+      fill(line, GRANT_E);
+      for (int port = 0; port < 2; port++) begin
+        load_error(port, word_addr(line, 3 + 4 * port), error);
+        if (!error)
+          fail($sformatf("tag check bits %b flipped in way %0d: load hit on port %0d without an error", flip, way,
+                         port));
+      end
+      probe_once(word_addr(line, 0), kind, mshr);
+      if (kind != KIND_HIT)
+        fail($sformatf("tag check bits %b flipped in way %0d: probe gives kind %0d, expected a hit", flip, way, kind));
+      fabric_cycles(24);
+      cycles(24);
+      read_register(REG_ECC_STATUS, status);
+      read_register(REG_ECC_COUNT, count);
+      if (status[1:0] != 2'b10 || int'(status[5:4]) != SOURCE_TAG || count[31:16] == 0)
+        fail($sformatf("double tag check-bit flip in way %0d: ECC_STATUS %h ECC_COUNT %h", way, status, count));
+    end
+    clear_ecc_log();
   endtask
 
   // way disable and one set
@@ -1721,6 +1897,9 @@ module l1d_tests;
     int kind;
     int mshr;
     int ids[$];
+    int waited;
+    int wake;
+    int window;
 
     l2_random(4, 0, 100, 1);
     set_way_disable(8'hff ^ 8'h06);
@@ -1996,6 +2175,42 @@ module l1d_tests;
       void'(l1d_tb.ld0.push(word_addr(a, round), 1'b1, 1'b0, 1'b0));
       void'(l1d_tb.ld1.push(word_addr(b, round), 1'b1, 1'b0, 1'b0));
       drain();
+    end
+
+    // the refilled way stays out of victim choice: another line of the set is replayed just after the wake-up
+    for (int round = 0; round < 3; round++) begin
+      a = test_line(1400 + 2 * round, 61 - round);
+      b = test_line(1401 + 2 * round, 61 - round);
+      load_once(0, word_addr(a, round), kind, mshr);
+      if (kind != KIND_MISS)
+        fail($sformatf("model case exclusion: load of a new line gives kind %0d", kind));
+      ids.delete();
+      waited = 0;
+      while (!(l1d_tb.model.woken_cycle.exists(a) && l1d_tb.cycle > l1d_tb.model.woken_cycle[a] + 10)
+             && waited < 500) begin
+        while (l1d_tb.ld1.pending.size() < 4)
+          ids.push_back(l1d_tb.ld1.push(word_addr(b, round + 4), 1'b0, 1'b0, 1'b0));
+        @(posedge l1d_tb.clk);
+        waited++;
+      end
+      drain();
+      if (!l1d_tb.model.woken_cycle.exists(a)) begin
+        fail("model case exclusion: no wake-up for the refilled line");
+        continue;
+      end
+      wake = l1d_tb.model.woken_cycle[a];
+      window = 0;
+      foreach (ids[i])
+        if (l1d_tb.ld1.result_accept.exists(ids[i]) && l1d_tb.ld1.result_accept[ids[i]] >= wake
+            && l1d_tb.ld1.result_accept[ids[i]] <= wake + 7) begin
+          window++;
+          if (l1d_tb.ld1.result_kind[ids[i]] != KIND_REPLAY)
+            fail($sformatf("model case exclusion: load of %h, %0d cycles after the wake-up of %h, gives kind %0d",
+                           b, l1d_tb.ld1.result_accept[ids[i]] - wake, a, l1d_tb.ld1.result_kind[ids[i]]));
+        end
+      if (window < 6)
+        fail($sformatf("model case exclusion: %0d loads accepted in the eight cycles from the wake-up", window));
+      cycles(20);
     end
     set_way_disable(8'hff ^ 8'h06);
 
