@@ -12,7 +12,7 @@ const
   RECENT: 2;
   SLOTS: CONFIG = 1 ? 1 : 2;
   STORES: CONFIG = 1 ? 1 : 2;
-  FIELDS: CONFIG = 1 ? 1 : 2;
+  FIELDS: CONFIG = 2 ? 2 : 1;
 
   -- requests the core makes in one run (0: no limit)
   LOAD_BUDGET: CONFIG = 1 ? 0 : (CONFIG = 2 ? 2 : 1);
@@ -37,6 +37,7 @@ const
   FIX_EVICT_AFTER_STORE: true;
   FIX_MASK_AT_ALLOCATION: true;
   FIX_NO_UPGRADE_WHILE_CHOOSING: true;
+  FIX_ALLOC_COUNT: true;
 
   NO_DATA: 2;
 
@@ -107,7 +108,7 @@ type
     line: line_t;
     field: field_t;
     value: bit_t;
-    stage: 0..5;
+    stage: 0..8;
     replay: boolean;
     hit: boolean;
     way: way_t;
@@ -187,6 +188,7 @@ type
     valid: boolean;
     way: way_t;
     data: word_t;
+    age: 0..3;
   end;
 
   machine_t: record
@@ -208,7 +210,7 @@ type
     -- store commit queue, oldest first
     sq: array [slot_t] of store_entry_t;
     sq_count: slot_count_t;
-    replay_window: 0..2;
+    replay_window: 0..5;
     last_write: last_write_t;
 
     -- lookup stages and outputs at the pins
@@ -300,6 +302,17 @@ begin
   return n;
 end;
 
+-- a miss is allocated only while the set has fewer entries than enabled ways out of their exclusion time
+function room_for_miss(var x: machine_t): boolean;
+begin
+  if FIX_ALLOC_COUNT then
+    return mshr_count(x) < eligible_count(x);
+  end;
+  return exists w: way_t do
+    !x.disabled[w] & (!FIX_RECENT | x.recent[w] = 0) & !reserved(x, w) & !upgrading(x, w)
+  end;
+end;
+
 procedure compare_mshrs(var y: load_t; var x: machine_t);
 begin
   y.matched := false;
@@ -382,22 +395,22 @@ end;
 
 -- resources in the cycle j after the one just computed (stages are those of the next cycle)
 
-function pc_use(var x: machine_t; j: 1..6): boolean;
+function pc_use(var x: machine_t; j: 1..8): boolean;
 begin
   return (exists i: slot_t do
             i < x.sq_count & x.sq[i].stage > 0 &
-            (x.sq[i].stage + j - 1 = 2 | x.sq[i].stage + j - 1 = 5)
+            (x.sq[i].stage + j - 1 = 2 | x.sq[i].stage + j - 1 = 8)
           end) |
          (x.ev.active & x.ev.stage + j - 1 = 2) |
          (exists m: mshr_t do x.mshrs[m].valid & x.mshrs[m].stage > 0 & x.mshrs[m].stage + j - 1 = 4 end);
 end;
 
-function tag_write(var x: machine_t; j: 1..6): boolean;
+function tag_write(var x: machine_t; j: 1..8): boolean;
 begin
   return exists m: mshr_t do x.mshrs[m].valid & x.mshrs[m].stage > 0 & x.mshrs[m].stage + j - 1 = 4 end;
 end;
 
-function refill_write(var x: machine_t; j: 1..6): boolean;
+function refill_write(var x: machine_t; j: 1..8): boolean;
 begin
   return exists m: mshr_t do
     x.mshrs[m].valid & x.mshrs[m].stage > 0 &
@@ -405,11 +418,11 @@ begin
   end;
 end;
 
-function bank_use(var x: machine_t; w: way_t; j: 1..6): boolean;
+function bank_use(var x: machine_t; w: way_t; j: 1..8): boolean;
 begin
   return (exists i: slot_t do
             i < x.sq_count & x.sq[i].stage > 0 &
-            (x.sq[i].stage + j - 1 = 2 | x.sq[i].stage + j - 1 = 5)
+            (x.sq[i].stage + j - 1 = 2 | x.sq[i].stage + j - 1 = 8)
           end) |
          (x.ev.active & x.ev.way = w & (x.ev.stage + j - 1 = 5 | x.ev.stage + j - 1 = 6)) |
          (exists m: mshr_t do
@@ -422,7 +435,7 @@ end;
 function bank_taken(var x: machine_t; w: way_t): boolean;
 begin
   return (exists i: slot_t do
-            i < x.sq_count & (x.sq[i].stage = 2 | (x.sq[i].stage = 5 & x.sq[i].write & x.sq[i].way = w))
+            i < x.sq_count & (x.sq[i].stage = 2 | (x.sq[i].stage = 8 & x.sq[i].write & x.sq[i].way = w))
           end) |
          (x.ev.active & x.ev.way = w & x.ev.dirty & (x.ev.stage = 5 | x.ev.stage = 6)) |
          (exists m: mshr_t do
@@ -611,7 +624,9 @@ begin
   end;
 end;
 
-procedure store_pipeline(var n: machine_t; var o: machine_t; var written: slot_count_t);
+-- a store reads in stage 2, compares in stage 3, merges in stage 7 and writes in stage 8,
+-- with its answer at the pins in the cycle of the write
+procedure store_pipeline(var n: machine_t; var o: machine_t; var written: slot_count_t; var leaves: boolean);
 var answered: boolean;
     base: word_t;
     expected: word_t;
@@ -619,6 +634,7 @@ var answered: boolean;
     l: line_t;
 begin
   written := SLOTS;
+  leaves := false;
   answered := false;
   for i: slot_t do
     if i < o.sq_count then
@@ -634,10 +650,9 @@ begin
               n.sq[i].data := o.ways[v].data;
             end;
           end;
-          assert !refill_write(o, 1) "store read meets a refill write";
-          assert !(o.ev.active & o.ev.dirty & (o.ev.stage = 5 | o.ev.stage = 6)) "store read meets a victim read";
           n.sq[i].stage := 3;
-        case 4:
+        case 3:
+          -- permission and reservation as they stand in the cycle of the compare
           if o.sq[i].replay | !o.sq[i].hit |
              (o.sq[i].state != E & o.sq[i].state != M) | reserved(o, o.sq[i].way) then
             n.sq[i].write := false;
@@ -646,27 +661,34 @@ begin
               for j: slot_t do
                 if j > i & j < o.sq_count then n.sq[j].replay := true; end;
               end;
-              n.replay_window := 2;
+              n.replay_window := 5;
             end;
           else
+            n.sq[i].write := true;
+          end;
+          n.sq[i].stage := 4;
+        case 7:
+          assert forall j: slot_t do j >= i | o.sq[j].stage = 8 end "a store is answered out of order";
+          if o.sq[i].write then
             base := o.sq[i].data;
             if FIX_STORE_FORWARD then
               if o.last_write.valid & o.last_write.way = o.sq[i].way then
                 base := o.last_write.data;
               end;
               for j: slot_t do
-                if j < i & o.sq[j].stage = 5 & o.sq[j].write & o.sq[j].way = o.sq[i].way then
+                if j < i & o.sq[j].write & o.sq[j].way = o.sq[i].way then
                   base := o.sq[j].data;
                 end;
               end;
             end;
             base[o.sq[i].field] := o.sq[i].value;
             n.sq[i].data := base;
-            n.sq[i].write := true;
           end;
-          n.sq[i].stage := 5;
-        case 5:
-          assert i = 0 "a store is answered out of order";
+          n.sc_answer.valid := true;
+          n.sc_answer.replay := !o.sq[i].write;
+          answered := true;
+          n.sq[i].stage := 8;
+        case 8:
           if o.sq[i].write then
             w := o.sq[i].way;
             l := o.sq[i].line;
@@ -681,14 +703,14 @@ begin
               n.ways[w].state := M;
             end;
             n.current[l] := expected;
+            -- kept for younger stores that read before this write
             n.last_write.valid := true;
             n.last_write.way := w;
             n.last_write.data := o.sq[i].data;
+            n.last_write.age := 0;
             written := i;
           end;
-          n.sc_answer.valid := true;
-          n.sc_answer.replay := !o.sq[i].write;
-          answered := true;
+          leaves := true;
       else
         if o.sq[i].stage > 0 then
           n.sq[i].stage := o.sq[i].stage + 1;
@@ -698,10 +720,10 @@ begin
   end;
 
   -- a store marked for replay that never issued is answered at the head of the queue
-  if !answered & o.sq_count > 0 & o.sq[0].stage = 0 & o.sq[0].replay then
+  if !answered & !leaves & o.sq_count > 0 & o.sq[0].stage = 0 & o.sq[0].replay then
     n.sc_answer.valid := true;
     n.sc_answer.replay := true;
-    answered := true;
+    leaves := true;
   end;
 end;
 
@@ -856,7 +878,7 @@ begin
   free_mshr(o, free, f);
   done := false;
   if want_probe & free &
-     (probe_kind = UPGRADE | mshr_count(o) < eligible_count(o)) then
+     (probe_kind = UPGRADE | room_for_miss(o)) then
     n.mshrs[f].valid := true;
     n.mshrs[f].line := o.pr3.line;
     n.mshrs[f].kind := probe_kind;
@@ -882,7 +904,7 @@ begin
       end;
     end;
   end;
-  if want_load & !done & free & mshr_count(o) < eligible_count(o) then
+  if want_load & !done & free & room_for_miss(o) then
     n.mshrs[f].valid := true;
     n.mshrs[f].line := o.ld3.line;
     n.mshrs[f].kind := SHARED;
@@ -1066,8 +1088,8 @@ begin
   for i: slot_t do
     if !found & i < n.sq_count & n.sq[i].stage = 0 then
       found := true;
-      if !n.sq[i].replay & !pc_use(n, 2) & !pc_use(n, 5) &
-         !exists v: way_t do bank_use(n, v, 2) | bank_use(n, v, 5) end then
+      if !n.sq[i].replay & !pc_use(n, 2) & !pc_use(n, 8) &
+         !exists v: way_t do bank_use(n, v, 2) | bank_use(n, v, 8) end then
         n.sq[i].stage := 1;
       end;
     end;
@@ -1081,6 +1103,7 @@ end;
 procedure cycle(var n: machine_t; var o: machine_t; var ld: load_in_t; pr_in: boolean; sc_in: boolean;
                 var pick: pick_in_t);
 var written: slot_count_t;
+    leaves: boolean;
     k: store_count_t;
     marked: boolean;
 begin
@@ -1088,8 +1111,14 @@ begin
   n.sc_answer.valid := false;
   undefine n.wake;
   n.wake.valid := false;
-  undefine n.last_write;
-  n.last_write.valid := false;
+  if o.last_write.valid then
+    if o.last_write.age = 3 then
+      undefine n.last_write;
+      n.last_write.valid := false;
+    else
+      n.last_write.age := o.last_write.age + 1;
+    end;
+  end;
   if o.replay_window > 0 then
     n.replay_window := o.replay_window - 1;
   end;
@@ -1099,15 +1128,14 @@ begin
 
   core_sees_outputs(n, o);
   victim_choice(n, o, pick);
-  store_pipeline(n, o, written);
+  store_pipeline(n, o, written, leaves);
   eviction(n, o);
   refill(n, o);
   lookup_decisions(n, o);
   lookup_front(n, o, ld, pr_in, written);
   l2_side(n, o);
 
-  -- the answered store leaves the queue
-  if n.sc_answer.valid then
+  if leaves then
     pop_store(n);
   end;
 
@@ -1117,7 +1145,7 @@ begin
     if o.sc_answer.valid & !o.sc_answer.replay then
       k := k - 1;
     end;
-    marked := FIX_REPLAY_YOUNGER & (o.replay_window > 0 | n.replay_window = 2);
+    marked := FIX_REPLAY_YOUNGER & (o.replay_window > 0 | n.replay_window = 5);
     n.sq[n.sq_count].valid := true;
     n.sq[n.sq_count].line := o.cs[k].line;
     n.sq[n.sq_count].field := o.cs[k].field;
@@ -1361,7 +1389,7 @@ var n: 0..4;
 begin
   n := 0;
   for i: slot_t do
-    if i < st.sq_count & (st.sq[i].stage = 2 | st.sq[i].stage = 5) then n := n + 1; end;
+    if i < st.sq_count & (st.sq[i].stage = 2 | st.sq[i].stage = 8) then n := n + 1; end;
   end;
   if st.ev.active & st.ev.stage = 2 then n := n + 1; end;
   for m: mshr_t do
@@ -1376,7 +1404,7 @@ var n: 0..4;
 begin
   n := 0;
   for i: slot_t do
-    if i < st.sq_count & (st.sq[i].stage = 2 | (st.sq[i].stage = 5 & st.sq[i].write & st.sq[i].way = w)) then
+    if i < st.sq_count & (st.sq[i].stage = 2 | (st.sq[i].stage = 8 & st.sq[i].write & st.sq[i].way = w)) then
       n := n + 1;
     end;
   end;
