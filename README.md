@@ -14,9 +14,9 @@ the AHB-Lite bridge.
 
 The design is **not signed off**. The trial netlist is done: the specification, the protocol models, the full-size
 RTL and testbench, the constraints of both levels, and both levels placed at full size at 1.176 ns. Routing, the
-clock trees, scan stitching, GDS, views and the whole sign-off run are the next pass. Figures below are from commit
-`99a711a` (runs `way-place-1` and `top-place-1`, and the bench and mutant runs of that commit), except where a row
-names another run.
+clock trees, scan stitching, GDS, views and the whole sign-off run are the next pass. The layout figures below are
+from commit `48ded4c` (runs `way-place-1` and `top-place-1`; the RTL has not changed since), and the bench figures
+from commit `7edf2e9`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -35,7 +35,12 @@ names another run.
 | Static IR drop | 1.5% per level | not measured | open |
 | Routing, DRC, LVS, timing with parasitics | sign-off | not run | open |
 
-What is open, with its reason, is listed in `signoff/pending` and in the run records under `runs/`.
+The protocol models (`make model`) are committed with a run for each fix switched off. The messages model has passed
+(4,644,644 states in 200 s); the pipeline model's runs and the fault runs had not finished when this README was
+written, so they are not claimed here.
+
+What is open, with its reason, is listed in `signoff/pending` and in the run records under `runs/`. The top's mutant
+draw catches 26 of 30 and 19 of 20, the way's passes; the survivors and their reasons are in `doc/verification.rst`.
 
 ## Layout of the repository
 
