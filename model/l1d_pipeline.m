@@ -568,7 +568,6 @@ begin
       end;
     end;
   end;
-
 end;
 
 function probe_target(var x: machine_t): store_count_t;

@@ -38,9 +38,11 @@ $(eval $(call model_run,pipeline-retire-window,l1d_pipeline,$(call model_set,CON
 $(eval $(call model_run,pipeline-recent,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_RECENT,false),no dirty data is lost))
 $(eval $(call model_run,pipeline-mask,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_MASK_AT_ALLOCATION,false),an allocated miss finds no victim))
 $(eval $(call model_run,pipeline-upgrade-choosing,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_NO_UPGRADE_WHILE_CHOOSING,false),no dirty data is lost))
+$(eval $(call model_run,pipeline-alloc-count,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_ALLOC_COUNT,false),an allocated miss finds no victim))
 $(eval $(call model_run,pipeline-replay-younger,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_REPLAY_YOUNGER,false),a younger store is written while an older one waits for replay))
 $(eval $(call model_run,pipeline-store-forward,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_STORE_FORWARD,false),a store write loses an earlier store))
 $(eval $(call model_run,pipeline-load-after-store,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_LOAD_AFTER_STORE,false),a load misses a store accepted before it))
+$(eval $(call model_run,pipeline-evict-after-store,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_EVICT_AFTER_STORE,false),no dirty data is lost))
 $(eval $(call model_run,pipeline-store-retry,l1d_pipeline,$(call model_set,CONFIG,3) $(call model_set,FIX_STORE_RETRY,false),everything drains once the core is quiet))
 
 # one run at a time, since each takes the two threads; every run is tried before the result
