@@ -35,9 +35,9 @@ from commit `7edf2e9`.
 | Static IR drop | 1.5% per level | not measured | open |
 | Routing, DRC, LVS, timing with parasitics | sign-off | not run | open |
 
-The protocol models (`make model`) are committed with a run for each fix switched off. The messages model has passed
-(4,644,644 states in 200 s); the pipeline model's runs and the fault runs had not finished when this README was
-written, so they are not claimed here.
+The protocol models (`make model`) pass at their four configurations (`doc/models.rst` gives states and times); the
+fault runs, one for each fix switched off, are defined but their results are not all recorded yet, and two of the
+models' decisions (wake-up timing, what an eviction waits for) still differ from the RTL as built.
 
 What is open, with its reason, is listed in `signoff/pending` and in the run records under `runs/`. The top's mutant
 draw catches 26 of 30 and 19 of 20, the way's passes; the survivors and their reasons are in `doc/verification.rst`.
