@@ -13,8 +13,8 @@ and the trace of that failure is a testbench case (see Counterexamples). The mod
 ``rumur``, whose C is compiled with ``cc -O2 -mcx16`` and run on two threads. ``make model`` runs every model as
 specified, and then every rule whose removal the models show, switched off one at a time. It fails when a model as
 specified finds an error, when a run takes more than five minutes, or when a rule switched off does not fail in the
-expected way. Sources, verifiers,
-logs and traces go to ``build/model/``. The target is not part of CI.
+expected way. Deadlock is checked by each model's liveness property, so the verifier's own deadlock detection is off.
+Sources, verifiers, logs and traces go to ``build/model/``. The target is not part of CI.
 
 Message model
 -------------
@@ -58,8 +58,8 @@ Properties, checked in every state while the link is up:
 * refill and writeback credits are conserved;
 * once the core is quiet, every request completes and every buffer empties (liveness).
 
-The message model leaves out the cycle timing, kills, ECC and poison, the second load port, store replay, the
-exclusion of a refilled way from victim choice, and all 16 MSHRs and 8 ways. It allows one core reset a run.
+The message model leaves out the cycle timing and the replay causes that depend on it, kills, ECC and poison, the
+store commit queue, and the exclusion of a refilled way from victim choice. It allows one core reset a run.
 
 Pipeline model
 --------------
@@ -67,8 +67,8 @@ Pipeline model
 The pipeline model holds one set of two ways, two lines, two MSHRs, one load port, the probe port, the store commit
 port with its queue of two, and a writeback buffer of one line. A line is one 64-bit word made of two fields that
 stand for words ``b`` and ``b+4`` of one bank, which share a check entry, and equally for the bytes of a partial store.
-Beat 0 carries the first field and beat 1 the second. Every cycle the core may offer a load of either line, a probe
-and a store commit. L2 may send a line's beat 0 with any legal grant in any cycle, and beat 1 follows in the next
+Beat 0 carries the first field and beat 1 the second. Every cycle the core may offer a load of either line when it
+has no load in flight, a probe for its oldest store that needs one, and its next store. L2 may send a line's beat 0 with any legal grant in any cycle, and beat 1 follows in the next
 cycle. A victim line leaves whenever L2 returns credits. The core follows the retry rules of the interface
 specification: it probes each store until the probe hits, waits for the wake-up after a probe miss, sends stores in
 program order, and after a store replay sends nothing until every answer is in, then probes again.
@@ -159,15 +159,99 @@ Results
      - pass
    * - pipeline model, stores
      - 4,412,153
-     - 105
+     - 99
      - pass
    * - pipeline model, draining
      - 388,709
-     - 52
+     - 49
      - pass
 
 Times are on two threads of the shared build machine and include the liveness proof. Generating the C of the
-pipeline model takes about two minutes more for each run.
+pipeline model takes about two minutes more for each run, and the whole target about 50 minutes.
+
+Every rule switched off fails as follows. A step is a message or a cycle, and the steps of a liveness failure lead to
+a state from which the model cannot drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 9 9
+
+   * - Run (rule off)
+     - Check that fails
+     - Steps
+     - States
+   * - ``messages-upgrade-victim``
+     - no dirty data is lost
+     - 24
+     - 140,022
+   * - ``messages-upgrade-owned``
+     - a clean line matches L2
+     - 12
+     - 2,483
+   * - ``messages-alloc-count``
+     - everything drains once the core is quiet
+     - 51
+     - 2,869,516
+   * - ``messages-wb-reserve``
+     - no dirty data is lost
+     - 21
+     - 207,821
+   * - ``messages-wb-hold``
+     - a valid way holds the latest data of its own line
+     - 21
+     - 277,957
+   * - ``messages-link-drop``
+     - beat 0 for an id with no request outstanding
+     - 6
+     - 46
+   * - ``pipeline-upgrade-owned``
+     - a clean line matches L2
+     - 26
+     - 168,531
+   * - ``pipeline-alloc-bypass``
+     - a line has at most one entry
+     - 7
+     - 40
+   * - ``pipeline-retire-window``
+     - a load miss is answered after its entry retired
+     - 14
+     - 7,529
+   * - ``pipeline-recent``
+     - no dirty data is lost
+     - 20
+     - 117,972
+   * - ``pipeline-mask``
+     - an allocated miss finds no victim
+     - 9
+     - 1,892
+   * - ``pipeline-upgrade-choosing``
+     - no dirty data is lost
+     - 32
+     - 281,044
+   * - ``pipeline-alloc-count``
+     - an allocated miss finds no victim
+     - 9
+     - 1,942
+   * - ``pipeline-replay-younger``
+     - a younger store is written while an older one waits for replay
+     - 44
+     - 1,309,209
+   * - ``pipeline-store-forward``
+     - a store write loses an earlier store
+     - 34
+     - 782,580
+   * - ``pipeline-load-after-store``
+     - a load misses a store accepted before it
+     - 29
+     - 419,380
+   * - ``pipeline-evict-after-store``
+     - no dirty data is lost
+     - 33
+     - 787,276
+   * - ``pipeline-store-retry``
+     - everything drains once the core is quiet
+     - 24
+     - 300,902
 
 Decisions
 ---------
@@ -184,68 +268,68 @@ These decisions were made to close the models, and the specification must state 
    * - D1
      - L2 takes the cache's requests and victim beats in the order they leave the cache. Otherwise a request held
        until its line's last victim beat has left can still be served from L2's old copy.
-     - message model, as an L2 requirement
+     - message model, where it is assumed
    * - D2
      - While ``l2_link_up`` is low the cache ignores ``l2_rf_valid`` and ``l2_wb_credit``, and L2 drops a
        half-received victim with the rest of its state. L2 must have forgotten the cache before the link rises.
-     - messages, link drop
+     - ``messages-link-drop``
    * - D3
      - A miss is allocated only while its set has fewer outstanding MSHRs of every kind, the one allocated in the
        previous cycle included, than enabled ways outside their exclusion time. An upgrade needs only a free entry.
        A test of "the set has an eligible way" from registered state is not enough, because the victim of the
        previous cycle's allocation is chosen in the same cycle.
-     - pipeline, allocation count; messages, allocation count
+     - ``pipeline-alloc-count``, ``messages-alloc-count``
    * - D4
      - The victim is chosen in ``s4`` with the way-disable mask of the allocation's ``s3``.
-     - pipeline, mask
+     - ``pipeline-mask``
    * - D5
      - An upgrade is not allocated, and its probe is replayed, in a cycle in which a victim is being chosen, since
        that choice cannot see the new upgrade.
-     - pipeline, upgrade during victim choice
+     - ``pipeline-upgrade-choosing``
    * - D6
      - A way written by a refill's tag write stays out of victim choice and out of the allocation count for at least
        the cycle after the tag write. With the count of D3 this keeps a miss that read the valid vector before the
        tag write from taking the refilled way as invalid. The specification's 16 cycles cover it.
-     - pipeline, exclusion time
+     - ``pipeline-recent``
    * - D7
      - The retire window is the cycle of the tag write and the one after, the MSHR retires at its end, and the
        wake-up pulse is at the pins two cycles after the tag write. A lookup whose ``s3`` falls in the window is
        replayed.
-     - pipeline, retire window
+     - ``pipeline-retire-window``
    * - D8
      - The ``s2`` compare uses registered MSHR state, and ``s3`` also compares with the MSHR allocated in the
        previous cycle.
-     - pipeline, allocation bypass
+     - ``pipeline-alloc-bypass``
    * - D9
      - When a probe and a load in ``s3`` miss the same absent line, one unique request is allocated and both merge
        into it. For different lines the probe is allocated first.
-     - pipeline model
+     - pipeline model, as specified
    * - D10
      - A store checks permission and reservation in its compare cycle. An eviction starts only when no store is in
        flight, so a store that compared before the reservation writes before the eviction reads the probe copy.
-     - pipeline, eviction after store
+     - ``pipeline-evict-after-store``
    * - D11
      - A store keeps its merged word and check entry for younger stores to the same set, bank and way for four
        cycles after its write, and hands it directly to a younger store that merges in the cycle of its write.
-     - pipeline, forwarding
+     - ``pipeline-store-forward``
    * - D12
      - A store answered with replay marks every younger store in the queue from its compare cycle, and every store
        accepted up to the cycle in which its answer is at the pins.
-     - pipeline, replay of younger stores
+     - ``pipeline-replay-younger``
    * - D13
      - A load compares its word with every store in the queue in ``s2`` and is replayed on a match.
-     - pipeline, load after store
+     - ``pipeline-load-after-store``
    * - D14
      - After a store replay the core probes the line until the probe hits, and a probe never merges into a shared
        request.
-     - pipeline, store retry
+     - ``pipeline-store-retry``
    * - D15
      - An eviction reserves its writeback line when it starts, and a request for a line in the writeback buffer is
        held until the line's last beat has left, while lookups of that line are replayed.
-     - messages, writeback reserve and hold
+     - ``messages-wb-reserve``, ``messages-wb-hold``
    * - D16
      - L2 is assumed to drop its copy of a line when it grants O or M, so every dirty line is owned by the cache.
-     - message and pipeline models
+     - both models, where it is assumed
 
 With the timing above, two rules are never needed, and the models pass with them switched off: a load hit on a
 reserved way would return correct data, since the refill's beat writes take the bank and ``ld0_ready`` drops before
@@ -267,7 +351,7 @@ enabled. Cycle numbers are counted from the first request of the case.
      - Initial state and sequence
      - Failure without the rule, and the outcome with it
    * - upgrade way as victim (``messages-upgrade-victim``)
-     - Two enabled ways. Probe ``A``, L2 grants M. Load ``B``, granted S. Probe ``B``: upgrade, L2 holds the grant.
+     - Two enabled ways. Load ``A``, granted M. Load ``B``, granted S. Probe ``B``: upgrade, L2 holds the grant.
        Load ``C`` misses.
      - Without it, ``C`` takes ``B``'s way, the upgrade's grant M then writes ``B`` as M over that way, and ``C``'s
        refill overwrites it: ``B``'s data is lost. With it, ``C`` takes ``A``'s way and ``A`` is written back.
@@ -341,8 +425,9 @@ enabled. Cycle numbers are counted from the first request of the case.
        ``B``'s refill overwrites the stored data. With it, the eviction waits for the store, reads M and writes
        ``A`` back. The testbench moves the load from four cycles before the store to seven after.
    * - store retried forever (``pipeline-store-retry``)
-     - One enabled way. Store ``S1`` to ``B``: probe misses, ``B`` arrives in M. A miss of ``A`` takes ``B``'s way.
-       ``S1`` is sent and replayed.
-     - Without it, the core sends ``S1`` again after each replay and nothing requests ``B``, so the store never
-       commits. With it, the core probes ``B``, which allocates a unique request, and ``S1`` commits after the probe
-       hits.
+     - One enabled way. Load ``B`` misses (shared request, granted M). Store ``S1`` to ``B``: its probe merges into
+       the shared request and ``S1`` is sent after the wake-up. Store ``S2`` to ``A``: its probe's miss takes ``B``'s
+       way, and ``S1`` compares on the reserved way and is replayed.
+     - Without it, the core sends ``S1`` again after each replay, nothing requests ``B`` once it is evicted, and the
+       stores never commit. With it, the first probe of ``B`` is replayed while the shared request is outstanding,
+       and after the store replay the core probes ``B`` until it hits, which allocates a unique request.

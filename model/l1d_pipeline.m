@@ -1,5 +1,4 @@
--- one set of the cache, cycle by cycle: lookups, store commits, evictions, refills and the
--- miss-status file, with a core that follows the retry rules and an L2 that grants freely
+-- one set of the cache, cycle by cycle
 
 const
   -- 1: misses, evictions and refills; 2: store commits; 3: draining once the core stops
