@@ -35,9 +35,11 @@ from commit `7edf2e9`.
 | Static IR drop | 1.5% per level | not measured | open |
 | Routing, DRC, LVS, timing with parasitics | sign-off | not run | open |
 
-The protocol models (`make model`) pass at their four configurations (`doc/models.rst` gives states and times); the
-fault runs, one for each fix switched off, are defined but their results are not all recorded yet, and two of the
-models' decisions (wake-up timing, what an eviction waits for) still differ from the RTL as built.
+The protocol models (`make model`, outside CI, about 50 minutes) pass at their four configurations, and each of the
+18 runs with a fix switched off fails on the check it protects (`doc/models.rst`). Rules that the models found are
+not yet checked against the specification and the RTL: a probe's upgrade allocated while another miss chooses its
+victim, the way-disable mask used at victim choice, the allocation count, and two timing decisions (wake-up, what an
+eviction waits for) that differ from the RTL as built.
 
 What is open, with its reason, is listed in `signoff/pending` and in the run records under `runs/`. The top's mutant
 draw catches 26 of 30 and 19 of 20, the way's passes; the survivors and their reasons are in `doc/verification.rst`.
