@@ -121,9 +121,11 @@ and the system resets the block's core domain together with it.
 Scan
 ----
 
-The block has ``4 x WAYS + 8`` scan chains, 40 with eight ways, on ``scan_in`` and ``scan_out``. Chains ``4w`` to
-``4w+3`` run through way ``w``, the next seven through the top's core domain and the last one through its fabric
-domain. ``scan_en`` is the shift enable and the test enable of every clock gate. ``scan_mode`` takes both resets
+The block has ``2 x WAYS + 13`` scan chains, 29 with eight ways, on ``scan_in`` and ``scan_out``. Chain ``4w + k``
+(``w`` below ``WAYS/2``) runs through chain ``k`` of way ``w`` in the lower row and then chain ``k`` of way
+``w + WAYS/2`` above it, since the two face each other across the channel. The next twelve chains run through the
+top's core domain and the last one through its fabric domain. No chain is longer than about 800 flops.
+``scan_en`` is the shift enable and the test enable of every clock gate. ``scan_mode`` takes both resets
 straight from their pins. The reset and handshake synchronizers are not on the chains. In functional mode,
 ``scan_en`` and ``scan_mode`` are tied low.
 

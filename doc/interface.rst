@@ -71,7 +71,7 @@ The numbers below are given here once. The sections that follow refer to them by
      - core-clock cycles, starting with the refill's tag write
    * - tag write to wake-up pulse at the pins
      - 4
-     - core-clock cycles, at most
+     - core-clock cycles
    * - tag sweep after the core reset
      - 64
      - core-clock cycles
@@ -141,7 +141,7 @@ Clocks, resets and scan
      - in
      - ``SCAN_CHAINS``
      - scan
-     - Chain inputs. ``SCAN_CHAINS`` is ``4*WAYS + 8`` (40 for eight ways).
+     - Chain inputs. ``SCAN_CHAINS`` is ``2*WAYS + 13`` (29 for eight ways).
    * - ``scan_out``
      - out
      - ``SCAN_CHAINS``
@@ -625,8 +625,10 @@ all ways and answers as follows.
      - none. A probe never merges into a shared request.
 
 A probe is also replayed when it needs a new MSHR and none can take it, when it hits a reserved way, when it matches an
-MSHR in its retire window, and when its line is still in the writeback buffer. After a miss, the core waits for the
-wake-up of the MSHR given and probes again. A killed probe allocates nothing.
+MSHR in its retire window, and when its line is still in the writeback buffer. A reserved way includes the victim that
+is chosen in the probe's own ``s3`` for a miss accepted one cycle before the probe, so a probe that finds its line in S
+or O in that way is replayed and allocates no upgrade. After a miss, the core waits for the wake-up of the MSHR given
+and probes again. A killed probe allocates nothing.
 
 ``pr_ready`` is low, apart from reset, the sweep and the mask fetch, in the cycle before each use of the probe tag copy
 by something other than a probe: a store commit's tag read, a store's E to M write, an eviction's tag read and a
@@ -675,26 +677,44 @@ An MSHR is one of three kinds. A load miss allocates a shared request. A probe m
 unique request. A probe that finds its line in S or O allocates an upgrade, which is a unique request for the line in
 its own way.
 
-A miss on an absent line also needs a victim way, which is chosen at allocation. The eligible ways of a set are
-those that are enabled, are not the victim of an outstanding MSHR, do not hold an outstanding upgrade, and have not
-been written by a refill's tag write within the exclusion time (see the numbers table). A miss is allocated when the
-MSHR file has a free entry, its set has no outstanding MSHR and the set has an eligible way. It is replayed when the
-file is full or the set has no eligible way. When its set already has outstanding MSHRs and still has an eligible way,
-it is allocated or replayed, and either is correct. An upgrade needs no victim and is allocated whenever an entry is
-free.
+A miss on an absent line also needs a victim way. The miss is allocated in its ``s3``, and its victim is chosen in its
+``s4``. Both decisions take the set's eligible ways as they stand in the miss's ``s2``. A way is eligible when it is
+enabled in the way-disable mask that the core holds in that cycle, is not the way of an MSHR of the set (the victim of
+a miss or the line of an upgrade), and has not been written by a refill's tag write within the exclusion time (see the
+numbers table). The MSHRs whose ways are known in that cycle are those allocated for lookups accepted at least three
+cycles before the miss. Each MSHR of the set allocated for a lookup accepted one or two cycles before the miss, of any
+kind, counts as taking one more eligible way. A miss is allocated when the MSHR file has a free entry and the set's
+eligible ways outnumber these recent MSHRs, and it is replayed otherwise. For example, with one enabled way, a miss is
+replayed when a miss of another line of the set was allocated for a lookup accepted one or two cycles earlier, even
+before that MSHR's victim is known. An upgrade needs no victim and is allocated whenever an entry is free.
 
-The victim is an invalid eligible way when the set has one. Otherwise it is chosen among the eligible ways by a
-pseudo-LRU tree of seven bits a set. Which invalid way, and which way the pseudo-LRU order picks, is not part of this
-specification. From its allocation until its refill writes the new tag, the victim way is reserved, and every lookup
-and store that hits it is replayed. A way with an outstanding upgrade is never chosen as a victim. Because the wake-up
-pulse follows the refill's tag write within the bound in the numbers table, a load or probe of the refilled line that
-is accepted in the cycle of the pulse or in the eight cycles after it neither misses nor hits a reserved way.
+The victim is an eligible way that no recent MSHR has taken, and an invalid one when the set has one. Otherwise it
+is chosen by a pseudo-LRU tree of seven bits a set. Which invalid way, and which way the pseudo-LRU order picks, is not
+part of this specification. The allocation count and the choice use the same mask, so a miss always finds a victim,
+even when a new mask reaches the core between its ``s2`` and its ``s4``. A way with an outstanding upgrade is never
+chosen as a victim.
+
+From its choice until its refill writes the new tag, the victim way is reserved, and every lookup and store that hits it
+is replayed. A lookup sees the reservation from its own ``s3`` when that is the miss's ``s4`` or later, which holds for
+every lookup accepted one cycle or more after the miss, and still sees it in its ``s3`` when it read the tags before
+the tag write. A store sees it when its compare is in the miss's ``s5`` or later. Because the wake-up pulse follows the
+refill's tag write by the delay in the numbers table, a load or probe of the refilled line that is accepted in the
+cycle of the pulse or in the eight cycles after it neither misses nor hits a reserved way.
 
 A valid victim is evicted. A clean victim (S or E) leaves nothing. A dirty victim (M or O) is read into the writeback
-buffer and leaves on the writeback channel. The refill of a line is written once its victim's eviction is done. Beat 0
-and beat 1 are written in two consecutive cycles, and the tag and granted state are then written to all tag copies of
-the way. The MSHR's retire window starts with that tag write. The MSHR retires once every lookup that read the tags
-before the tag write has passed ``s3``, and the wake-up pulse follows.
+buffer and leaves on the writeback channel. The eviction reads the victim's tag and state only once every store that
+compared before the reservation and found the victim line in E or M has written its word and its state, so such a
+store is always carried by the eviction. The eviction waits for no other store, in particular not for a store that is
+replayed because of the reservation. The refill of a line is written once its victim's eviction is done. Beat 0 and
+beat 1 are written in two consecutive cycles, and the tag and granted state are then written to all tag copies of the
+way. The MSHR retires once every lookup that read the tags before the tag write has passed ``s3``, and the wake-up
+pulse follows.
+
+The retire window is seen at the pins as follows, where ``W`` is the cycle of the wake-up pulse and the tag write is
+in ``W-4``. The load ports and the probe port accept nothing in ``W-5``. A load or probe of the line accepted in
+``W-7`` or ``W-6`` that misses the line, or for a probe finds it without write permission, is replayed. One accepted
+in ``W-8`` or earlier merges into the MSHR under the rules of its kind, and one accepted in ``W-4`` or later sees the
+new tag and state.
 
 For a shared request, the granted state (S, E, O or M) is written as given. For a unique request, L2 grants E or M and
 that state is written. For an upgrade, the data beats are written only if the held line is in S. A line held in O keeps
@@ -767,6 +787,13 @@ Requests that meet
      - One MSHR is allocated and both get a miss with its id. For a load and a probe, the MSHR is a unique request.
    * - Two misses to different new lines in one cycle
      - The first in the order probe, load port 0, load port 1 is allocated and the other is replayed.
+   * - Two misses to new lines of one set, accepted one or two cycles apart
+     - The second is allocated only when the set's eligible ways, counted as in the section on misses, outnumber its
+       recent MSHRs. With no other MSHR in the set it needs two eligible ways, and with one enabled way it is
+       replayed.
+   * - A miss, and one cycle later a probe of a line held in S or O in the same set
+     - The probe is replayed when the miss's victim is the probe's way, and allocates an upgrade otherwise. With one
+       enabled way holding the probed line, the probe is always replayed.
    * - A load and a store commit to one word
      - A load accepted after the store's acceptance cycle returns the new word or is replayed, never the old word. A
        load accepted in the store's acceptance cycle may see either. A store answered with replay changes nothing.

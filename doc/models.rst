@@ -85,21 +85,23 @@ The model takes these cycles. They are the ones the RTL must have, or the model 
      - ``s0`` accepted. ``s1`` tag copy, probe copy or bank read in every way; a load loses its bank to every user
        from the top. ``s2`` line address compared with the MSHRs and with every store in the queue, from registered
        state. ``s3`` hit, replay, merge or allocation; the MSHR allocated in the previous cycle is bypassed to the
-       compare. ``s4`` victim choice; probe answer at the pins. ``s5`` load answer at the pins.
+       compare, and a probe also sees the victim chosen in the same cycle. ``s4`` victim choice; probe answer at the
+       pins. ``s5`` load answer at the pins.
    * - store commit
      - Accepted, then issued once its read and write cycles are free. Read of the probe copy and of the word in every
        way two cycles after issue, at the earliest two cycles after acceptance. Compare in the next cycle, against
        permission and the reservations of that cycle. Merge four cycles later, with forwarding. Write, E to M state
        write and answer at the pins six cycles after the read.
    * - eviction
-     - Started when a writeback line is free and no store is in flight; the writeback line is reserved at the
-       start. Probe copy read two cycles later. If the victim is dirty, its two halves are read three and four
-       cycles after that.
+     - Started when a writeback line is free and no store that has passed its compare will still write the
+       victim's way; the writeback line is reserved at the start. Probe copy read two cycles later. If the victim is
+       dirty, its two halves are read three and four cycles after that.
    * - refill
      - Started, in the order the lines arrived, once both beats are in the buffer and the eviction is done. Beat 0
-       written two cycles later, beat 1 in the next cycle, then the tag and state. The retire window is the cycle of
-       the tag write and the one after. The MSHR retires at the end of it and the wake-up pulse is at the pins two
-       cycles after the tag write.
+       written two cycles later, beat 1 in the next cycle, then the tag and state. The retire window starts with
+       the tag write and lasts until the MSHR retires, three cycles after it. The wake-up pulse is at the pins four
+       cycles after the tag write. The victim's reservation covers lookups whose ``s3`` is in the cycle after the
+       tag write, since they read the tags before it.
    * - probe copy and banks
      - Every user other than a lookup books its cycles at least two cycles ahead: store read and write, eviction
        read, victim reads, refill writes and tag write. ``pr_ready`` is low in the cycle before every such use of the
@@ -154,23 +156,35 @@ Results
      - 200
      - pass
    * - pipeline model, misses
-     - 2,275,529
-     - 56
+     - 2,622,889
+     - 70
      - pass
    * - pipeline model, stores
-     - 4,412,153
-     - 99
+     - 5,321,644
+     - 123
      - pass
    * - pipeline model, draining
-     - 388,709
-     - 49
+     - 453,843
+     - 76
+     - pass
+   * - ``pipeline-recent`` (misses, exclusion off)
+     - 2,622,889
+     - 68
+     - pass
+   * - ``pipeline-retire-window`` (misses, window off)
+     - 2,622,889
+     - 65
      - pass
 
 Times are on two threads of the shared build machine and include the liveness proof. Generating the C of the
-pipeline model takes about two minutes more for each run, and the whole target about 50 minutes.
+pipeline model takes about two minutes more for each run, and the whole target about 50 minutes. The pipeline figures
+are those of the model aligned with the RTL (see Decisions and the RTL). The message model was not changed, and its
+figures are from its earlier run.
 
-Every rule switched off fails as follows. A step is a message or a cycle, and the steps of a liveness failure lead to
-a state from which the model cannot drain.
+Every rule switched off fails as follows, except the refilled way's exclusion and the retire window, whose runs
+(``pipeline-recent``, ``pipeline-retire-window``) pass with the RTL's retire timing and are kept as runs that must
+pass. A step is a message or a cycle, and the steps of a liveness failure lead to a state from which the model cannot
+drain.
 
 .. list-table::
    :header-rows: 1
@@ -206,52 +220,44 @@ a state from which the model cannot drain.
      - 46
    * - ``pipeline-upgrade-owned``
      - a clean line matches L2
-     - 26
-     - 168,531
+     - 29
+     - 369,173
    * - ``pipeline-alloc-bypass``
      - a line has at most one entry
-     - 7
-     - 40
-   * - ``pipeline-retire-window``
-     - a load miss is answered after its entry retired
-     - 14
-     - 7,529
-   * - ``pipeline-recent``
-     - no dirty data is lost
-     - 20
-     - 117,972
+     - 9
+     - 65
    * - ``pipeline-mask``
      - an allocated miss finds no victim
-     - 9
-     - 1,892
+     - 10
+     - 340
    * - ``pipeline-upgrade-choosing``
      - no dirty data is lost
-     - 32
-     - 281,044
+     - 34
+     - 390,703
    * - ``pipeline-alloc-count``
      - an allocated miss finds no victim
      - 9
-     - 1,942
+     - 76
    * - ``pipeline-replay-younger``
      - a younger store is written while an older one waits for replay
-     - 44
-     - 1,309,209
+     - 49
+     - 752,259
    * - ``pipeline-store-forward``
      - a store write loses an earlier store
-     - 34
-     - 782,580
+     - 46
+     - 166,701
    * - ``pipeline-load-after-store``
      - a load misses a store accepted before it
-     - 29
-     - 419,380
+     - 28
+     - 1,650,949
    * - ``pipeline-evict-after-store``
      - no dirty data is lost
-     - 33
-     - 787,276
+     - 50
+     - 220,585
    * - ``pipeline-store-retry``
      - everything drains once the core is quiet
-     - 24
-     - 300,902
+     - 34
+     - 357,789
 
 Decisions
 ---------
@@ -274,28 +280,33 @@ These decisions were made to close the models, and the specification must state 
        half-received victim with the rest of its state. L2 must have forgotten the cache before the link rises.
      - ``messages-link-drop``
    * - D3
-     - A miss is allocated only while its set has fewer outstanding MSHRs of every kind, the one allocated in the
-       previous cycle included, than enabled ways outside their exclusion time. An upgrade needs only a free entry.
-       A test of "the set has an eligible way" from registered state is not enough, because the victim of the
-       previous cycle's allocation is chosen in the same cycle.
+     - A miss is allocated only while its set has more eligible ways (enabled, outside their exclusion time and not
+       held by an MSHR whose way is known) than MSHRs still waiting for their victim choice, the one allocated in
+       the previous cycle included. An upgrade needs only a free entry. A test of "the set has an eligible way"
+       from registered state is not enough, because the victim of the previous cycle's allocation is chosen in the
+       same cycle.
      - ``pipeline-alloc-count``, ``messages-alloc-count``
    * - D4
      - The victim is chosen in ``s4`` with the way-disable mask of the allocation's ``s3``.
      - ``pipeline-mask``
    * - D5
-     - An upgrade is not allocated, and its probe is replayed, in a cycle in which a victim is being chosen, since
-       that choice cannot see the new upgrade.
+     - A probe whose way is the victim chosen in the cycle of its ``s3`` is replayed and allocates no upgrade, since
+       that choice cannot see the new upgrade. An upgrade of any other way is allocated.
      - ``pipeline-upgrade-choosing``
    * - D6
      - A way written by a refill's tag write stays out of victim choice and out of the allocation count for at least
-       the cycle after the tag write. With the count of D3 this keeps a miss that read the valid vector before the
-       tag write from taking the refilled way as invalid. The specification's 16 cycles cover it.
-     - ``pipeline-recent``
+       the cycle after the tag write, so that a miss that read the valid vector before the tag write cannot take the
+       refilled way as invalid. With the retire timing of D7 the MSHR keeps its own way out of choice until it
+       retires, which covers this case. The specification's 16 cycles remain, against two lines of one enabled way
+       evicting each other, which the model does not check.
+     - not needed in the model: ``pipeline-recent`` passes
    * - D7
-     - The retire window is the cycle of the tag write and the one after, the MSHR retires at its end, and the
-       wake-up pulse is at the pins two cycles after the tag write. A lookup whose ``s3`` falls in the window is
-       replayed.
-     - ``pipeline-retire-window``
+     - The retire window starts with the tag write, the MSHR retires three cycles later, and the wake-up pulse is at
+       the pins four cycles after the tag write. A lookup whose ``s3`` falls in the window is replayed. With this
+       timing a lookup that merged in the window would still be answered before the pulse, and a lookup that reads
+       the tags after the tag write hits, so the window is not needed in the model. The RTL has it and the
+       specification states it.
+     - not needed in the model: ``pipeline-retire-window`` passes
    * - D8
      - The ``s2`` compare uses registered MSHR state, and ``s3`` also compares with the MSHR allocated in the
        previous cycle.
@@ -305,8 +316,10 @@ These decisions were made to close the models, and the specification must state 
        into it. For different lines the probe is allocated first.
      - pipeline model, as specified
    * - D10
-     - A store checks permission and reservation in its compare cycle. An eviction starts only when no store is in
-       flight, so a store that compared before the reservation writes before the eviction reads the probe copy.
+     - A store checks permission and reservation in its compare cycle. An eviction starts only when no store that
+       has passed its compare will still write the victim's way, so a store that compared before the reservation
+       writes before the eviction reads the probe copy. A store that compares later is replayed and is not waited
+       for.
      - ``pipeline-evict-after-store``
    * - D11
      - A store keeps its merged word and check entry for younger stores to the same set, bank and way for four
@@ -331,17 +344,71 @@ These decisions were made to close the models, and the specification must state 
      - L2 is assumed to drop its copy of a line when it grants O or M, so every dirty line is owned by the cache.
      - both models, where it is assumed
 
-With the timing above, two rules are never needed, and the models pass with them switched off: a load hit on a
+With the timing above, four rules are never needed, and the models pass with them switched off: a load hit on a
 reserved way would return correct data, since the refill's beat writes take the bank and ``ld0_ready`` drops before
-the tag write; and in the pipeline model with two lines no upgrade's way can be another miss's victim. Both rules
-stay in the specification.
+the tag write; in the pipeline model with two lines no upgrade's way can be another miss's victim; the exclusion of a
+refilled way (D6); and the retire window (D7). All four stay in the specification and in the RTL.
+
+Decisions and the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the top was checked against the decisions that concern its pipeline. Where the RTL holds a decision in a
+form that differs from the model's, the model was changed to the RTL's form, and every pipeline run was repeated
+with it (see Results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Id
+     - In the RTL
+     - Model
+   * - D3
+     - Holds. In a lookup's ``s2`` the directory counts the set's ways that are enabled, outside their exclusion
+       time and not held by an MSHR, and allocates in ``s3`` only when they outnumber the set's MSHRs allocated in
+       the two cycles before, whose ways that count cannot see yet (``l1d_mshr_match``). An MSHR whose way is
+       disabled or recent is not counted twice, so the RTL allocates in a few cases that a plain count of MSHRs
+       would replay, and never without a way.
+     - aligned: eligible ways not held against MSHRs still choosing
+   * - D4
+     - Holds, one cycle earlier. The mask is sampled with the eligible ways in ``s2``, and that one sample decides
+       both the allocation count and the victim choice in ``s4``, which takes the registered candidates.
+     - unchanged, the same rule
+   * - D5
+     - Holds in a narrower form. In a probe's ``s3`` the victim chosen in the same cycle counts as reserved, so the
+       probe is replayed only when its way is that victim. An upgrade of another way is allocated, and the choices
+       of the next two cycles skip its way through the choice history (``l1d_victim_select``) until the directory
+       holds it.
+     - aligned to the RTL's form
+   * - D6
+     - Holds, with 16 cycles from the tag write. The MSHR keeps its way out of choice until it retires.
+     - unchanged
+   * - D7
+     - Differed. Merges stop with the tag write, the MSHR retires three cycles later and the wake-up pulse is four
+       cycles after the tag write (``l1d_mshr_dir``).
+     - aligned to the RTL
+   * - D10
+     - Differed. The eviction waits only for stores of its set and way that have passed the reservation check and
+       will write, in the store stages from the permission check to the write (``l1d_slot_sched``). A store that
+       checks later finds the way reserved, because the eviction can start no earlier than four cycles after its
+       victim is chosen, and is replayed.
+     - aligned to the RTL
+
+In D7 and D10 the model follows the RTL rather than the reverse. The four-cycle wake-up is within the interface
+specification's numbers, and a shorter one would only save two cycles of miss latency that no requirement asks for,
+while moving the retire of every MSHR against the exclusion table that follows it. The narrower wait of D10 keeps
+the store response bound. A wait for every store of the set, with the set's queued stores in turn held while the
+eviction waited, delayed store responses past that bound in the testbench's random and one-set runs. D3 and D5 were
+aligned as well, since the model's rules were broader than the RTL's and the model must check the rule that the RTL
+implements.
 
 Counterexamples
 ---------------
 
 Each case below is the trace of a rule switched off, shortened to the steps that matter. Lines ``A``, ``B`` and
 ``C`` are lines of one set. A case with one enabled way uses a way-disable mask that leaves one way of the set
-enabled. Cycle numbers are counted from the first request of the case.
+enabled. Cycle numbers are counted from the first request of the case. The retire window and the refilled way's
+exclusion have no case, since the model finds none with the RTL's retire timing.
 
 .. list-table::
    :header-rows: 1
@@ -382,21 +449,11 @@ enabled. Cycle numbers are counted from the first request of the case.
      - Without it, the load allocates a shared request in cycle 3 and the probe, whose ``s2`` compare missed it,
        allocates a unique request in cycle 4. With it, the probe is replayed, since it never merges into a shared
        request. The reverse order (probe first) makes the load merge into the unique request.
-   * - miss answered after its wake-up (``pipeline-retire-window``)
-     - Load ``A`` misses, granted S. A second load of ``A`` whose ``s3`` falls in the cycle of the refill's tag write.
-     - Without it, the second load merges, and its answer comes with or after the wake-up pulse, so the core waits
-       forever. With it, the load is replayed. The testbench sends the second load in every cycle around the tag
-       write.
-   * - refilled way taken as invalid (``pipeline-recent``)
-     - Two enabled ways, both invalid. Load ``A`` misses, L2 grants O. Load ``B`` accepted so that its ``s1`` falls
-       in the cycle of ``A``'s second beat write.
-     - Without it, ``B`` sees ``A``'s way as invalid, takes it without eviction and overwrites the dirty ``A``. With
-       it, ``B`` is replayed or takes another way.
    * - mask written between allocation and victim choice (``pipeline-mask``)
-     - Two enabled ways, both invalid. Load ``B`` in cycle 0, probe ``A`` in cycle 1, and a mask that disables the
-       second way reaching the core in cycle 5.
-     - Without it, the probe's miss was allocated with two ways enabled and finds no victim in ``s4``. With it, it
-       takes the second way, which the new mask then keeps out of later allocations.
+     - Two enabled ways, both invalid. Probe ``A`` in cycle 0, load ``B`` in cycle 2, and a mask that disables the
+       second way reaching the core in cycle 6.
+     - Without it, the load's miss was allocated with the second way enabled and finds no victim in ``s4``. With it,
+       it takes the second way, which the new mask then keeps out of later allocations.
    * - upgrade during a victim choice (``pipeline-upgrade-choosing``)
      - One enabled way, ``A`` in it in S. Load ``B`` in cycle 0, probe ``A`` in cycle 1.
      - Without it, ``B``'s victim is ``A``'s way and the probe allocates an upgrade of ``A`` in the same cycle. The
@@ -420,14 +477,14 @@ enabled. Cycle numbers are counted from the first request of the case.
      - Without it, the load reads in cycle 7, before the store writes in cycle 8, and returns the old word. With it, the load is
        replayed. The testbench sends the load in every cycle from 1 to 10 after the store.
    * - store against an eviction (``pipeline-evict-after-store``)
-     - One enabled way, ``A`` in E. Store to ``A`` and load of ``B`` in the same cycle.
+     - One enabled way, ``A`` in E. Store to ``A`` and a miss of ``B`` (load or probe) in the same cycle.
      - Without it, the eviction of ``A`` reads the probe copy before the store writes, sees E and leaves nothing, and
        ``B``'s refill overwrites the stored data. With it, the eviction waits for the store, reads M and writes
        ``A`` back. The testbench moves the load from four cycles before the store to seven after.
    * - store retried forever (``pipeline-store-retry``)
-     - One enabled way. Load ``B`` misses (shared request, granted M). Store ``S1`` to ``B``: its probe merges into
-       the shared request and ``S1`` is sent after the wake-up. Store ``S2`` to ``A``: its probe's miss takes ``B``'s
-       way, and ``S1`` compares on the reserved way and is replayed.
+     - One enabled way. Store ``S1`` to ``B``: its probe misses, ``B`` is refilled in E, and ``S1`` is sent after
+       the wake-up. Store ``S2`` to ``A``: its probe's miss takes ``B``'s way, and ``S1`` compares on the reserved
+       way and is replayed. A probe of ``B`` that merges into a shared request of a load leads to the same end.
      - Without it, the core sends ``S1`` again after each replay, nothing requests ``B`` once it is evicted, and the
-       stores never commit. With it, the first probe of ``B`` is replayed while the shared request is outstanding,
-       and after the store replay the core probes ``B`` until it hits, which allocates a unique request.
+       stores never commit. With it, after the store replay the core probes ``B`` until it hits, which allocates a
+       unique request, and a probe that meets a shared request for its line is replayed rather than merged.

@@ -83,7 +83,7 @@ type
     beats: 0..2;
     grant: grant_t;
     data: word_t;
-    stage: 0..5;
+    stage: 0..7;
   end;
 
   eviction_t: record
@@ -246,10 +246,20 @@ var
 
 -- tables
 
+-- a reservation lasts until every lookup that read the tags before the refill's tag write has passed s3
 function reserved(var x: machine_t; w: way_t): boolean;
 begin
   return exists m: mshr_t do
-    x.mshrs[m].valid & x.mshrs[m].kind != UPGRADE & x.mshrs[m].victim != V_CHOOSE & x.mshrs[m].way = w
+    x.mshrs[m].valid & x.mshrs[m].kind != UPGRADE & x.mshrs[m].victim != V_CHOOSE & x.mshrs[m].way = w &
+    x.mshrs[m].stage <= 5
+  end;
+end;
+
+-- the victim chosen in this cycle
+function chosen_now(var n: machine_t; var o: machine_t; w: way_t): boolean;
+begin
+  return exists m: mshr_t do
+    o.mshrs[m].valid & o.mshrs[m].victim = V_CHOOSE & n.mshrs[m].way = w
   end;
 end;
 
@@ -270,16 +280,6 @@ begin
   return exists e: wb_t do x.wb[e].valid & !isundefined(x.wb[e].line) & x.wb[e].line = l end;
 end;
 
-function mshr_count(var x: machine_t): mshr_count_t;
-var n: mshr_count_t;
-begin
-  n := 0;
-  for m: mshr_t do
-    if x.mshrs[m].valid then n := n + 1; end;
-  end;
-  return n;
-end;
-
 procedure free_mshr(var x: machine_t; var found: boolean; var f: mshr_t);
 begin
   found := false;
@@ -291,21 +291,37 @@ begin
   end;
 end;
 
+-- a way is held by an entry once the entry's way is known
+function held(var x: machine_t; w: way_t): boolean;
+begin
+  return exists m: mshr_t do x.mshrs[m].valid & x.mshrs[m].victim != V_CHOOSE & x.mshrs[m].way = w end;
+end;
+
 function eligible_count(var x: machine_t): 0..WAYS;
 var n: 0..WAYS;
 begin
   n := 0;
   for w: way_t do
-    if !x.disabled[w] & (!FIX_RECENT | x.recent[w] = 0) then n := n + 1; end;
+    if !x.disabled[w] & (!FIX_RECENT | x.recent[w] = 0) & !held(x, w) then n := n + 1; end;
   end;
   return n;
 end;
 
--- a miss is allocated only while the set has fewer entries than enabled ways out of their exclusion time
+function choosing_count(var x: machine_t): mshr_count_t;
+var n: mshr_count_t;
+begin
+  n := 0;
+  for m: mshr_t do
+    if x.mshrs[m].valid & x.mshrs[m].victim = V_CHOOSE then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- a miss is allocated only while the set has more eligible ways than entries still choosing their victim
 function room_for_miss(var x: machine_t): boolean;
 begin
   if FIX_ALLOC_COUNT then
-    return mshr_count(x) < eligible_count(x);
+    return choosing_count(x) < eligible_count(x);
   end;
   return exists w: way_t do
     !x.disabled[w] & (!FIX_RECENT | x.recent[w] = 0) & !reserved(x, w) & !upgrading(x, w)
@@ -788,7 +804,7 @@ begin
           n.recent[w] := RECENT;
           pop_order(n);
       end;
-      if o.mshrs[m].stage = 5 then
+      if o.mshrs[m].stage = 7 then
         clear_mshr(n, m);
         n.wake.valid := true;
         n.wake.mshr := m;
@@ -835,7 +851,7 @@ begin
       if found then
         if !in_window(o, m) then
           -- the answer is at the pins two cycles later and must come before the wake-up
-          assert o.mshrs[m].stage < 4 "a load miss is answered after its entry retired";
+          assert o.mshrs[m].stage < 6 "a load miss is answered after its entry retired";
         end;
       elsif !in_wb(o, o.ld3.line) then
         want_load := true;
@@ -844,7 +860,8 @@ begin
   end;
 
   if o.pr3.valid then
-    if o.pr3.hit & reserved(o, o.pr3.way) then
+    if o.pr3.hit & (reserved(o, o.pr3.way) |
+                    (FIX_NO_UPGRADE_WHILE_CHOOSING & chosen_now(n, o, o.pr3.way))) then
       probe_answer := A_REPLAY;
     elsif o.pr3.hit & (o.pr3.state = E | o.pr3.state = M) then
       probe_answer := A_HIT;
@@ -855,17 +872,13 @@ begin
         if (FIX_STORE_RETRY & o.mshrs[m].kind = SHARED) | in_window(o, m) then
           probe_answer := A_REPLAY;
         else
-          assert o.mshrs[m].stage < 5 "a probe miss is answered after its entry retired";
+          assert o.mshrs[m].stage < 7 "a probe miss is answered after its entry retired";
           probe_answer := A_MISS;
           probe_mshr := m;
         end;
       elsif o.pr3.hit then
-        -- a victim chosen in this cycle cannot yet see the new upgrade, so the probe waits
-        if !(FIX_NO_UPGRADE_WHILE_CHOOSING &
-             exists k: mshr_t do o.mshrs[k].valid & o.mshrs[k].victim = V_CHOOSE end) then
-          want_probe := true;
-          probe_kind := UPGRADE;
-        end;
+        want_probe := true;
+        probe_kind := UPGRADE;
       elsif !in_wb(o, o.pr3.line) then
         want_probe := true;
         probe_kind := UNIQUE;
@@ -1066,7 +1079,9 @@ begin
       w := n.mshrs[m].way;
       ok := !pc_use(n, 2) & !bank_use(n, w, 5) & !bank_use(n, w, 6);
       if FIX_EVICT_AFTER_STORE then
-        ok := ok & !exists i: slot_t do i < n.sq_count & n.sq[i].stage > 0 end;
+        ok := ok & !exists i: slot_t do
+                      i < n.sq_count & n.sq[i].stage >= 4 & n.sq[i].write & n.sq[i].way = w
+                    end;
       end;
       if ok then
         n.ev.active := true;

@@ -34,8 +34,6 @@ $(eval $(call model_run,messages-wb-hold,l1d_messages,$(call model_set,FIX_WB_HO
 $(eval $(call model_run,messages-link-drop,l1d_messages,$(call model_set,FIX_LINK_DROP,false),beat 0 for an id with no request outstanding))
 $(eval $(call model_run,pipeline-upgrade-owned,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_UPGRADE_OWNED,false),a clean line matches L2))
 $(eval $(call model_run,pipeline-alloc-bypass,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_ALLOC_BYPASS,false),a line has at most one entry))
-$(eval $(call model_run,pipeline-retire-window,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_RETIRE_WINDOW,false),a load miss is answered after its entry retired))
-$(eval $(call model_run,pipeline-recent,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_RECENT,false),no dirty data is lost))
 $(eval $(call model_run,pipeline-mask,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_MASK_AT_ALLOCATION,false),an allocated miss finds no victim))
 $(eval $(call model_run,pipeline-upgrade-choosing,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_NO_UPGRADE_WHILE_CHOOSING,false),no dirty data is lost))
 $(eval $(call model_run,pipeline-alloc-count,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_ALLOC_COUNT,false),an allocated miss finds no victim))
@@ -44,6 +42,11 @@ $(eval $(call model_run,pipeline-store-forward,l1d_pipeline,$(call model_set,CON
 $(eval $(call model_run,pipeline-load-after-store,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_LOAD_AFTER_STORE,false),a load misses a store accepted before it))
 $(eval $(call model_run,pipeline-evict-after-store,l1d_pipeline,$(call model_set,CONFIG,2) $(call model_set,FIX_EVICT_AFTER_STORE,false),no dirty data is lost))
 $(eval $(call model_run,pipeline-store-retry,l1d_pipeline,$(call model_set,CONFIG,3) $(call model_set,FIX_STORE_RETRY,false),everything drains once the core is quiet))
+
+# rules the model shows are not needed with the RTL's retire timing: the MSHR keeps its way until it retires,
+# and a merge made just before the tag write is answered before the wake-up
+$(eval $(call model_run,pipeline-recent,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_RECENT,false),pass))
+$(eval $(call model_run,pipeline-retire-window,l1d_pipeline,$(call model_set,CONFIG,1) $(call model_set,FIX_RETIRE_WINDOW,false),pass))
 
 # one run at a time, since each takes the two threads; every run is tried before the result
 model:

@@ -2,7 +2,7 @@ module l1d_cache
   import l1d_pkg::*;
 #(
   parameter int WAYS = 8,
-  parameter int SCAN_CHAINS = WAYS * WAY_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + 1
+  parameter int SCAN_CHAINS = WAYS / 2 * WAY_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + 1
 ) (
   // core clock and reset
   input  logic                      clk,
@@ -111,7 +111,8 @@ module l1d_cache
   output logic [SCAN_CHAINS-1:0]    scan_out
 );
 
-  localparam int TOP_CHAINS = SCAN_CHAINS - WAYS * WAY_SCAN_CHAINS;
+  localparam int WAY_CHAINS = WAYS / 2 * WAY_SCAN_CHAINS;
+  localparam int TOP_CHAINS = SCAN_CHAINS - WAY_CHAINS;
 
   // reset, configuration and registers
   logic                                   core_rst_n;
@@ -311,6 +312,8 @@ module l1d_cache
   logic [2:0]                             evict_error_way;
 
   logic [TOP_CHAINS-1:0]                  unused_scan_in;
+  logic [WAYS-1:0][WAY_SCAN_CHAINS-1:0]   way_scan_in;
+  logic [WAYS-1:0][WAY_SCAN_CHAINS-1:0]   way_scan_out;
 
   // fabric side, reset synchronizers
   l1d_ctrl #(
@@ -357,8 +360,8 @@ module l1d_cache
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
-      .scan_in        (scan_in[WAY_SCAN_CHAINS*w +: WAY_SCAN_CHAINS]),
-      .scan_out       (scan_out[WAY_SCAN_CHAINS*w +: WAY_SCAN_CHAINS]),
+      .scan_in        (way_scan_in[w]),
+      .scan_out       (way_scan_out[w]),
       .lk0_valid      (lk0_valid),
       .lk0_idx        (lk0_idx),
       .lk0_ptag       (lk0_ptag),
@@ -414,9 +417,16 @@ module l1d_cache
     );
   end
 
+  // way chains joined across the channel: way w of the lower row, then way w + WAYS/2 above it
+  for (genvar w = 0; w < WAYS / 2; w++) begin : g_way_chain
+    assign way_scan_in[w] = scan_in[WAY_SCAN_CHAINS*w +: WAY_SCAN_CHAINS];
+    assign way_scan_in[w + WAYS/2] = way_scan_out[w];
+    assign scan_out[WAY_SCAN_CHAINS*w +: WAY_SCAN_CHAINS] = way_scan_out[w + WAYS/2];
+  end
+
   // the top's own chains are stitched at scan insertion
-  assign scan_out[SCAN_CHAINS-1:WAYS*WAY_SCAN_CHAINS] = '0;
-  assign unused_scan_in = scan_in[SCAN_CHAINS-1:WAYS*WAY_SCAN_CHAINS];
+  assign scan_out[SCAN_CHAINS-1:WAY_CHAINS] = '0;
+  assign unused_scan_in = scan_in[SCAN_CHAINS-1:WAY_CHAINS];
 
   // the register keeps eight disable bits whatever the number of ways
   if (WAYS < 8) begin : g_fewer_ways

@@ -16,7 +16,7 @@ package l1d_pkg;
 
   // scan chains of one way, and of the top
   localparam int WAY_SCAN_CHAINS = 4;
-  localparam int TOP_CORE_SCAN_CHAINS = 7;
+  localparam int TOP_CORE_SCAN_CHAINS = 12;
 
   // MOESI encoding held in the probe tag copy
   localparam logic [2:0] STATE_I = 3'd0;
