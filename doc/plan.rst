@@ -633,7 +633,14 @@ The way partition's own budgets follow from the stage table. Way inputs come fro
 so the top keeps 650 ps of the cycle for clock to output and the broadcast, and the way has 491 ps from its pin to
 its registers and SRAM pins. Way outputs leave way flops and cross the channel to a register in a top column, so the
 top keeps 705 ps, and the way has 436 ps for clock to output and the wire to its north edge. In the way's
-constraints, every input therefore has an input delay of 650 ps and every output an output delay of 705 ps. Flat
+constraints, every input therefore has an input delay of 650 ps and every output an output delay of 705 ps.
+
+The physical tags (``lk0_ptag``, ``lk1_ptag`` and ``pc_ptag``) and the reset (``rst_n``) are the exceptions. In the
+way the tags feed the tag compare, whose hit gates 72 data bits ahead of the s2 registers, and the reset fans out to
+the synchronous reset of every flop. After the clock tree the tag path missed its 491 ps by 52 ps at SS (probe
+way-cts-2), and after global routing the reset path missed by 46 ps (run way-route-3). In the top both leave a
+register in the west column or the reset synchronizer and only cross the channel, and every bus had over 190 ps of
+slack in the first flat timing at placement. They therefore arrive at 550 ps, and the way has 591 ps for them. Flat
 timing across both levels is the check of this split.
 
 Resets and scan

@@ -7,8 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 TOP_NUM_CORES ?= 4
 
-# the way's abstract
-TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base
+# the way's views: those of the routed way, or of the placed way for early runs
+TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/views
+TOP_WAY_GDS ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base/6_final.gds
 TOP_WAY_LEF ?= $(TOP_WAY_ABSTRACT)/l1d_way.lef
 TOP_WAY_LIB_SLOW ?= $(TOP_WAY_ABSTRACT)/l1d_way_slow.lib
 TOP_WAY_LIB_TYP ?= $(TOP_WAY_ABSTRACT)/l1d_way_typ.lib
@@ -23,13 +24,16 @@ TOP_RTL ?= $(filter-out $(wildcard $(TOP_ROOT)/rtl/l1d_way*.sv $(TOP_ROOT)/rtl/l
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' \
-  WAY_LEF=$(TOP_WAY_LEF) WAY_LIB_SLOW=$(TOP_WAY_LIB_SLOW) WAY_LIB_TYP=$(TOP_WAY_LIB_TYP) WAY_LIB_FAST=$(TOP_WAY_LIB_FAST)
+  WAY_LEF=$(TOP_WAY_LEF) WAY_LIB_SLOW=$(TOP_WAY_LIB_SLOW) WAY_LIB_TYP=$(TOP_WAY_LIB_TYP) WAY_LIB_FAST=$(TOP_WAY_LIB_FAST) \
+  WAY_GDS=$(TOP_WAY_GDS)
 
 TOP_SETTINGS = $(TOP_CONFIG) $(TOP_ROOT)/flow/l1d_cache/layer_rc.tcl \
   $(wildcard $(TOP_ROOT)/flow/constraints/l1d_cache_*.sdc) $(TOP_WAY_VIEWS)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/l1d_cache/,floorplan.tcl post_floorplan.tcl pins.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan.tcl
-TOP_PLACE_SCRIPTS = $(TOP_ROOT)/flow/l1d_cache/place.mk $(wildcard $(TOP_ROOT)/flow/l1d_cache/post_*place*.tcl)
+TOP_PLACE_SCRIPTS = $(TOP_ROOT)/flow/l1d_cache/place.mk $(wildcard $(TOP_ROOT)/flow/l1d_cache/post_*place*.tcl) \
+  $(TOP_ROOT)/flow/l1d_cache/chains.tcl \
+  $(TOP_ROOT)/flow/common/scan_stitch.tcl
 
 # A stage runs again only when the content of one of its inputs changes: its hash file is
 # rewritten only then, and the stage's database depends on that file's date alone.
@@ -69,6 +73,33 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
 	$(call top_stage,place,do-place)
+
+# clock tree, routing and the final database with its GDS
+TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl)
+TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl)
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_BUILD)/cts.hash: $(TOP_RESULTS)/3_place.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(TOP_CTS_SCRIPTS))
+
+$(TOP_BUILD)/route.hash: $(TOP_RESULTS)/4_cts.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
+
+$(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_route.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
+	$(call top_stage,cts,do-cts)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.hash
+	$(call top_stage,route,do-route)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
+	$(call top_stage,final,do-finish do-gds)
 
 .PHONY: top-place-report top-check-floorplan
 top-place-report: $(TOP_RESULTS)/3_place.odb

@@ -18,8 +18,16 @@ WAY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # stage inputs, hashed by content
 WAY_SYNTH_INPUTS = $(WAY_RTL) $(WAY_ROOT)/flow/l1d_way/config.mk $(WAY_ROOT)/flow/constraints/l1d_way_func.sdc
 WAY_FLOORPLAN_INPUTS = $(WAY_STAMPS)/synth $(wildcard $(WAY_ROOT)/flow/l1d_way/*.tcl) $(WAY_ROOT)/flow/common/scan.tcl
-WAY_PLACE_INPUTS = $(WAY_STAMPS)/floorplan $(WAY_ROOT)/flow/common/place_repair.tcl
+WAY_PLACE_INPUTS = $(WAY_STAMPS)/floorplan $(WAY_ROOT)/flow/common/place_repair.tcl \
+  $(WAY_ROOT)/flow/common/scan_stitch.tcl
 WAY_ABSTRACT_INPUTS = $(WAY_STAMPS)/place $(WAY_ROOT)/flow/common/abstract.tcl
+WAY_CTS_INPUTS = $(WAY_STAMPS)/place $(addprefix $(WAY_ROOT)/flow/common/,pre_cts.tcl post_cts.tcl sram_clock.tcl)
+WAY_ROUTE_INPUTS = $(WAY_STAMPS)/cts
+WAY_FINAL_INPUTS = $(WAY_STAMPS)/route
+WAY_VIEWS_INPUTS = $(WAY_STAMPS)/final $(WAY_ROOT)/flow/common/abstract.tcl
+
+# views of the routed way, which the top reads
+WAY_VIEWS = $(WAY_BUILD)/views
 
 # run a stage when the hash of its inputs differs from the one its last good run
 # left, or its result is gone
@@ -51,11 +59,33 @@ way-place: way-floorplan
 	$(call way_stage,place,$(WAY_PLACE_INPUTS),$(WAY_RESULTS)/3_place.odb,\
 	  $(WAY_ORFS) do-place)
 
+# views of the placed way, for the top's early runs
 way-abstract: way-place
 	$(call way_stage,abstract,$(WAY_ABSTRACT_INPUTS),$(WAY_RESULTS)/l1d_way_fast.lib,\
 	  for corner in slow typ fast; do \
-	    $(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/flow/common/abstract.tcl \
+	    $(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/flow/common/abstract.tcl L1D_VIEW_DIR=$(WAY_RESULTS) \
 	      CORNERS=$$corner ABSTRACT_SOURCE=3_place RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  done)
+
+.PHONY: way-cts way-route way-final way-views
+way-cts: way-place
+	$(call way_stage,cts,$(WAY_CTS_INPUTS),$(WAY_RESULTS)/4_cts.odb,\
+	  $(WAY_ORFS) do-cts)
+
+way-route: way-cts
+	$(call way_stage,route,$(WAY_ROUTE_INPUTS),$(WAY_RESULTS)/5_route.odb,\
+	  $(WAY_ORFS) do-route)
+
+way-final: way-route
+	$(call way_stage,final,$(WAY_FINAL_INPUTS),$(WAY_RESULTS)/6_final.gds,\
+	  $(WAY_ORFS) do-finish && $(WAY_ORFS) do-gds)
+
+# views of the routed way, one corner a session
+way-views: way-final
+	$(call way_stage,views,$(WAY_VIEWS_INPUTS),$(WAY_VIEWS)/l1d_way_fast.lib,\
+	  for corner in slow typ fast; do \
+	    $(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/flow/common/abstract.tcl L1D_VIEW_DIR=$(WAY_VIEWS) \
+	      CORNERS=$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	  done)
 
 # floorplan targets held on the placed way

@@ -9,9 +9,9 @@ gds = "build/flow/l1d_cache/results/asap7/l1d_cache/base/6_final.gds"
 
 [[macro]]
 name = "l1d_way"
-lef = "build/flow/l1d_way/results/asap7/l1d_way/base/l1d_way.lef"
+lef = "build/flow/l1d_way/views/l1d_way.lef"
 gds = "build/flow/l1d_way/results/asap7/l1d_way/base/6_final.gds"
-lib = { slow = "build/flow/l1d_way/results/asap7/l1d_way/base/l1d_way_slow.lib", typical = "build/flow/l1d_way/results/asap7/l1d_way/base/l1d_way_typ.lib", fast = "build/flow/l1d_way/results/asap7/l1d_way/base/l1d_way_fast.lib" }
+lib = { slow = "build/flow/l1d_way/views/l1d_way_slow.lib", typical = "build/flow/l1d_way/views/l1d_way_typ.lib", fast = "build/flow/l1d_way/views/l1d_way_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

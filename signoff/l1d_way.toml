@@ -26,7 +26,16 @@ sdc = ["flow/constraints/l1d_way_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/l1d_way_shift.sdc"]
 
-# port budgets of the partition, derived from the stage table in the plan
+# port budgets of the partition, derived from the stage table in the plan; the
+# physical tags and the reset first, since they cross only the channel in the top
+[[timing.port]]
+name = ["lk0_ptag*", "lk1_ptag*", "pc_ptag*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.705]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -29,5 +29,7 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set views $::env(L1D_VIEW_DIR)
+file mkdir $views
+write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(L1D_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Fakeram inputs need 50 ps of hold at every corner. The delay cells, which
+# the platform bars with its *xp* pattern, do that with a fifth of the
+# buffers, and the default cap of 20% more cells is still too low.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

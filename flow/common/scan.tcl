@@ -1,8 +1,10 @@
 # Replace every DFFHQNx<n> with SDFHx<n> of the same Vt, keeping the instance
 # name and its D, CLK and QN nets. Both flops capture D and drive its inverse
 # on QN, so function is unchanged while the scan enable is low. ASAP7 has no
-# scan flop with an asynchronous reset, so DFFASRHQN stays as it is. Scan
-# inputs are tied low until the chains are stitched.
+# scan flop with an asynchronous reset, so DFFASRHQN stays as it is. Until
+# the chains are stitched, each scan input is fed from its own flop's output:
+# tie cells there would be thousands of cells to remove again after
+# placement, one at a time.
 proc scan_swap_flops {enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -11,11 +13,6 @@ proc scan_swap_flops {enable_port} {
     error "scan: no port $enable_port"
   }
   set enable [$enable_term getNet]
-
-  lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
-  set tie [odb::dbInst_create $block [$db findMaster $tie_cell] scan_tie]
-  set tied [odb::dbNet_create $block scan_tie_low]
-  [$tie findITerm $tie_pin] connect $tied
 
   set swapped 0
   foreach inst [$block getInsts] {
@@ -37,8 +34,13 @@ proc scan_swap_flops {enable_port} {
         [$scan findITerm $pin] connect $net
       }
     }
+    if {[dict get $nets QN] eq "NULL"} {
+      set output [odb::dbNet_create $block "${name}_qn"]
+      [$scan findITerm QN] connect $output
+      dict set nets QN $output
+    }
     [$scan findITerm SE] connect $enable
-    [$scan findITerm SI] connect $tied
+    [$scan findITerm SI] connect [dict get $nets QN]
     incr swapped
   }
 
@@ -49,8 +51,4 @@ proc scan_swap_flops {enable_port} {
     }
   }
   puts "scan: $swapped flops swapped to SDFH, $left other flops left"
-
-  # one tie cell next to each scan input
-  set library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$tie_cell/$tie_pin
 }

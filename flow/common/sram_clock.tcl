@@ -1,8 +1,13 @@
-# The tree builder puts SRAM clock pins on a macro tree of their own, which
-# runs well ahead of the register tree and costs hold buffers. Their clock
-# pins are taken off before the tree is built. Each then gets a buffer of its
-# own beside its clock pin, a copy of the nearest register leaf buffer on the
-# same input net, so that it sees the leaf latency without loading the leaf.
+# The tree builder puts SRAM clock pins on a macro tree of their own and then
+# delays it to the latency of the gated register branches. SRAM inputs come
+# straight from the way's pins with a minimum input delay of zero, and need
+# 50 ps of hold, so a late SRAM clock cost about 100 ps of hold at FF that
+# no buffering could mend without breaking setup. The SRAM clock pins are
+# taken off before the tree is built, and each then gets a buffer of its
+# own beside its clock pin, fed from the output of the tree's first buffer.
+# The SRAMs so run about 60 ps ahead of the flops, which their inputs have
+# to spare for setup, and their 218 ps clock to output covers the hold of
+# the flops that they feed.
 
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -46,62 +51,83 @@ proc clock_tree_nets {root} {
   return $nets
 }
 
+# register clock pins below a net, through buffers, inverters and clock gates
+proc register_sinks_below {net} {
+  set nets [list $net]
+  set count 0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[is_register_clock $load]} {
+        incr count
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {$cell eq ""} continue
+      if {!([get_property $cell is_buffer] || [get_property $cell is_inverter]
+            || [string match ICG* [$master getName]])} continue
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+
 proc sram_clock_attach {} {
   set block [ord::get_db_block]
   set count 0
+  set sources [dict create]
   foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst sram_clock_net]
     if {$property eq "NULL"} continue
-    set root [$block findNet [$property getValue]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" || ![is_register_clock $iterm]} continue
-      lassign [$iterm getAvgXY] found x y
+    set root_name [$property getValue]
 
+    # the first buffer below the root that carries the register tree
+    if {![dict exists $sources $root_name]} {
+      set root [$block findNet $root_name]
       set best ""
-      set best_distance 0
-      foreach net [clock_tree_nets $root] {
-        set leaf 0
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] && [is_register_clock $load]} {
-            set leaf 1
-            break
-          }
-        }
-        if {!$leaf} continue
-        foreach driver [$net getITerms] {
-          if {![$driver isOutputSignal]} continue
-          lassign [[$driver getInst] getLocation] driver_x driver_y
-          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+      set best_sinks 0
+      foreach load [$root getITerms] {
+        if {![$load isInputSignal]} continue
+        foreach output [[$load getInst] getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set sinks [register_sinks_below [$output getNet]]
+          if {$sinks > $best_sinks} {
+            set best [$output getInst]
+            set best_sinks $sinks
           }
         }
       }
       if {$best eq ""} {
-        error "sram clock: no register leaf under [$root getName] for [$inst getName]"
+        error "sram clock: no tree buffer below $root_name"
       }
+      set source_net ""
+      foreach output [$best getITerms] {
+        if {[$output isOutputSignal]} {
+          set source_net [$output getNet]
+        }
+      }
+      dict set sources $root_name [list [$best getMaster] $source_net]
+      puts "sram clock: SRAMs on $root_name fed from [$source_net getName] ([$best getName], $best_sinks register sinks below)"
+    }
+    lassign [dict get $sources $root_name] master source_net
 
-      set leaf_driver ""
-      foreach driver [$best getITerms] {
-        if {[$driver isOutputSignal]} {
-          set leaf_driver [$driver getInst]
-        }
-      }
-      set input ""
-      foreach candidate [$leaf_driver getITerms] {
-        if {[$candidate isInputSignal]} {
-          set input $candidate
-        }
-      }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" || ![is_register_clock $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
       set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
-      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buf_$name]
+      set buffer [odb::dbInst_create $block $master sram_clock_buf_$name]
       set net [odb::dbNet_create $block sram_clock_$name]
       $net setSigType CLOCK
-      [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
-      foreach output [$buffer getITerms] {
-        if {[$output isOutputSignal]} {
-          $output connect $net
+      foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $source_net
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $net
         }
       }
       $iterm connect $net
@@ -111,5 +137,5 @@ proc sram_clock_attach {} {
     }
     odb::dbProperty_destroy $property
   }
-  puts "sram clock: $count macro clock pins on buffers of their own at the register leaf level"
+  puts "sram clock: $count macro clock pins on buffers of their own"
 }

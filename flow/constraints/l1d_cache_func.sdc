@@ -19,7 +19,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(L1D_ABSTRACT_VIEW)]} {
+  # left off when timing views are written, since their arcs would count it
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -5,13 +5,15 @@ export PLATFORM = asap7
 export DESIGN_NAME = l1d_cache
 export DESIGN_NICKNAME = l1d_cache
 
-# way abstract, from the way's placed database
-WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base
+# way views, from the way's routed database
+WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/views
+WAY_GDS ?= $(TOP_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base/6_final.gds
 export WAY_LEF ?= $(WAY_ABSTRACT)/l1d_way.lef
 export WAY_LIB_SLOW ?= $(WAY_ABSTRACT)/l1d_way_slow.lib
 export WAY_LIB_TYP ?= $(WAY_ABSTRACT)/l1d_way_typ.lib
 export WAY_LIB_FAST ?= $(WAY_ABSTRACT)/l1d_way_fast.lib
 export ADDITIONAL_LEFS = $(WAY_LEF)
+export ADDITIONAL_GDS = $(WAY_GDS)
 export ADDITIONAL_LIBS = $(WAY_LIB_SLOW)
 
 # libraries and corners
@@ -20,6 +22,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WAY_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WAY_LIB_FAST)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(WAY_LIB_TYP)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # constraints
@@ -58,5 +61,12 @@ include $(TOP_FLOW)/place.mk
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+# A trial global route of the placed top left 5,457 overflow in small spots (at most 4 a
+# gcell, 14% of the resources used), so routing goes on to the detailed router, which
+# clears such spots locally, rather than stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -6,9 +6,11 @@
 #   width  = west column + 4 * way width + 3 * plain channel + east column
 # The plain channels between ways carry no logic and are 5.4 um wide (limit 12 um).
 # The channel between the rows holds the OR-reduction, the lookup drivers and the clock
-# trunk beside the pin edges of both rows. Each way brings about 1,180 pins down on M3 and
-# M5 from 48 um of its edge, and they need room to turn onto M4 and M6 before they meet the
-# cells, so the channel is 43.2 um (160 rows). At 24.3 um global routing did not converge.
+# trunk beside the pin edges of both rows, and the placer draws most of the top's logic
+# into it, since nearly every unit talks to the ways. At 43.2 um a trial global route
+# overflowed by 112,000, and fencing the units into the columns as the plan draws them
+# cost 630 ps of slack, so the channel is 86.4 um (320 rows). At 24.3 um global routing
+# did not converge.
 # The north strip holds the AHB-Lite bridge beneath its pins: 10.8 um (40 rows).
 # The logic needs its cell area times 1.3 (scan, clock tree, repair) at 50% utilization.
 # What the channel and the north strip cannot hold goes to the two columns, 40% west (port
@@ -42,7 +44,7 @@ proc snap {value step} {
 set ::top_way_width [expr {[$::top_way_master getWidth] / double($dbu)}]
 set ::top_way_height [expr {[$::top_way_master getHeight] / double($dbu)}]
 set ::top_plain_channel 5.4
-set ::top_channel 43.2
+set ::top_channel 86.4
 set ::top_north 10.8
 set ::top_margin 2.16
 

@@ -4,3 +4,6 @@ export PLACE_DENSITY = 0.45
 # stuck just above the target, so the cells are spread by the lower density instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+
+# scan chains stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/chains.tcl

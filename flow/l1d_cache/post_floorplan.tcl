@@ -34,3 +34,4 @@ foreach entry $ways {
     place_macro -macro_name $name -location [list $x $upper_y] -orientation MX
   }
 }
+

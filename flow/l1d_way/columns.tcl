@@ -19,16 +19,17 @@ if {[llength $banks] != 4 || [llength $checks] != 4 || [llength $tags] != 6} {
   error "way macros: found [llength $banks] data, [llength $checks] check and [llength $tags] tag macros, not 4, 4 and 6"
 }
 
-# south to north: two data banks, their check macros, whose narrow outlines
-# leave the widest part of the middle next to the pins, then three tag macros
-# against the north edge
+# South to north: two data banks, three tag macros, then the two check macros
+# against the north edge. The check macros are the narrowest, so the pin band
+# under the north edge is 50 um wide. With the tag stacks there it was 32 um,
+# and global routing overflowed by 1,295 in that band.
 set columns {}
 foreach side {west east} first {0 1} {
   set second [expr {$first + 2}]
-  set stack [list [lindex $banks $first] [lindex $banks $second] \
-    [lindex $checks $first] [lindex $checks $second]]
+  set stack [list [lindex $banks $first] [lindex $banks $second]]
   foreach index {0 2 4} {
     lappend stack [lindex $tags [expr {$index + $first}]]
   }
+  lappend stack [lindex $checks $first] [lindex $checks $second]
   dict set columns $side $stack
 }

@@ -41,11 +41,16 @@ export POST_PDN_TCL = $(WAY_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# placement
+# placement, with the scan chains stitched once the flops have their places
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/chains.tcl
 export POST_RESIZE_TCL = $(L1D_COMMON)/place_repair.tcl
 
 # clock tree
+# Without these the tree builder put the ungated flops 45 ps at SS after the
+# gated ones, behind 115 ps of delay buffers, and the gated branches spread
+# over 35 ps with their different depths.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -delay_buffer_derate 0.6
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(L1D_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(L1D_COMMON)/post_cts.tcl

@@ -9,10 +9,9 @@ proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# cell area once scan flops are in, with a tie cell on each scan input
+# cell area once scan flops are in
 set cell_area 0.0
 set macro_area 0.0
-set tie [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -22,7 +21,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
   if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive library]} {
     set scan [$db findMaster SDFHx${drive}_$library]
-    set cell_area [expr {$cell_area + [master_area $scan] - [master_area $master] + [master_area $tie]}]
+    set cell_area [expr {$cell_area + [master_area $scan] - [master_area $master]}]
   }
 }
 

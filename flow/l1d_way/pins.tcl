@@ -32,8 +32,7 @@ if {[llength $left]} {
   error "way pins in no group: $left"
 }
 
-# M3 pins between the tag stacks; M5 pins also over the stacks as far as the
-# check macros below them, whose pockets take the wires that drop over a stack
+# pins on M3 and M5 between the check macros at the north ends of the columns
 proc inner_edges {block die master} {
   set x0 [$die xMin]
   set x1 [$die xMax]
@@ -49,8 +48,7 @@ proc inner_edges {block die master} {
   }
   return [list $x0 $x1]
 }
-lassign [inner_edges $block $die fakeram7_64x28] m3_x0 m3_x1
-lassign [inner_edges $block $die fakeram7_64x21] m5_x0 m5_x1
+lassign [inner_edges $block $die fakeram7_64x21] pins_x0 pins_x1
 
 # M5 straps, kept clear of signal tracks on M5 and of their via stacks on M3
 set straps {}
@@ -91,8 +89,8 @@ set pins [llength $ordered]
 foreach strides {{2 2} {1 2} {1 1}} {
   lassign $strides stride_m5 stride_m3
   set slots [lsort -integer -index 0 [concat \
-    [track_slots $block $tech M5 $stride_m5 $m5_x0 $m5_x1 $straps] \
-    [track_slots $block $tech M3 $stride_m3 $m3_x0 $m3_x1 $straps]]]
+    [track_slots $block $tech M5 $stride_m5 $pins_x0 $pins_x1 $straps] \
+    [track_slots $block $tech M3 $stride_m3 $pins_x0 $pins_x1 $straps]]]
   if {[llength $slots] >= $pins} break
 }
 if {[llength $slots] < $pins} {
