@@ -11,6 +11,9 @@ all: top-place
 -include flow/way.mk
 -include flow/top.mk
 -include model/model.mk
+-include flow/checks.mk
+-include flow/handoff.mk
+-include flow/flat.mk
 
 # the test command that CI runs
 ci:
