@@ -99,8 +99,10 @@ run.
        written value, which shows a dirty line that was dropped.
    * - writebacks
      - A beat is sent only on a credit. Beat 0 comes before beat 1, with no beat of another line between them. Only a
-       line held dirty (M or O, or E with a store) is written back, and every word carries its last written value, or
-       its poison bit when it is uncorrectable.
+       line held dirty (M or O, or E with a store) is written back, and every word carries its last written value with
+       some of its unanswered stores merged in order, or its poison bit when it is uncorrectable. A store whose data
+       is in the beat must then be answered as written, and one answered as written after the beat must be in it. A
+       store that leaves its word unchanged is neither, since the beat cannot show it.
    * - credits
      - No more refill credits return than beats were sent. At the end of every run L2 again holds six refill credits
        and the cache four writeback credits. In the refill rate measurement, both credits of a line return within
@@ -156,8 +158,9 @@ load and probe latency seen. The third column names the findings of the design r
      - A full set of dirty lines pushed out by new ones. With one way enabled and writeback credits held back,
        exactly two victims leave on the four credits, two fill the buffer, the next three refills wait for their
        evictions until L2 holds no refill credit, and a refill without a victim waits behind them. A line requested
-       again while its writeback waits in the buffer (no request until the last beat). Streaming stores with
-       writeback credits held back in bursts.
+       again while its writeback waits in the buffer (no request until the last beat). One-byte stores that leave
+       their word unchanged, accepted while the line's writeback leaves, at least four of them still unanswered when
+       their word's beat is at the pins. Streaming stores with writeback credits held back in bursts.
      - R8
      -
    * - ``+test=store +seed=4``
@@ -253,7 +256,9 @@ Protocol model cases
 --------------------
 
 The ``models`` run repeats, at the models' size (one set, two enabled ways, three lines), the case that each rule of
-the message and pipeline models guards.
+the message and pipeline models guards. Every case below is in that run. Where the specification fixes the outcome
+at the offset that matters, the case checks it there, and in every case the request that was replayed is then sent
+again and must complete, with the reference model checking data, permission and MSHR use throughout.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +287,62 @@ the message and pipeline models guards.
      - Loads and probes of a refilling line in every cycle around its retire window.
    * - mask taken at allocation
      - A mask written while a line sits in a way that it then disables.
-   * - store forwarding, load after store, younger stores replayed
+   * - store forwarding, younger stores replayed
      - Stores back to back on one word and on words ``b`` and ``b+4`` with loads behind them, and an older store
        replayed with younger ones behind it.
+   * - load after store
+     - A store commit to a line in M, and a load of the same word accepted 1 to 10 cycles after it, four times at
+       each distance on alternate ports with full and partial masks. Each load returns the new word or is replayed,
+       and a replayed load sent again returns the new word. The run prints how each distance was answered.
+   * - upgrade during a victim choice
+     - A miss (load port 0 or 1, or a probe of an absent line) and a probe of another line of its set held in S or O,
+       accepted from one cycle before the miss to three after. With one enabled way a probe accepted one cycle or
+       more after the miss is replayed, and one accepted in the same cycle or the cycle before gets a miss while the
+       load is replayed. With two enabled ways a probe accepted one cycle or more after the miss is replayed exactly
+       when the miss took the probe's way, which the other way's dirty line shows by not being written back, and the
+       run prints how often that happened. A probe accepted the cycle before gets a miss, and the load then takes the
+       other way. The probe is then sent again until it hits, and a store to the line is written.
+   * - two misses in consecutive cycles
+     - One enabled way that is invalid, holds a clean line or holds a dirty one. Two misses to different lines of the
+       set, one or two cycles apart, on the port pairs load 0 and load 0, load 0 and load 1, load 0 and probe, probe
+       and load 0, probe and probe, and load 1 and load 0. The first is allocated and the second replayed. Sent
+       again, the second line takes the way and the first then misses.
+   * - probe never merges into a shared request
+     - One enabled way. A store to a new line, alone or with a younger store behind it, is replayed while a load miss
+       of the line has a shared request that L2 holds. Every probe of the store's retry is replayed, none misses,
+       and the store is not written. Once L2 sends the line, granted M, E, S or O, the store is written after that
+       one request (M, E) or after an upgrade (S, O).
    * - victim exclusion after a refill
      - Two lines of one set alternating in one enabled way. Loads of another line of the set in every cycle
        around a refill, of which those accepted in the cycle of the wake-up pulse and the seven after it are
        replayed.
    * - link drop
      - A core reset with refills in flight, with beats and credits sent while the link is down.
+
+Coverage
+--------
+
+The sign-off coverage check counts the lines and branches of the RTL that the twelve runs reach together, with all
+instances of a module counted as one, and requires 90 % of each. CI runs it at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``l1d_cache``
+     - 99.7 % (1,292 of 1,296)
+     - 99.0 % (480 of 485)
+   * - ``l1d_way``
+     - 100 % (135 of 135)
+     - 100 % (54 of 54)
+
+At the top, no run reaches the saturation of the two ECC counters, the scan-mode bypass of the reset synchronizer
+(which the scan shift simulation uses), the default arm of the eviction state machine, which no state code reaches,
+or the hold of an L2 request behind the writeback of its own line. The last is not reached because a lookup of a line
+that is still in the writeback buffer is replayed and allocates nothing.
 
 Not covered
 -----------

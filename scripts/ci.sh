@@ -60,6 +60,10 @@ top_results=build/flow/l1d_cache/results/asap7/l1d_cache/base
 step way-bench signoff run signoff/l1d_way.toml --only lock,design,bench -j 4 --out build/ci/l1d_way.bench
 step top-bench signoff run signoff/l1d_cache.toml --only lock,design,bench -j 4 --out build/ci/l1d_cache.bench
 
+# line and branch coverage of each level's RTL by the bench runs
+step way-coverage signoff run signoff/l1d_way.toml --only coverage -j 4 --out build/ci/l1d_way.coverage
+step top-coverage signoff run signoff/l1d_cache.toml --only coverage -j 4 --out build/ci/l1d_cache.coverage
+
 # mutants of each level's modules, beside the flow
 step_beside top-mutants signoff run signoff/l1d_cache.toml --only mutants -j 3 --out build/ci/l1d_cache.mutants
 step_beside way-mutants signoff run signoff/l1d_way.toml --only mutants -j 3 --out build/ci/l1d_way.mutants
@@ -70,7 +74,7 @@ step way-floorplan make way-check-floorplan
 step way-early signoff run signoff/l1d_way.toml --early $way_results/3_place.odb -j 4 --out build/ci/l1d_way.early
 
 # the top's synthesized netlist against its constraints
-step top-synth make top-synth TOP_NUM_CORES=8
+step top-synth make top-synth TOP_NUM_CORES=8 TOP_WAY_ABSTRACT=$PWD/$way_results
 step top-early signoff run signoff/l1d_cache.toml --early $top_results/1_2_yosys.v -j 4 --out build/ci/l1d_cache.early
 
 collect

@@ -103,6 +103,7 @@ module l1d_l2_model
   int requests_received = 0;
   int request_count [line_t];
   int writeback_count [line_t];
+  int writeback_beat_cycle [line_t][2];
   int writeback_lines = 0;
 
   logic [63:0] rng = 64'h3;
@@ -356,6 +357,7 @@ module l1d_l2_model
       l1d_tb.fail($sformatf("L2: writeback beat 1 for line %h without beat 0", line));
     end
     l1d_tb.model.check_writeback_beat(line, l2_wb_beat, l2_wb_data, l2_wb_poison);
+    writeback_beat_cycle[line][l2_wb_beat] = cycle;
     touch(line);
     memory[line][256*l2_wb_beat +: 256] = l2_wb_data;
     memory_poison[line][4*l2_wb_beat +: 4] = l2_wb_poison;

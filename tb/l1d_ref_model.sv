@@ -124,6 +124,7 @@ module l1d_ref_model
   int ready_low_cycles[$];
   logic store_late_seen = 1'b0;
   logic store_in_writeback [int];
+  logic store_writeback_unknown [int];
   int evicted_cycle [line_t];
 
   // reset tracking
@@ -222,7 +223,9 @@ module l1d_ref_model
   function automatic void check_writeback_beat(line_t line, logic beat, logic [255:0] data, logic [3:0] poison);
     waddr_t waddr;
     logic [63:0] expected;
-    logic matched;
+    int unanswered[$];
+    int fewest_stores;
+    int most_stores;
     for (int k = 0; k < 4; k++) begin
       waddr = word_addr(line, 4 * int'(beat) + k);
       if (!arch_value.exists(waddr)) begin
@@ -238,21 +241,35 @@ module l1d_ref_model
         l1d_tb.fail($sformatf("writeback of word %h with poison, but the word is good", waddr));
         continue;
       end
-      expected = arch_value[waddr];
-      matched = data[64*k +: 64] == expected;
+
+      // the beat must carry the word after some prefix of its unanswered stores
+      unanswered.delete();
       foreach (stores[i])
-        if (stores[i].waddr == waddr) begin
-          expected = merge_bytes(expected, stores[i].data, stores[i].mask);
-          if (data[64*k +: 64] == expected) begin
-            matched = 1'b1;
-            for (int j = 0; j <= i; j++)
-              if (stores[j].waddr == waddr)
-                store_in_writeback[stores[j].seq] = 1'b1;
-          end
+        if (stores[i].waddr == waddr)
+          unanswered.push_back(i);
+      expected = arch_value[waddr];
+      fewest_stores = data[64*k +: 64] == expected ? 0 : -1;
+      most_stores = fewest_stores;
+      foreach (unanswered[n]) begin
+        expected = merge_bytes(expected, stores[unanswered[n]].data, stores[unanswered[n]].mask);
+        if (data[64*k +: 64] == expected) begin
+          if (fewest_stores < 0)
+            fewest_stores = n + 1;
+          most_stores = n + 1;
         end
-      if (!matched)
+      end
+      if (fewest_stores < 0) begin
         l1d_tb.fail($sformatf("writeback of word %h carries %h, expected %h", waddr, data[64*k +: 64],
                               arch_value[waddr]));
+        continue;
+      end
+
+      // a store that leaves the word as it was cannot be told in or out of the beat
+      foreach (unanswered[n])
+        if (n < fewest_stores)
+          store_in_writeback[stores[unanswered[n]].seq] = 1'b1;
+        else if (n < most_stores)
+          store_writeback_unknown[stores[unanswered[n]].seq] = 1'b1;
     end
     if (beat)
       evicted_cycle[line] = l1d_tb.cycle;
@@ -310,11 +327,14 @@ module l1d_ref_model
       l1d_tb.fail($sformatf("store %0d to %h written, but the cache has no write permission for the line (view %0d)",
                             store.seq, store.waddr, l1d_tb.l2.view_of(line)));
     l1d_tb.l2.note_store(line);
-    if (evicted_cycle.exists(line) && evicted_cycle[line] >= store.cycle && !store_in_writeback.exists(store.seq))
+    if (evicted_cycle.exists(line) && evicted_cycle[line] >= store.cycle && !store_in_writeback.exists(store.seq)
+        && !store_writeback_unknown.exists(store.seq))
       l1d_tb.fail($sformatf("store %0d to %h, accepted in cycle %0d, written after its line left in a writeback in cycle %0d",
                             store.seq, store.waddr, store.cycle, evicted_cycle[line]));
     if (store_in_writeback.exists(store.seq))
       store_in_writeback.delete(store.seq);
+    if (store_writeback_unknown.exists(store.seq))
+      store_writeback_unknown.delete(store.seq);
     if (!arch_value.exists(store.waddr)) begin
       l1d_tb.fail($sformatf("store %0d written to word %h, which the cache was never given", store.seq,
                             store.waddr));
@@ -406,6 +426,7 @@ module l1d_ref_model
     for (int m = 0; m < 16; m++)
       mshr_active[m] = 1'b0;
     store_in_writeback.delete();
+    store_writeback_unknown.delete();
   endfunction
 
   // a lookup of a refilled line accepted in the cycle of its wake-up or the eight after it does not miss
@@ -652,6 +673,8 @@ module l1d_ref_model
           if (store_in_writeback.exists(store.seq))
             l1d_tb.fail($sformatf("sc: store %0d to %h answered with replay, but its data left in a writeback",
                                   store.seq, store.waddr));
+          store_in_writeback.delete(store.seq);
+          store_writeback_unknown.delete(store.seq);
         end
         else begin
           if (store.seq <= replay_barrier)

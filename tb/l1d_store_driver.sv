@@ -31,6 +31,7 @@ module l1d_store_driver
 
   // results by sequence number: 1 written, 2 aborted
   int result [int];
+  int result_accept [int];
 
   // knobs
   int gap_percent = 0;
@@ -117,6 +118,8 @@ module l1d_store_driver
         send_seq = current.seq + 1;
         presenting = 1'b0;
         accepted_count++;
+        if (!result_accept.exists(current.seq))
+          result_accept[current.seq] = cycle;
       end
 
       // response of this cycle

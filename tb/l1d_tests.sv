@@ -764,9 +764,14 @@ module l1d_tests;
     line_t first_lines[$];
     line_t chain[5][4];
     line_t line;
+    waddr_t waddr;
     int ids[$];
     int count_before;
     int lost;
+    int id;
+    int seq;
+    int accept;
+    int beside;
 
     l2_random(10, 5, 100, 4);
 
@@ -858,6 +863,33 @@ module l1d_tests;
     if (l1d_tb.l2.count_requests(line) != count_before + 1)
       fail($sformatf("line %h requested %0d times after its writeback, expected once", line,
                      l1d_tb.l2.count_requests(line) - count_before));
+    set_way_disable(8'h00);
+
+    // a one-byte store that leaves its word unchanged, accepted beside a writeback beat of its line
+    set_way_disable(only_way(1));
+    l2_full_rate();
+    beside = 0;
+    for (int offset = 14; offset < 30; offset++) begin
+      line = test_line(270 + offset, 44 + offset % 4);
+      fill(line, GRANT_M);
+      waddr = word_addr(line, offset % 8);
+      store(waddr, random_data(), 8'hff);
+      cycles(20);
+      hold_ports();
+      id = l1d_tb.ld0.push(word_addr(test_line(290 + offset, 44 + offset % 4), 0), 1'b1, 1'b0, 1'b0);
+      seq = l1d_tb.storer.push(waddr, l1d_tb.model.word_value(waddr), 8'h10 << (offset % 4));
+      release_staggered(0, 3, offset);
+      drain();
+      accept = l1d_tb.storer.result_accept[seq];
+      // a store is answered eight cycles after acceptance at the earliest, so these were unanswered at the beat
+      if (l1d_tb.l2.writeback_beat_cycle.exists(line)
+          && accept >= l1d_tb.l2.writeback_beat_cycle[line][offset % 8 / 4] - 7
+          && accept <= l1d_tb.l2.writeback_beat_cycle[line][offset % 8 / 4])
+        beside++;
+    end
+    $display("writeback: %0d unchanging stores unanswered when their word's writeback beat left", beside);
+    if (beside < 4)
+      fail($sformatf("only %0d unchanging stores unanswered when their word's writeback beat left", beside));
     set_way_disable(8'h00);
 
     // streaming stores with writeback credits held back for a while
@@ -1889,6 +1921,365 @@ module l1d_tests;
       expect_ecc_clean("random");
   endtask
 
+  // requests held at their ports and released at chosen edges, so that their acceptance cycles differ exactly
+  task automatic set_hold(int port, logic value);
+    case (port)
+      0: l1d_tb.ld0.hold <= value;
+      1: l1d_tb.ld1.hold <= value;
+      2: l1d_tb.prober.hold <= value;
+      default: l1d_tb.storer.hold <= value;
+    endcase
+  endtask
+
+  // port 3 is the store port; a negative offset releases the second port first
+  task automatic release_staggered(int first, int second, int offset);
+    @(posedge l1d_tb.clk);
+    set_hold(offset >= 0 ? first : second, 1'b0);
+    repeat (offset >= 0 ? offset : -offset) @(posedge l1d_tb.clk);
+    set_hold(offset >= 0 ? second : first, 1'b0);
+    release_ports();
+  endtask
+
+  function automatic int push_request(int port, waddr_t waddr);
+    if (port == 2)
+      return l1d_tb.prober.push(waddr, 1'b0, 1'b0, 1'b0);
+    return push_load(port, waddr, 1'b0, 1'b0, 1'b0);
+  endfunction
+
+  task automatic wait_request(int port, int id, output int kind, output int accept);
+    case (port)
+      0: begin
+        l1d_tb.ld0.wait_done(id);
+        kind = l1d_tb.ld0.result_kind[id];
+        accept = l1d_tb.ld0.result_accept[id];
+      end
+      1: begin
+        l1d_tb.ld1.wait_done(id);
+        kind = l1d_tb.ld1.result_kind[id];
+        accept = l1d_tb.ld1.result_accept[id];
+      end
+      default: begin
+        l1d_tb.prober.wait_done(id);
+        kind = l1d_tb.prober.result_kind[id];
+        accept = l1d_tb.prober.result_accept[id];
+      end
+    endcase
+  endtask
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_HIT: return "hit";
+      KIND_MISS: return "miss";
+      KIND_REPLAY: return "replay";
+      KIND_KILLED: return "killed";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic string port_name(int port);
+    return port == 2 ? "pr" : $sformatf("ld%0d", port);
+  endfunction
+
+  // upgrade during a victim choice: a probe of a line held in S or O, accepted one cycle after a miss of another
+  // line of its set, finds its line in the way that the miss chooses as victim in the probe's own s3
+  task automatic models_upgrade_choosing();
+    int offsets[16] = '{-1, -1, 0, 0, 1, 1, 2, 2, 3, 3, 1, 1, 1, 1, 1, 1};
+    int miss_ports[16] = '{0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2};
+    line_t a;
+    line_t b;
+    line_t other;
+    int miss_port;
+    int miss_id;
+    int probe_id;
+    int miss_kind;
+    int probe_kind;
+    int miss_accept;
+    int probe_accept;
+    int offset;
+    int placed;
+    int number;
+    int other_writebacks;
+    int victim_replays;
+    logic one_way;
+    logic owned;
+    logic victim_other;
+
+    placed = 0;
+    victim_replays = 0;
+    number = 1700;
+    for (int round = 0; round < 32; round++) begin
+      one_way = round < 16;
+      owned = round % 2 == 1;
+      offset = offsets[round % 16];
+      miss_port = miss_ports[round % 16];
+      a = test_line(number, 4 + round % 12);
+      b = test_line(number + 1, 4 + round % 12);
+      other = test_line(number + 2, 4 + round % 12);
+      number += 3;
+
+      // with two ways the other one holds a dirty line, so its writeback tells which way the miss took
+      set_way_disable(one_way ? only_way(2) : 8'hff ^ 8'h06);
+      if (!one_way && round % 4 < 2)
+        fill(other, GRANT_M);
+      fill(a, owned ? GRANT_O : GRANT_S);
+      cycles(20);
+      load_present(1, word_addr(a, 6), "model case upgrade choosing, line before the probe");
+      if (!one_way && round % 4 >= 2)
+        fill(other, GRANT_M);
+      cycles(20);
+      other_writebacks = l1d_tb.l2.count_writebacks(other);
+
+      hold_ports();
+      miss_id = push_request(miss_port, word_addr(b, 1));
+      probe_id = l1d_tb.prober.push(word_addr(a, 0), 1'b0, 1'b0, 1'b0);
+      if (miss_port == 2)
+        release_ports();
+      else
+        release_staggered(miss_port, 2, offset);
+      wait_request(miss_port, miss_id, miss_kind, miss_accept);
+      wait_request(2, probe_id, probe_kind, probe_accept);
+      if (miss_port == 2)
+        load(1, word_addr(b, 1));
+      else
+        load(miss_port, word_addr(b, 1));
+      victim_other = l1d_tb.l2.count_writebacks(other) != other_writebacks;
+      if (probe_accept - miss_accept != offset) begin
+        fail($sformatf("model case upgrade choosing: probe accepted %0d cycles after the miss, %0d planned",
+                       probe_accept - miss_accept, offset));
+        offset = probe_accept - miss_accept;
+      end
+
+      // one enabled way fixes every offset; with two, the miss's victim decides from the victim-choice cycle on
+      if (offset == 1 && one_way)
+        placed++;
+      if (offset >= 1 && !one_way && !victim_other)
+        victim_replays++;
+      if (offset >= 1 && miss_kind != KIND_MISS)
+        fail($sformatf("model case upgrade choosing: %s miss followed %0d cycles later by a probe gives %s",
+                       port_name(miss_port), offset, kind_name(miss_kind)));
+      if (offset >= 1 && one_way && probe_kind != KIND_REPLAY)
+        fail($sformatf("model case upgrade choosing (one way): probe of a line in %s, %0d cycles after a %s miss, gives %s; expected replay",
+                       owned ? "O" : "S", offset, port_name(miss_port), kind_name(probe_kind)));
+      if (offset >= 1 && !one_way && probe_kind != (victim_other ? KIND_MISS : KIND_REPLAY))
+        fail($sformatf("model case upgrade choosing (two ways): probe of a line in %s, %0d cycles after a %s miss that took the %s way, gives %s",
+                       owned ? "O" : "S", offset, port_name(miss_port), victim_other ? "other" : "probe's",
+                       kind_name(probe_kind)));
+      if (offset == 0 && (probe_kind != KIND_MISS || miss_kind != KIND_REPLAY))
+        fail($sformatf("model case upgrade choosing: probe and miss in one cycle give %s and %s; expected miss and replay",
+                       kind_name(probe_kind), kind_name(miss_kind)));
+      if (offset < 0 && one_way && (probe_kind != KIND_MISS || miss_kind != KIND_REPLAY))
+        fail($sformatf("model case upgrade choosing (one way): probe a cycle before the miss gives %s, and the miss %s; expected miss and replay",
+                       kind_name(probe_kind), kind_name(miss_kind)));
+      if (offset < 0 && !one_way && (probe_kind != KIND_MISS || miss_kind != KIND_MISS || !victim_other))
+        fail($sformatf("model case upgrade choosing (two ways): probe a cycle before the miss gives %s, and the miss %s, %s the other way",
+                       kind_name(probe_kind), kind_name(miss_kind), victim_other ? "taking" : "not taking"));
+
+      // the replayed probe is sent again and completes
+      probe(word_addr(a, 0));
+      store(word_addr(a, 2), random_data(), 8'hc3);
+      load(0, word_addr(a, 2));
+      load(1, word_addr(b, 1));
+      drain();
+    end
+    $display("upgrade choosing: %0d probes in the victim-choice cycle with one way, %0d replays on the victim way with two",
+             placed, victim_replays);
+    if (placed < 8)
+      fail($sformatf("model case upgrade choosing: only %0d probes placed in the victim-choice cycle", placed));
+    set_way_disable(8'hff ^ 8'h06);
+  endtask
+
+  // two misses to different lines of a set with one enabled way, in consecutive cycles: the second is replayed
+  task automatic models_consecutive_misses();
+    int first_ports[6] = '{0, 0, 0, 2, 2, 1};
+    int second_ports[6] = '{0, 1, 2, 0, 2, 0};
+    line_t a;
+    line_t b;
+    line_t resident;
+    int first;
+    int second;
+    int first_id;
+    int second_id;
+    int first_kind;
+    int second_kind;
+    int first_accept;
+    int second_accept;
+    int offset;
+    int number;
+    int set;
+
+    set_way_disable(only_way(5));
+    number = 1800;
+    for (int round = 0; round < 36; round++) begin
+      first = first_ports[round % 6];
+      second = second_ports[round % 6];
+      offset = first == second || round % 12 < 6 ? 1 : 2;
+      set = 4 + round % 12;
+      a = test_line(number, set);
+      b = test_line(number + 1, set);
+      resident = test_line(number + 2, set);
+      number += 3;
+
+      // the one way is invalid, holds a clean line, or holds a dirty one
+      if (round / 12 == 1)
+        fill(resident, GRANT_S);
+      else if (round / 12 == 2)
+        fill(resident, GRANT_M);
+      cycles(20);
+
+      hold_ports();
+      first_id = push_request(first, word_addr(a, 2));
+      second_id = push_request(second, word_addr(b, 3));
+      if (first == second)
+        release_ports();
+      else
+        release_staggered(first, second, offset);
+      wait_request(first, first_id, first_kind, first_accept);
+      wait_request(second, second_id, second_kind, second_accept);
+      if (second_accept - first_accept != offset)
+        fail($sformatf("model case consecutive misses: %s accepted %0d cycles after %s, %0d planned", port_name(second),
+                       second_accept - first_accept, port_name(first), offset));
+      else if (first_kind != KIND_MISS || second_kind != KIND_REPLAY)
+        fail($sformatf("model case consecutive misses (one way, %s): %s then %s %0d cycles later give %s and %s; expected miss and replay",
+                       round / 12 == 0 ? "invalid" : round / 12 == 1 ? "clean" : "dirty", port_name(first),
+                       port_name(second), offset, kind_name(first_kind), kind_name(second_kind)));
+
+      // the replayed line comes in once the first has been refilled, and takes the way
+      if (second == 2)
+        probe(word_addr(b, 0));
+      else
+        load(second, word_addr(b, 3));
+      load_present(1 - second % 2, word_addr(b, 4), "model case consecutive misses, replayed line");
+      load_absent(0, word_addr(a, 2), "model case consecutive misses, first line after the second took the way");
+      drain();
+    end
+    set_way_disable(8'hff ^ 8'h06);
+  endtask
+
+  // a load of the word of an accepted store commit, 1 to 10 cycles after it: the new word or a replay
+  task automatic models_load_after_store();
+    line_t a;
+    waddr_t waddr;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] data;
+    logic [7:0] mask;
+    logic error;
+    int port;
+    int seq;
+    int id;
+    int kind;
+    int mshr;
+    int load_accept;
+    int hits [11];
+    int replays [11];
+
+    set_way_disable(8'h00);
+    a = test_line(1900, 3);
+    own(a, GRANT_E);
+    for (int distance = 0; distance <= 10; distance++) begin
+      hits[distance] = 0;
+      replays[distance] = 0;
+    end
+    for (int round = 0; round < 40; round++) begin
+      waddr = word_addr(a, round % 8);
+      port = round % 2;
+      mask = round % 4 < 2 ? 8'hff : 8'h5a;
+      data = random_data();
+      cycles(8);
+      old_value = l1d_tb.model.word_value(waddr);
+      new_value = merge_bytes(old_value, data, mask);
+      hold_ports();
+      seq = l1d_tb.storer.push(waddr, data, mask);
+      id = push_load(port, waddr, 1'b0, 1'b0, 1'b0);
+      release_staggered(3, port, round % 10 + 1);
+      wait_load(port, id, kind, data, error, mshr);
+      l1d_tb.storer.wait_done(seq);
+      load_accept = port == 0 ? l1d_tb.ld0.result_accept[id] : l1d_tb.ld1.result_accept[id];
+      if (load_accept - l1d_tb.storer.result_accept[seq] != round % 10 + 1) begin
+        fail($sformatf("model case load after store: load accepted %0d cycles after the store, %0d planned",
+                       load_accept - l1d_tb.storer.result_accept[seq], round % 10 + 1));
+        continue;
+      end
+      if (l1d_tb.storer.result[seq] != 1 || l1d_tb.model.word_value(waddr) != new_value)
+        fail($sformatf("model case load after store: store to %h not written", waddr));
+      if (kind == KIND_HIT) begin
+        hits[round % 10 + 1]++;
+        if (data != new_value)
+          fail($sformatf("model case load after store: load %0d cycles after the store returns %h, expected the new word %h (old %h)",
+                         round % 10 + 1, data, new_value, old_value));
+      end
+      else if (kind == KIND_REPLAY) begin
+        replays[round % 10 + 1]++;
+        load_present(port, waddr, "model case load after store, load sent again");
+      end
+      else begin
+        fail($sformatf("model case load after store: load %0d cycles after the store gives %s", round % 10 + 1,
+                       kind_name(kind)));
+      end
+    end
+    for (int distance = 1; distance <= 10; distance++)
+      $display("load %0d cycles after a store to its word: %0d hits with the new word, %0d replays", distance,
+               hits[distance], replays[distance]);
+    set_way_disable(8'hff ^ 8'h06);
+  endtask
+
+  // a store being retried: its probes meet a shared request for its line and are replayed until the refill
+  task automatic models_store_retry_shared();
+    logic [1:0] grants[4] = '{GRANT_M, GRANT_E, GRANT_S, GRANT_O};
+    line_t b;
+    int seqs[$];
+    int id;
+    int kind;
+    int mshr;
+    int replays;
+    int probe_replays;
+    int probe_misses;
+    int requests;
+    logic [63:0] data;
+    logic error;
+
+    set_way_disable(only_way(6));
+    for (int round = 0; round < 8; round++) begin
+      b = test_line(1950 + round, 20 + round);
+      l1d_tb.l2.hold_line[b] = 1'b1;
+      l1d_tb.l2.force_grant[b] = int'(grants[round % 4]);
+      replays = l1d_tb.storer.replay_count;
+      probe_replays = l1d_tb.model.probe_replays;
+      probe_misses = l1d_tb.model.probe_misses;
+      hold_ports();
+      seqs.delete();
+      seqs.push_back(l1d_tb.storer.push(word_addr(b, 3), random_data(), 8'h3c));
+      if (round >= 4)
+        seqs.push_back(l1d_tb.storer.push(word_addr(b, 7), random_data(), 8'hff));
+      id = push_load(0, word_addr(b, 5), 1'b0, 1'b0, 1'b0);
+      release_ports();
+      wait_load(0, id, kind, data, error, mshr);
+      if (kind != KIND_MISS)
+        fail($sformatf("model case store retry: load of a new line gives %s", kind_name(kind)));
+      while (l1d_tb.storer.replay_count == replays)
+        @(posedge l1d_tb.clk);
+      cycles(120);
+      if (l1d_tb.storer.done(seqs[0]))
+        fail("model case store retry: store written while its line has only a shared request");
+      if (l1d_tb.model.probe_replays - probe_replays < 5 || l1d_tb.model.probe_misses != probe_misses)
+        fail($sformatf("model case store retry: %0d probe replays and %0d misses while a shared request is outstanding",
+                       l1d_tb.model.probe_replays - probe_replays, l1d_tb.model.probe_misses - probe_misses));
+      requests = l1d_tb.l2.count_requests(b);
+      l1d_tb.l2.hold_line[b] = 1'b0;
+      foreach (seqs[i])
+        l1d_tb.storer.wait_done(seqs[i]);
+      l1d_tb.l2.force_grant.delete(b);
+      if (requests != 1 || l1d_tb.l2.count_requests(b) != (grants[round % 4] == GRANT_M
+                                                          || grants[round % 4] == GRANT_E ? 1 : 2))
+        fail($sformatf("model case store retry: line %h requested %0d times while held and %0d in all", b, requests,
+                       l1d_tb.l2.count_requests(b)));
+      load(1, word_addr(b, 3));
+      load(0, word_addr(b, 7));
+      drain();
+    end
+    set_way_disable(8'hff ^ 8'h06);
+  endtask
+
   // cases from the protocol models, at their size: one set, two enabled ways, three lines
   task automatic test_models();
     line_t a;
@@ -2213,6 +2604,12 @@ module l1d_tests;
       cycles(20);
     end
     set_way_disable(8'hff ^ 8'h06);
+
+    // cases that the pipeline model's rules guard, each at the cycle offsets that matter
+    models_upgrade_choosing();
+    models_consecutive_misses();
+    models_load_after_store();
+    models_store_retry_shared();
 
     // a core reset with refills in flight; beats and credits sent while the link is down are ignored
     l1d_tb.l2.noise_while_down = 1'b1;
