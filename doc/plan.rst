@@ -635,13 +635,17 @@ its registers and SRAM pins. Way outputs leave way flops and cross the channel t
 top keeps 705 ps, and the way has 436 ps for clock to output and the wire to its north edge. In the way's
 constraints, every input therefore has an input delay of 650 ps and every output an output delay of 705 ps.
 
-The physical tags (``lk0_ptag``, ``lk1_ptag`` and ``pc_ptag``) and the reset (``rst_n``) are the exceptions. In the
-way the tags feed the tag compare, whose hit gates 72 data bits ahead of the s2 registers, and the reset fans out to
-the synchronous reset of every flop. After the clock tree the tag path missed its 491 ps by 52 ps at SS (probe
-way-cts-2), and after global routing the reset path missed by 46 ps (run way-route-3). In the top both leave a
-register in the west column or the reset synchronizer and only cross the channel, and every bus had over 190 ps of
-slack in the first flat timing at placement. They therefore arrive at 550 ps, and the way has 591 ps for them. Flat
-timing across both levels is the check of this split.
+The physical tags (``lk0_ptag``, ``lk1_ptag`` and ``pc_ptag``) are the exception. In the way they feed the tag
+compare, whose hit gates 72 data bits ahead of the s2 registers, and after the clock tree that path missed its 491 ps
+by 52 ps at SS (probe way-cts-2). In the top the tag leaves a west column register and only crosses the channel, and
+every bus had over 190 ps of slack in the first flat timing at placement. The tags therefore arrive at 550 ps, and
+the way has 591 ps for them. Flat timing across both levels is the check of this split.
+
+The way registers its reset at the pin, so the reset's fan-out to every flop of the way has a cycle of its own. Without
+that register the path from the top's reset synchronizer through both levels' reset trees missed by 356 ps at the top
+(run top-route-1), and in the way alone by 46 ps after global routing (run way-route-3). A way therefore enters and
+leaves reset one cycle after the top, which changes nothing at the ports, since the tag sweep writes the SRAMs
+straight from the top and every port holds ready low until it is over.
 
 Resets and scan
 ---------------

@@ -24,3 +24,15 @@ handoff: way-views top-views
 	$(call handoff_level,l1d_way,$(WAY_RESULTS),$(WAY_VIEWS))
 	$(call handoff_level,l1d_cache,$(TOP_RESULTS),$(TOP_VIEWS))
 	@echo "hand-off views in $(HANDOFF)"
+
+# The whole sign-off: both levels to GDS, the command at each level, then the
+# project's own checks. Every step runs, and the target fails at the end if
+# any of them failed.
+.PHONY: signoff
+signoff: way-views top-views
+	@failed=""; \
+	signoff run signoff/l1d_way.toml -j $(NUM_CORES) --record || failed="$$failed l1d_way"; \
+	signoff run signoff/l1d_cache.toml -j $(NUM_CORES) --record || failed="$$failed l1d_cache"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory flat || failed="$$failed flat"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -77,6 +77,15 @@ module l1d_way
   input  logic [6:0]                 tw_check_probe
 );
 
+  // The reset is registered at the pin, so that its fan-out to every flop of
+  // the way has a cycle of its own. The way therefore enters and leaves reset
+  // one cycle after the top.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic         lk0_valid_s2;
   logic         lk0_grant_s2;
   logic [1:0]   lk0_bank_s2;
@@ -105,7 +114,7 @@ module l1d_way
   logic         beat0_clk;
   logic [31:0]  beat0_check;
 
-  assign beat0_load = (rw_en & ~rw_beat) | ~rst_n;
+  assign beat0_load = (rw_en & ~rw_beat) | ~reset_n;
 
   l1d_clock_gate u_gate_beat0 (
     .clk         (clk),
@@ -115,7 +124,7 @@ module l1d_way
   );
 
   always_ff @(posedge beat0_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat0_check <= '0;
     end
     else begin
@@ -235,7 +244,7 @@ module l1d_way
 
   // s2 request state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lk0_valid_s2 <= 1'b0;
       lk0_grant_s2 <= 1'b0;
       lk0_bank_s2 <= '0;
@@ -304,7 +313,7 @@ module l1d_way
   assign lk1_check = lk1_upper_s2 ? lk1_entry[15:8] : lk1_entry[7:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lk0_hit <= 1'b0;
       lk0_busy <= 1'b0;
       lk0_line_valid <= 1'b0;
@@ -327,8 +336,8 @@ module l1d_way
   end
 
   // load data loads on a lookup and clears the cycle after a hit
-  assign lk0_data_load = lk0_valid_s2 | lk0_hit | ~rst_n;
-  assign lk1_data_load = lk1_valid_s2 | lk1_hit | ~rst_n;
+  assign lk0_data_load = lk0_valid_s2 | lk0_hit | ~reset_n;
+  assign lk1_data_load = lk1_valid_s2 | lk1_hit | ~reset_n;
 
   l1d_clock_gate u_gate_lk0_data (
     .clk         (clk),
@@ -345,7 +354,7 @@ module l1d_way
   );
 
   always_ff @(posedge lk0_data_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lk0_data <= '0;
     end
     else begin
@@ -354,7 +363,7 @@ module l1d_way
   end
 
   always_ff @(posedge lk1_data_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lk1_data <= '0;
     end
     else begin
@@ -374,7 +383,7 @@ module l1d_way
   assign pc_hit_next = pc_valid_s2 & pc_tag_match & pc_present;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pc_hit <= 1'b0;
       pc_line_valid <= 1'b0;
       pc_state <= STATE_I;
@@ -388,7 +397,7 @@ module l1d_way
     end
   end
 
-  assign pc_tag_load = pc_victim_s2 | pc_victim_s3 | ~rst_n;
+  assign pc_tag_load = pc_victim_s2 | pc_victim_s3 | ~reset_n;
 
   l1d_clock_gate u_gate_pc_tag (
     .clk         (clk),
@@ -398,7 +407,7 @@ module l1d_way
   );
 
   always_ff @(posedge pc_tag_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pc_tag <= '0;
     end
     else begin
@@ -412,7 +421,7 @@ module l1d_way
   logic        sr_clk;
 
   assign sr_hit = sr_valid_s2 & pc_hit_next;
-  assign sr_load = sr_valid_s2 | sr_valid_s3 | ~rst_n;
+  assign sr_load = sr_valid_s2 | sr_valid_s3 | ~reset_n;
 
   l1d_clock_gate u_gate_sr (
     .clk         (clk),
@@ -422,7 +431,7 @@ module l1d_way
   );
 
   always_ff @(posedge sr_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sr_data <= '0;
       sr_check <= '0;
     end
@@ -443,7 +452,7 @@ module l1d_way
     end
   end
 
-  assign vr_load = vr_valid_s2 | vr_valid_s3 | ~rst_n;
+  assign vr_load = vr_valid_s2 | vr_valid_s3 | ~reset_n;
 
   l1d_clock_gate u_gate_vr (
     .clk         (clk),
@@ -453,7 +462,7 @@ module l1d_way
   );
 
   always_ff @(posedge vr_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       vr_data <= '0;
       vr_check <= '0;
     end

@@ -27,9 +27,9 @@ name = "shift"
 sdc = ["flow/constraints/l1d_way_shift.sdc"]
 
 # port budgets of the partition, derived from the stage table in the plan; the
-# physical tags and the reset first, since they cross only the channel in the top
+# physical tags first, since they cross only the channel in the top
 [[timing.port]]
-name = ["lk0_ptag*", "lk1_ptag*", "pc_ptag*", "rst_n"]
+name = ["lk0_ptag*", "lk1_ptag*", "pc_ptag*"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.705]

@@ -95,6 +95,9 @@ proc scan_stitch {domains} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {10 * 0.27 * $dbu}]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer_input A
+  set buffer_output Y
 
   set flops [dict create]
   foreach inst [$block getInsts] {
@@ -159,9 +162,16 @@ proc scan_stitch {domains} {
         }
       }
 
+      # the port gets a buffer of its own, as the flow gave every other port
       set out_term [scan_bterm_net $block "scan_out\[$chain\]"]
       $out_term disconnect
-      $out_term connect $previous
+      set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+      set out_net [odb::dbNet_create $block scan_out_net_$chain]
+      [$buffer findITerm $buffer_input] connect $previous
+      [$buffer findITerm $buffer_output] connect $out_net
+      $out_term connect $out_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
       puts "scan: chain $chain on $port, [expr {$last - $first + 1}] flops"
     }
   }

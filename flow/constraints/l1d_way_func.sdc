@@ -44,8 +44,7 @@ set_input_delay {*}$outside -max 650 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 705 [all_outputs]
 
-# The physical tags and the reset have only the channel to cross in the top.
-# Here the tags feed the tag compare and hit gating, and the reset fans out to
-# the synchronous reset of every flop.
-set_input_delay {*}$outside -max 550 [get_ports {lk0_ptag* lk1_ptag* pc_ptag* rst_n}]
+# the physical tags have only the channel to cross in the top, and feed the
+# tag compare and hit gating here
+set_input_delay {*}$outside -max 550 [get_ports {lk0_ptag* lk1_ptag* pc_ptag*}]
 set_output_delay {*}$outside -min 0 [all_outputs]
