@@ -960,7 +960,10 @@ Resets
 
 Each reset is asynchronous at its pin and synchronized in its own domain. A domain's logic is reset from at most the
 third rising edge of its clock after the assertion at the pin until the fourth or fifth edge after the release, and the
-clock must run meanwhile. With ``scan_mode`` high, each reset is taken straight from its pin.
+clock must run meanwhile. The ways register the core reset once more, so their logic is reset one edge later and
+leaves reset one edge later, which the ports do not show. Until a domain's logic is reset, its outputs are undefined:
+after power-up they are valid from the third rising edge of the domain's clock after the reset is asserted. With
+``scan_mode`` high, each reset is taken straight from its pin.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

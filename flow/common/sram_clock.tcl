@@ -3,11 +3,12 @@
 # straight from the way's pins with a minimum input delay of zero, and need
 # 50 ps of hold, so a late SRAM clock cost about 100 ps of hold at FF that
 # no buffering could mend without breaking setup. The SRAM clock pins are
-# taken off before the tree is built, and each then gets a buffer of its
-# own beside its clock pin, fed from the output of the tree's first buffer.
-# The SRAMs so run about 60 ps ahead of the flops, which their inputs have
-# to spare for setup, and their 218 ps clock to output covers the hold of
-# the flops that they feed.
+# taken off before the tree is built, and each then gets a buffer of its own
+# beside its clock pin, fed from the output of the tree's first buffer. Fed
+# so, the SRAMs ran 172 ps ahead of the flops' mean at SS, which broke setup
+# at their inputs instead, so delay buffers are added in front of each until
+# it runs about 80 ps ahead at SS. Their 218 ps clock to output covers the
+# hold of the flops that they feed.
 
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -138,4 +139,69 @@ proc sram_clock_attach {} {
     odb::dbProperty_destroy $property
   }
   puts "sram clock: $count macro clock pins on buffers of their own"
+  sram_clock_delay 80.0
+}
+
+# delay buffers ahead of each SRAM clock buffer, until the SRAM's clock runs
+# lead ps ahead of the flops' mean arrival at the slow corner
+proc sram_clock_delay {lead} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "sram clock: no register clock arrivals"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # arrivals are all read before the first delay buffer changes the tree
+  set plan {}
+  foreach inst [$block getInsts] {
+    if {![string match sram_clock_buf_* [$inst getName]]} continue
+    set input ""
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
+      } elseif {[$pin isOutputSignal]} {
+        set output $pin
+      }
+    }
+    set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+    set step [expr {$arrival - [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]}]
+    set stages [expr {max(0, int(round(($mean - $lead - $arrival) / $step)))}]
+    lappend plan [list $inst $input $stages]
+    puts [format "sram clock: %s at %.1f ps against a mean of %.1f, %d delay buffers" [$inst getName] $arrival $mean $stages]
+  }
+
+  set added 0
+  foreach entry $plan {
+    lassign $entry inst input stages
+    set name [string range [$inst getName] [string length sram_clock_buf_] end]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $stages} {incr index} {
+      set delay [odb::dbInst_create $block [$inst getMaster] sram_clock_delay_${name}_$index]
+      set net [odb::dbNet_create $block sram_clock_delay_${name}_$index]
+      $net setSigType CLOCK
+      foreach pin [$delay getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect [$input getNet]
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $net
+        }
+      }
+      $input disconnect
+      $input connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "sram clock: $added delay buffers"
 }
