@@ -118,6 +118,8 @@ run.
      - ``l2_link_up`` falls within three cycles of the assertion at the pin. While the core logic is in reset or in
        the sweep no port is ready, no response or wake-up is given, and no L2 request, writeback or credit is sent.
        Ready does not rise within 64 cycles of the release and, with the fabric running, rises within 100 cycles.
+       Outputs are not judged before the third core-clock edge after the power-up reset is asserted, since they are
+       undefined until then, so every run also passes from a random start.
    * - AHB-Lite
      - An OKAY transfer has at most one wait state, an ERROR response takes two cycles, and a slave in reset drives
        ``hreadyout`` high and ``hresp`` OKAY.
@@ -343,6 +345,42 @@ At the top, no run reaches the saturation of the two ECC counters, the scan-mode
 (which the scan shift simulation uses), the default arm of the eviction state machine, which no state code reaches,
 or the hold of an L2 request behind the writeback of its own line. The last is not reached because a lookup of a line
 that is still in the writeback buffer is replayed and allocates nothing.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over every module of the top and 20 more in its control logic, and the
+twelve runs must catch 26 and 14 of them. The top's draw is caught at 26 of 30 and 19 of 20. Four of the five survivors
+below change nothing that the specification makes visible at the ports or registers, and the fifth differs only from
+a power-up state that no run can start from, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Why no test can see it
+   * - ``l1d_writeback_buffer``, ``state[0]`` bit 0 stuck at 0 in ``state[~check_line]``, where ``oldest`` is set
+     - It only lets a line that becomes full overtake another full line, and the specification leaves the order in
+       which two full writeback lines leave free.
+   * - ``l1d_tag_ecc_dec`` in the probe tag copy of way 5, ``syndrome[2]`` inverted in the compare for payload bit 17
+     - It changes the decoding of the syndromes ``7'b1010001`` and ``7'b1010101`` only, which the ports can produce
+       only by injecting three or four check-bit flips (every tag write is encoded, so the stored tag itself is never
+       wrong), and the specification gives no outcome for errors of more than two bits because it does not fix the
+       tag code.
+   * - ``l1d_sram_64x21``, check macro of bank 1 in way 2, ``ce`` stuck at 1
+     - The macro then also reads in idle cycles, whose data no output uses, and writes its entry at refill beat 0,
+       which beat 1 rewrites in the next cycle while the refill holds every bank of the way, so the enable costs only
+       power.
+   * - ``l1d_lookup_front``, reset value of ``store_user_s3`` inverted
+     - The wrong value lasts from the first reset cycle of the core logic to the first cycle after its release, and
+       in that time the ECC event register is held in reset except in the last cycle, in which the ways' tag error
+       outputs are still 0 from their own reset, so the probe-copy tag error that it lets through is always 0.
+   * - ``l1d_way`` in way 6, ``~reset_n`` stuck at 0 in the clock enable of ``pc_tag``
+     - Every run starts from an all-zero state, from which ``pc_tag`` is nonzero only in a cycle in which
+       ``pc_victim_s3`` also enables its clock and the reset still clears it, so the mutant shows only from a
+       power-up state that the testbench cannot set (with ``pc_tag`` nonzero and both enables low, the first dirty
+       victims of other ways then leave with a wrong address).
 
 Not covered
 -----------

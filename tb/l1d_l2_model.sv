@@ -403,16 +403,20 @@ module l1d_l2_model
     int pick;
     logic send;
     logic beat;
+    logic powered;
     cycle = l1d_tb.cycle;
 
-    if (!l2_wb_valid && (l2_wb_addr != 0 || l2_wb_beat || l2_wb_data != 0 || l2_wb_poison != 0))
+    // outputs are undefined until the power-up reset has acted, so the link counts as down until then
+    powered = cycle >= POWER_UP_CYCLES;
+
+    if (powered && !l2_wb_valid && (l2_wb_addr != 0 || l2_wb_beat || l2_wb_data != 0 || l2_wb_poison != 0))
       l1d_tb.fail_rule("l2_wb idle fields", "l2_wb fields not 0 while l2_wb_valid is low");
 
-    if (!l2_link_up) begin
+    if (!l2_link_up || !powered) begin
       if (link_was_up)
         forget_all();
       link_was_up = 1'b0;
-      if ((l2_req_valid || l2_wb_valid || l2_rf_credit) && !link_fault_seen) begin
+      if (powered && (l2_req_valid || l2_wb_valid || l2_rf_credit) && !link_fault_seen) begin
         l1d_tb.fail($sformatf("L2: request %0b, writeback %0b or credit %0b while l2_link_up is low", l2_req_valid,
                               l2_wb_valid, l2_rf_credit));
         link_fault_seen = 1'b1;

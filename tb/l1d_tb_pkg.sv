@@ -4,6 +4,9 @@ package l1d_tb_pkg;
   localparam int LOAD_LATENCY = 5;
   localparam int PROBE_LATENCY = 4;
 
+  // core edges after the power-up reset before the outputs are defined
+  localparam int POWER_UP_CYCLES = 3;
+
   localparam real FABRIC_PERIOD_NS = 2.5;
 
   // AHB-Lite register offsets

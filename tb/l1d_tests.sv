@@ -304,6 +304,11 @@ module l1d_tests;
 
   task automatic boot();
     logic [31:0] status;
+
+    // both resets fall after time 0, so that the synchronizers' asynchronous flops see the edge from any start
+    l1d_tb.rst_n = 1'b1;
+    l1d_tb.hresetn = 1'b1;
+    #(l1d_tb.core_period_ns / 8.0);
     l1d_tb.rst_n = 1'b0;
     l1d_tb.hresetn = 1'b0;
     fabric_cycles(8);
