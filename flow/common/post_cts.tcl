@@ -1,5 +1,5 @@
 source $::env(L1D_COMMON)/sram_clock.tcl
-sram_clock_attach
+sram_clock_attach 40.0
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -7,8 +7,9 @@
 # beside its clock pin, fed from the output of the tree's first buffer. Fed
 # so, the SRAMs ran 172 ps ahead of the flops' mean at SS, which broke setup
 # at their inputs instead, so delay buffers are added in front of each until
-# it runs about 80 ps ahead at SS. Their 218 ps clock to output covers the
-# hold of the flops that they feed.
+# it runs about 40 ps ahead at SS on placement parasitics. After routing that
+# lead grows by about 60 ps (80 ps here gave 143 ps in way-route-7). Their
+# 218 ps clock to output covers the hold of the flops that they feed.
 
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -78,7 +79,7 @@ proc register_sinks_below {net} {
   return $count
 }
 
-proc sram_clock_attach {} {
+proc sram_clock_attach {lead} {
   set block [ord::get_db_block]
   set count 0
   set sources [dict create]
@@ -139,7 +140,7 @@ proc sram_clock_attach {} {
     odb::dbProperty_destroy $property
   }
   puts "sram clock: $count macro clock pins on buffers of their own"
-  sram_clock_delay 80.0
+  sram_clock_delay $lead
 }
 
 # delay buffers ahead of each SRAM clock buffer, until the SRAM's clock runs
@@ -187,7 +188,7 @@ proc sram_clock_delay {lead} {
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $stages} {incr index} {
       set delay [odb::dbInst_create $block [$inst getMaster] sram_clock_delay_${name}_$index]
-      set net [odb::dbNet_create $block sram_clock_delay_${name}_$index]
+      set net [odb::dbNet_create $block sram_clock_delayed_${name}_$index]
       $net setSigType CLOCK
       foreach pin [$delay getITerms] {
         if {[$pin isInputSignal]} {

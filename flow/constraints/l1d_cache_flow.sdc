@@ -11,3 +11,7 @@ unset_case_analysis [get_ports scan_mode]
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set_max_delay 4000 -from [get_ports {scan_en scan_mode}]
+
+# With scan mode free, each reset also reaches every flop through its synchronizer's bypass,
+# a path of test mode only, where the shift clock is 10 ns, so it is bounded as loosely.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]

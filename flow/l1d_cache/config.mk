@@ -60,6 +60,11 @@ export MAX_ROUTING_LAYER = M7
 include $(TOP_FLOW)/place.mk
 
 # clock tree
+# The stock tree gave the ungated flops, spread over the whole die, six or seven levels
+# and each gated group two or three. Balancing the levels, the tree builder then delayed
+# the registers by 233 ps to the ways' own insertion from their views (236 ps), which put
+# them 724 ps from the pin, so the ways' insertion is left out of the balance.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -41,6 +41,12 @@ export POST_PDN_TCL = $(WAY_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# Repair keeps a fifth below the slew and capacitance limits: with none, 40 pins
+# were up to 334 ps against 320 after routing (way-route-8), among them the scan
+# enable's.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement, with the scan chains stitched once the flops have their places
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/chains.tcl
@@ -54,6 +60,9 @@ export POST_RESIZE_TCL = $(L1D_COMMON)/place_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -delay_buffer_derate 0.6 \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# Detailed routing cost the SRAM write paths 37 ps against the global-route estimate
+# (way-route-7), so setup repair after the tree and after global routing aims that high.
+export SETUP_SLACK_MARGIN = 40
 export PRE_CTS_TCL = $(L1D_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(L1D_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
