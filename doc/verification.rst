@@ -382,6 +382,16 @@ a power-up state that no run can start from, so no test can catch them.
        power-up state that the testbench cannot set (with ``pc_tag`` nonzero and both enables low, the first dirty
        victims of other ways then leave with a wrong address).
 
+The way's own draw (``signoff run signoff/l1d_way.toml``, run way-route-9) catches 25 of 30, below the 85% the check
+asks for, and 19 of 20 in control logic. Its five survivors are two of the kinds above (the tag decoder's column
+compare in the load port 1 copy, twice, and a check macro's enable at refill beat 0) and two reset values of the
+way's own registers that the reset register at the way's pin brought into the draw: ``reset_n`` stuck at 1 for
+``pc_hit`` and for ``beat0_check``. ``pc_hit`` is reloaded in every cycle from the probe's s2 valid, which the reset
+clears, so the mutant only moves its clearing one cycle later inside the reset, and ``beat0_check`` is written at every
+refill's beat 0 before beat 1 reads it. Their reset values are therefore never seen at the ports. The reset run
+was also tried from a random power-up state (``+verilator+rand+reset+2``), which caught neither. The miss stays
+listed as open.
+
 Not covered
 -----------
 

@@ -94,7 +94,7 @@ way-check-floorplan: way-place
 	$(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(WAY_RESULTS)/3_place.odb
 
-# picture of the placed way
+# pictures of the placed and the routed way
 WAY_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_128x64.lef fakeram7_64x28.lef fakeram7_64x21.lef)
@@ -104,3 +104,8 @@ way-picture: way-place
 	$(WAY_ORFS) 3_place.odb.def
 	klayout -zz -r $(WAY_ROOT)/flow/common/layout_image.py -rd def_file=$(WAY_RESULTS)/3_place.odb.def \
 	  -rd lefs="$(WAY_LEFS)" -rd image=$(WAY_BUILD)/l1d_way_place.png
+
+.PHONY: way-picture-final
+way-picture-final: way-final
+	klayout -zz -r $(WAY_ROOT)/flow/common/layout_image.py -rd def_file=$(WAY_RESULTS)/6_final.def \
+	  -rd lefs="$(WAY_LEFS)" -rd image=$(WAY_BUILD)/l1d_way_final.png
