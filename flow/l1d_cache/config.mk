@@ -72,6 +72,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 # A trial global route of the placed top left 5,457 overflow in small spots (at most 4 a
-# gcell, 14% of the resources used), so routing goes on to the detailed router, which
-# clears such spots locally, rather than stopping.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# gcell, 14% of the resources used) after ten congestion iterations of two minutes each,
+# and each round of relaxing the clock nets' rule repeats them. Routing therefore goes on
+# after three to the detailed router, which clears such spots locally.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# The first pass stops detailed routing after ten iterations and counts what is left.
+export DETAILED_ROUTE_END_ITERATION = 10
