@@ -36,7 +36,7 @@ FLAT_SLOW_LIBS = $(foreach vt,L R SL,$(addprefix $(FLAT_PLATFORM)/lib/NLDM/asap7
   $(addprefix $(FLAT_PLATFORM)/lib/NLDM/,fakeram7_128x64.lib fakeram7_64x28.lib fakeram7_64x21.lib)
 FLAT_LAYER_RC_l1d_way = $(FLAT_PLATFORM)/setRC.tcl
 FLAT_LAYER_RC_l1d_cache = $(FLAT_ROOT)/flow/l1d_cache/layer_rc.tcl
-FLAT_WAY_SLOW_LIB = $(FLAT_RESULTS_l1d_way)/l1d_way_slow.lib
+FLAT_WAY_SLOW_LIB = $(FLAT_ROOT)/build/flow/l1d_way/views/l1d_way_slow.lib
 
 FLAT_OPENROAD = PLATFORM_DIR=$(FLAT_PLATFORM) openroad -no_init -threads $(FLAT_THREADS) -exit
 

@@ -52,3 +52,179 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - 8,033
      - :doc:`2026-12-20-top-place`
+   * - way-place-3
+     - ``l1d_way``
+     - ``62dd8c6`` with three trial floorplans
+     - placement, global route (probes)
+     - -34.4 at global route (A)
+     - not read
+     - not read
+     - 0 (A), 0 (C)
+     - not run
+     - not read
+     - :doc:`2026-12-20-way-route`
+   * - way-route-1
+     - ``l1d_way``
+     - working tree before ``85a0c3b``
+     - detailed route, stopped
+     - -27 after the tree
+     - not read
+     - -73
+     - 0
+     - 9 when stopped
+     - not read
+     - :doc:`2026-12-20-way-route`
+   * - way-route-3
+     - ``l1d_way``
+     - ``85a0c3b``
+     - GDS, views, sign-off
+     - -54 (sign-off)
+     - -7,807 (flow)
+     - +9.5 (sign-off)
+     - 0
+     - 1
+     - 845
+     - :doc:`2026-12-20-way-route`
+   * - way-route-4
+     - ``l1d_way``
+     - ``85a0c3b`` with reset at 550 ps
+     - detailed route, stopped
+     - -79 at global route
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`2026-12-20-way-route`
+   * - way-route-7
+     - ``l1d_way``
+     - ``45d726c``
+     - GDS, views
+     - -37.1 (flow)
+     - -3,012 (flow)
+     - +7.5 (flow)
+     - 0
+     - 0
+     - not read
+     - :doc:`2026-12-20-way-route`
+   * - way-route-8
+     - ``l1d_way``
+     - ``77f4dcd`` without the slew margins
+     - GDS, views, partial sign-off
+     - +14.4 (flow)
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0
+     - not read
+     - :doc:`2026-12-20-way-route`
+   * - way-route-9
+     - ``l1d_way``
+     - ``77f4dcd``
+     - GDS, views, sign-off
+     - +12.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 896
+     - :doc:`2026-12-20-way-route`
+   * - top-place-2
+     - ``l1d_cache``
+     - ``62dd8c6`` with fences
+     - detailed placement failed
+     - -630.9
+     - -427,649
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-place-3
+     - ``l1d_cache``
+     - ``85a0c3b``
+     - placement, trial global route
+     - +5.7
+     - 0
+     - not read
+     - 5,457 (trial)
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-route-1
+     - ``l1d_cache``
+     - ``85a0c3b``
+     - clock tree, stopped
+     - -356 after the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-route-2
+     - ``l1d_cache``
+     - ``45d726c``
+     - clock tree, stopped
+     - -357 after the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-cts-1
+     - ``l1d_cache``
+     - ``45d726c`` with balanced levels
+     - clock tree (probe)
+     - -687 after the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-cts-2
+     - ``l1d_cache``
+     - ``77f4dcd``
+     - clock tree (probe)
+     - -189 after the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-cts-3
+     - ``l1d_cache``
+     - ``77f4dcd`` with the way pins near the root
+     - clock tree (probe)
+     - -398 after the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - top-route-3
+     - ``l1d_cache``
+     - ``b785af4`` and later routing settings
+     - clock tree, global route
+     - -142 after the tree and repair
+     - -3,397
+     - +10 after repair
+     - 26,457
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`
+   * - flat-cts-1
+     - both
+     - ``b785af4``
+     - flat timing, clock insertion (estimated wires)
+     - -118.6
+     - -18,287
+     - -66.2
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-20-top-route`

@@ -77,5 +77,11 @@ export HOLD_SLACK_MARGIN = 10
 # after three to the detailed router, which clears such spots locally.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The first pass stops detailed routing after ten iterations and counts what is left.
+# The incremental global route after repair_design had not ended after 15 minutes, so this
+# first pass skips the repair after global routing, and stops detailed routing after ten
+# iterations and counts what is left.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and the repair's reroute dropped the congested global routes
+# that the parasitics are then estimated from.
+export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 10

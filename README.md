@@ -8,15 +8,16 @@ register port on the fabric clock. It is built in ASAP7 for 850 MHz as two level
 `l1d_cache`, which holds the port logic, the MSHR file, way select, pseudo-LRU, the refill and writeback buffers and
 the AHB-Lite bridge.
 
-![The placed top level, run top-place-1](runs/l1d_cache_place.png)
+![The routed way partition, run way-route-9](runs/l1d_way_final.png)
 
 ## Status
 
-The design is **not signed off**. The trial netlist is done: the specification, the protocol models, the full-size
-RTL and testbench, the constraints of both levels, and both levels placed at full size at 1.176 ns. Routing, the
-clock trees, scan stitching, GDS, views and the whole sign-off run are the next pass. The layout figures below are
-from commit `48ded4c` (runs `way-place-1` and `top-place-1`; the RTL has not changed since), and the bench figures
-from commit `7edf2e9`.
+The design is **not signed off**. Both levels have been taken to GDS once (the first full pass). The way is routed
+and its sign-off run passes every check but the mutant draw. The top is placed and its clock tree built (run top-route-3), but it is not routed yet: global routing leaves 26,457 overflow, and no sign-off run of the top has been made. Flat timing, clock insertion and the scan shift have first figures on the top's clock tree database with estimated wires.
+
+The figures below are from commits `77f4dcd` (run way-route-9) and `b785af4` (runs top-route-3 and flat-cts-1); the bench figures hold at both
+too. RTL freeze is not declared yet: the top's timing, the clock insertion across both levels and the scan chain
+ends still call for changes (see below).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -25,24 +26,27 @@ from commit `7edf2e9`.
 | Load hits a cycle, conflict-free | 2.0 | 2.0 (workload run) | met |
 | Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
-| Setup slack at placement, SS, within 5% of the period | -59 ps or better | way +2.2 ps, top -3.0 ps | met at placement |
-| Way utilization | 54% | 56.0% | met, but global route overflows (1,295) |
+| Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +12.7 ps, +10.0 ps | met |
+| Top setup slack at SS, hold at FF | 0 or better | -142 ps after the tree (114 endpoints, most the scan outputs), hold +10 ps | open |
+| Flat timing across both levels, SS and FF | 0 or better | -118.6 ps at SS, hold -66.2 ps at FF (estimated wires at the top) | open |
+| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 747 ps at SS, 527 ps at FF (estimated wires at the top) | missed |
+| Clock skew across both levels | within 100 ps | 348 ps at SS, 249 ps at FF | missed |
+| Way utilization | 54% | 54% at sizing, 58.3% routed | met (core sized at 54%, band 54 to 60%) |
 | Plain channels between ways | at most 12 um | 5.5 um | met |
-| Outline | about 2:1 | 476.1 x 239.8 um (1.99:1) | met |
-| Cells | about 184,000 | about 92,000 after synthesis (8 x 5,586 + 47,387) | far short; nothing padded |
-| SLVT share | at most 25% | way 10.3%, top 12.1% after placement | met at placement |
-| Clock insertion and skew | 590 ps, 100 ps | not measured (no clock tree yet) | open |
-| Static IR drop | 1.5% per level | not measured | open |
-| Routing, DRC, LVS, timing with parasitics | sign-off | not run | open |
+| Outline | about 2:1 | 562.5 x 283.0 um (1.99:1) | met |
+| Cells | about 184,000 | about 92,000 after synthesis (8 x 5,647 + 47,387) | far short; nothing padded |
+| SLVT share | at most 25% | 16.7% across both levels (way 20.3%, top 13.2%) | met |
+| Static IR drop | 1.5% per level | way 0.63%, top not run | open at the top |
+| DRC, LVS | sign-off | way clean; top not routed | open at the top |
+| Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the top's clock tree database | met |
+| Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
+| Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
+| Mutants | sign-off draw | top 26 of 30, way 25 of 30 (85% needed) | top met, way missed |
 
-The protocol models (`make model`, outside CI, about 50 minutes) pass at their four configurations, and each of the
-18 runs with a fix switched off fails on the check it protects (`doc/models.rst`). Rules that the models found are
-not yet checked against the specification and the RTL: a probe's upgrade allocated while another miss chooses its
-victim, the way-disable mask used at victim choice, the allocation count, and two timing decisions (wake-up, what an
-eviction waits for) that differ from the RTL as built.
-
-What is open, with its reason, is listed in `signoff/pending` and in the run records under `runs/`. The top's mutant
-draw catches 26 of 30 and 19 of 20, the way's passes; the survivors and their reasons are in `doc/verification.rst`.
+What is open, with its figure and reason, is listed in `signoff/pending` and in the run records under `runs/`
+(`runs/index.rst` is the table of runs). The protocol models (`make model`, outside CI, about 50 minutes) pass, and
+every fault run fails on the check it protects; the rules they found are stated in `doc/interface.rst` and checked
+in the bench's `models` run.
 
 ## Layout of the repository
 
@@ -52,12 +56,13 @@ draw catches 26 of 30 and 19 of 20, the way's passes; the survivors and their re
 | `sim/` | behavioural models of the fakeram macros, named by the sign-off configuration |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the L1-L2 messages and of the pipeline (`make model`) |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, by level, and the constraints by level and mode |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks by level, constraints by level and mode, and the make files of the checks and the hand-off |
 | `signoff/` | sign-off configuration of both levels, the locked limits, and the open items |
 | `designs/` | the design description of each level for the sign-off command |
-| `doc/` | the plan, the interface specification, integration notes, the design review, verification and models |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the CI test command and the floorplan checks |
+| `doc/` | the plan, the interface specification, integration notes, the design review, verification, models and the bus plan |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
+| `scripts/` | the CI test command, the floorplan checks and the project's own sign-off scripts |
+| `tests/cases/` | the bad inputs on which the project's own checks are seen to fail |
 
 ## Building and testing
 
@@ -65,11 +70,18 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the mutant draws of both levels, the
-way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis with an
-early sign-off run. Other targets: `make way-abstract`, `make top-place`, `make way-check-floorplan`,
-`make top-check-floorplan`, `make top-picture` and `make model`.
+It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
+levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
+with an early sign-off run. It takes about 25 minutes.
+
+`make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, several hours
+on 8 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
+(four-state reset simulation in Icarus, SLVT share, utilization and channel widths, scan shift through every chain)
+and `make flat` (flat timing of both levels in OpenSTA at SS and FF with each way copy's SPEF, and clock insertion
+and skew across both levels). `make checks-selftest` and `make flat-selftest` show each own check failing on its
+bad input. `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC) under `build/handoff/`. Other targets: `make way-picture-final`, `make top-picture`, `make model`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit as installed with the flow, Verilator, Icarus Verilog,
-KLayout, and rumur for `make model`. `build/` holds every result and is never committed.
+KLayout, OpenSTA, Python 3, and rumur for `make model`. `build/` holds every result and is never committed.
