@@ -12,12 +12,14 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS once (the first full pass). The way is routed
-and its sign-off run passes every check but the mutant draw. The top is placed and its clock tree built (run top-route-3), but it is not routed yet: global routing leaves 26,457 overflow, and no sign-off run of the top has been made. Flat timing, clock insertion and the scan shift have first figures on the top's clock tree database with estimated wires.
+The design is **not signed off**. The way partition is routed to GDS, and its sign-off run passes every check but
+the mutant draw. The top is placed and its clock tree is built (run top-route-3), but it is not routed yet: global
+routing leaves 26,457 overflow, and no sign-off run of the top has been made. Flat timing, clock insertion and the
+scan shift have first figures on the top's clock tree database with estimated wires.
 
-The figures below are from commits `77f4dcd` (run way-route-9) and `b785af4` (runs top-route-3 and flat-cts-1); the bench figures hold at both
-too. RTL freeze is not declared yet: the top's timing, the clock insertion across both levels and the scan chain
-ends still call for changes (see below).
+The figures below are from commits `77f4dcd` (run way-route-9) and `b785af4` (runs top-route-3 and flat-cts-1); the
+bench figures hold at both. RTL freeze is not declared: the top's clock tree, its timing and its scan chain ends still
+call for changes, which may reach the RTL.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
