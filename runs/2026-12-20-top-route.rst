@@ -153,5 +153,9 @@ flops 628 to 747 ps. The ways' clock pins sit at the leaf level of the top's reg
 register leaves, is the next change; a first attempt to hang the way pins near the root by script (top-cts-3) fed them
 through a repair buffer on the clock port and made the spread worse.
 
-Not run: detailed routing, GDS, views and the sign-off run of the top, and so flat timing with extracted parasitics.
-The run of the routing stage with the settings above was still going when this record was written.
+With these settings global routing of top-route-3 ends in 10 minutes with the 26,457 overflow above. Timing on its
+global routes, with the top alone against the way's views: setup -97.2 ps (166 endpoints, TNS -7.4 ns), hold
+-38.0 ps (94 endpoints), 296 pins over their slew limit, clock skew 246 ps.
+
+Not run: detailed routing to its end, GDS, views and the sign-off run of the top, and so flat timing with extracted
+parasitics. Detailed routing of top-route-3 was still going when this record was written.

@@ -210,9 +210,9 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - ``l1d_cache``
      - ``b785af4`` and later routing settings
      - clock tree, global route
-     - -142 after the tree and repair
-     - -3,397
-     - +10 after repair
+     - -97.2 at global route
+     - -7,377
+     - -38.0 at global route
      - 26,457
      - not run
      - not read
