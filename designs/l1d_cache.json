@@ -4,6 +4,9 @@
     "rtl/l1d_pkg.sv",
     "rtl/l1d_cache.sv",
     "rtl/l1d_channel_reduce.sv",
+    "rtl/l1d_channel_east.sv",
+    "rtl/l1d_channel_station.sv",
+    "rtl/l1d_channel_west.sv",
     "rtl/l1d_clock_gate.sv",
     "rtl/l1d_ctrl.sv",
     "rtl/l1d_ctrl_ahb.sv",

@@ -32,6 +32,9 @@
     "files": [
       "rtl/l1d_cache.sv",
       "rtl/l1d_channel_reduce.sv",
+      "rtl/l1d_channel_east.sv",
+      "rtl/l1d_channel_station.sv",
+      "rtl/l1d_channel_west.sv",
       "rtl/l1d_ctrl.sv",
       "rtl/l1d_ctrl_ahb.sv",
       "rtl/l1d_ctrl_config.sv",

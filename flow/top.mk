@@ -75,8 +75,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
 	$(call top_stage,place,do-place)
 
 # clock tree, routing and the final database with its GDS
-TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl)
-TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl)
+TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl) $(TOP_ROOT)/flow/l1d_cache/cts.mk $(TOP_ROOT)/flow/l1d_cache/way_clock.tcl \
+  $(TOP_ROOT)/flow/common/sram_clock.tcl
+TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl) $(TOP_ROOT)/flow/l1d_cache/route.mk
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb

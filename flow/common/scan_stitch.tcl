@@ -1,7 +1,9 @@
 # Scan chains stitched by location after global placement. Each clock domain
-# gets its own chains: the flops of a domain are ordered in a serpentine over
-# bands of rows and cut into equal runs, one a chain. ASAP7's scan flop has
-# only QN, so each stage inverts and the shift pattern alternates.
+# gets its own chains: the flops of a domain are put in an order and cut into
+# equal runs, one a chain. The order is a serpentine over bands of rows, or
+# (strips) a vertical strip for each chain, down its west half and up its east
+# half, so that every chain starts and ends at its strip's north end. ASAP7's
+# scan flop has only QN, so each stage inverts and the shift pattern alternates.
 
 # clock port that a flop's clock pin is fed from, through clock gates,
 # buffers and inverters
@@ -89,8 +91,47 @@ proc scan_remove_dangling {block} {
   return $removed
 }
 
-# domains: a list of {clock_port chain_indices}, chain k running from
-# scan_in[k] to scan_out[k]
+# serpentine over bands of rows: south to north, or north to south if
+# downward is 1; west to east in even bands
+proc scan_order_serpentine {entries downward} {
+  set ordered {}
+  set bands [dict create]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+    dict lappend bands [lindex $entry 0] $entry
+  }
+  set rows [lsort -integer [dict keys $bands]]
+  if {$downward} {
+    set rows [lreverse $rows]
+  }
+  foreach row $rows {
+    set band [dict get $bands $row]
+    if {$row % 2} {
+      set band [lreverse $band]
+    }
+    lappend ordered {*}[lmap entry $band {lindex $entry 3}]
+  }
+  return $ordered
+}
+
+# a vertical strip of equal flop count for each chain, west to east; in each
+# strip the west half is walked north to south and the east half back north
+proc scan_order_strips {entries chain_count} {
+  set by_x [lsort -integer -index 1 $entries]
+  set count [llength $by_x]
+  set ordered {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set first [expr {$index * $count / $chain_count}]
+    set last [expr {($index + 1) * $count / $chain_count - 1}]
+    set strip [lrange $by_x $first $last]
+    set half [expr {[llength $strip] / 2}]
+    lappend ordered {*}[scan_order_serpentine [lrange $strip 0 [expr {$half - 1}]] 1]
+    lappend ordered {*}[scan_order_serpentine [lrange $strip $half end] 0]
+  }
+  return $ordered
+}
+
+# domains: a list of {clock_port chain_indices ?order?}, chain k running from
+# scan_in[k] to scan_out[k]; order is serpentine (the default) or strips
 proc scan_stitch {domains} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -118,27 +159,18 @@ proc scan_stitch {domains} {
   }
 
   foreach domain $domains {
-    lassign $domain port chains
+    lassign $domain port chains order
     if {![dict exists $flops $port]} {
       error "scan: no scan flops on clock $port"
     }
 
-    # serpentine: bands south to north, west to east in even bands
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $port]]] {
-      dict lappend bands [lindex $entry 0] $entry
-    }
-    foreach row [lsort -integer [dict keys $bands]] {
-      set entries [dict get $bands $row]
-      if {$row % 2} {
-        set entries [lreverse $entries]
-      }
-      lappend ordered {*}[lmap entry $entries {lindex $entry 3}]
-    }
-    unset bands
-
-    set count [llength $ordered]
     set chain_count [llength $chains]
+    if {$order eq "strips"} {
+      set ordered [scan_order_strips [dict get $flops $port] $chain_count]
+    } else {
+      set ordered [scan_order_serpentine [dict get $flops $port] 0]
+    }
+    set count [llength $ordered]
     for {set index 0} {$index < $chain_count} {incr index} {
       set first [expr {$index * $count / $chain_count}]
       set last [expr {($index + 1) * $count / $chain_count - 1}]

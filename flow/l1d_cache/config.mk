@@ -37,6 +37,11 @@ export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# The channel's OR-reduction is a chain of one station a floorplan column, and the RTL marks
+# the stations keep_hierarchy, so that the chain keeps its order through synthesis and each
+# station's gates sit between its two ways. As one 8-input OR a bit, the placer drew the
+# reduction of all 4,408 way output bits to the middle of the channel, where global routing
+# overflowed (run top-route-3).
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export TIE_SEPARATION = 5
@@ -59,29 +64,8 @@ export MAX_ROUTING_LAYER = M7
 # placement settings stand apart, so that changing them leaves synthesis and floorplan as they are
 include $(TOP_FLOW)/place.mk
 
-# clock tree
-# The stock tree gave the ungated flops, spread over the whole die, six or seven levels
-# and each gated group two or three. Balancing the levels, the tree builder then delayed
-# the registers by 233 ps to the ways' own insertion from their views (236 ps), which put
-# them 724 ps from the pin, so the ways' insertion is left out of the balance.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -no_insertion_delay
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# clock tree settings stand apart, so that changing them leaves the stages before the tree as they are
+include $(TOP_FLOW)/cts.mk
 
-# routing
-# A trial global route of the placed top left 5,457 overflow in small spots (at most 4 a
-# gcell, 14% of the resources used) after ten congestion iterations of two minutes each,
-# and each round of relaxing the clock nets' rule repeats them. Routing therefore goes on
-# after three to the detailed router, which clears such spots locally.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-# The incremental global route after repair_design had not ended after 15 minutes, so this
-# first pass skips the repair after global routing, and stops detailed routing after ten
-# iterations and counts what is left.
-export SKIP_INCREMENTAL_REPAIR = 1
-# The kit has no antenna rules, and the repair's reroute dropped the congested global routes
-# that the parasitics are then estimated from.
-export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+# routing settings stand apart, so that changing them leaves the stages before routing as they are
+include $(TOP_FLOW)/route.mk

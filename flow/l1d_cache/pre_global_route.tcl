@@ -1,6 +1,7 @@
 # The global router relaxes the clock nets' double spacing a few nets at a time
 # where they meet congestion, and repeats every congestion iteration after each
-# round, which took over an hour here. The rule is taken off every net first.
+# round, which took over an hour here (run top-route-3). The rule is taken off
+# every net first.
 set relaxed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -10,18 +11,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre global route: non-default rule taken off $relaxed nets"
 
-
-# With the repair after global routing skipped, the flow still wraps its power
-# recovery (off) in an incremental route, which stopped on the overflow left by
-# the first route and, allowed it, dropped the routes that the parasitics are
-# estimated from. That incremental route has nothing to do, so it is skipped.
-if {[info commands global_route_stock] eq ""} {
-  rename global_route global_route_stock
-  proc global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      puts "pre global route: skipped global_route $args"
-      return
-    }
-    global_route_stock {*}$args
-  }
-}
+# The platform derates every layer by 25%. M2 keeps that for the cells' pin
+# access; M3 is derated by 20% and M4 to M7, which carry the buses along the
+# channel and over the ways, by 10%. With these a trial global route of the
+# placed top had no overflow (run top-route-4).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.1
