@@ -3,10 +3,16 @@ Bus plan
 
 The long buses join the top's west and east logic columns to the eight copies of ``l1d_way``. Every way input is
 driven by a top flop and every way output leaves a way flop, so each bus is a one-cycle transfer that crosses one way
-pin. The top routes the buses along the channel and over the ways on M6 and M7, and drops to each way's pins on M5
-and M3 at the way's channel edge. The ways are crossed above their own routing (M1 to M5), so no way carries a
+pin. The top routes the buses along the channel and over the ways on M6 and M7, and drops to each way's pins on M5 and
+M3 at the way's channel edge. The ways are crossed above their own routing (M1 to M5), so no way carries a
 feedthrough. Way outputs are gated by their hit or enable and OR-reduced in the channel, so the return buses need no
-multiplexer select from the top.
+multiplexer select from the top. The reduction is a chain of one combinational stage a floorplan column (no register),
+each holding one OR gate a bit for its two ways (lower and upper row): the returns to the west column (load returns,
+probe state, store read return) run from the east column westwards, and those to the east column (probe tag, victim
+read return) the other way, so that each bit crosses the channel once. The stages are kept as modules in synthesis
+(``l1d_channel_station`` and its two ends), so the chain keeps its order and the placer puts each stage between its
+ways. As one 8-input OR a bit, the reduction was drawn to the middle of the channel, and global routing overflowed
+there (run top-route-3).
 
 Buses
 -----
