@@ -91,7 +91,7 @@ $(TOP_BUILD)/route.hash: $(TOP_RESULTS)/4_cts.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
 
 $(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_route.odb top-always
-	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco.tcl)
+	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 	$(call top_stage,cts,do-cts)
@@ -99,10 +99,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage,route,do-route)
 
-# The ECO (eco.tcl) takes the place of the flow's fill stage, which does nothing on this kit.
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
-	$(call top_stage,final,run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  do-6_final.sdc do-6_report do-gds)
+	$(call top_stage,final,do-finish do-gds)
 
 .PHONY: top-place-report top-check-floorplan
 top-place-report: $(TOP_RESULTS)/3_place.odb
