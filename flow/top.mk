@@ -124,5 +124,5 @@ $(TOP_PICTURE): $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/l1d_cache/picture.py
 # layout picture of the routed top
 .PHONY: top-picture-final
 top-picture-final: top-final
-	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd def_file=$(TOP_RESULTS)/6_final.def \
-	  -rd lefs="$(TOP_LEFS)" -rd image=$(TOP_BUILD)/l1d_cache_final.png
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture_routed.py $(TOP_RESULTS)/6_final.def \
+	  $(TOP_BUILD)/l1d_cache_final.png $(TOP_LEFS)

@@ -57,8 +57,10 @@ proc way_clock_attach {lead} {
   }
   set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  # the net's name differs from the buffer's: netlists and SPEF that carry both
+  # under one name cannot be read back (run top-route-4)
   set trunk [odb::dbInst_create $block $trunk_master way_clock_trunk]
-  set trunk_net [odb::dbNet_create $block way_clock_trunk]
+  set trunk_net [odb::dbNet_create $block way_clock_trunk_net]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $root
   [$trunk findITerm Y] connect $trunk_net
