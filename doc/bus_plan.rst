@@ -123,9 +123,8 @@ the top's side, counted in the top's database once for all eight copies.
      - 68
      - none
 
-The layers are the plan's. The top is not routed yet, so the layers that each bus takes are still to be read from
-the routed database. The repeater counts come from the placed top of run top-place-1 and will change with clock tree
-synthesis, hold repair and routing.
+The layers are the plan's. The repeater counts in this table come from the placed top of run top-place-1; the counts
+after routing are under Figures below.
 
 No bus has a station. The spare cycle of each round trip stays unused, and the load and probe latencies stay at 5
 and 4 cycles. A station is added only where the flat timing of the routed design calls for one.
@@ -165,8 +164,117 @@ The flat checks fail on a negative flat slack only. Segment slacks show where th
 Figures
 -------
 
-The latest figures are from run flat-cts-1: ``make flat-timing FLAT_STAGE=final FLAT_PARASITICS=estimated`` with the
-top's clock tree database of run top-route-3 in place of its final one, and the routed way of run way-route-9. Both
+The latest figures are from run flat-final-1: ``make flat FLAT_THREADS=4`` at commit ``b028820`` on the routed and
+extracted databases of runs top-route-4 and way-route-9, with propagated clocks. Setup is at SS and hold at FF, both
+in ps. Paths that end at or start from an SRAM pin rest on the typical-only fakeram views with a 10% derate and are
+marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 13 13 13 12 12
+
+   * - Bus
+     - Top register to way pin
+     - Way pin to way register
+     - Way register to way pin
+     - Way pin to top register
+     - Flat setup slack
+     - Flat hold slack (FF)
+   * - lookup broadcast
+     - -97.4
+     - -81.3
+     -
+     -
+     - -22.8
+     - +61.7
+   * - load return, port 0
+     -
+     -
+     - +112.0
+     - -173.4
+     - +22.9
+     - +6.7
+   * - load return, port 1
+     -
+     -
+     - +64.4
+     - -222.0
+     - -16.4
+     - +2.8
+   * - probe results
+     -
+     -
+     - +170.4
+     - -181.4
+     - +75.0
+     - +7.7
+   * - store read request
+     - +164.7
+     - +33.3
+     -
+     -
+     - +232.6 (SRAM)
+     - +95.8
+   * - store read return
+     -
+     -
+     - +86.9
+     - +182.2
+     - +340.8
+     - +9.9
+   * - store write
+     - +86.1
+     - -104.0
+     -
+     -
+     - +29.8 (SRAM)
+     - +83.2
+   * - refill write
+     - +93.8
+     - -162.7
+     -
+     -
+     - -68.9 (SRAM)
+     - +43.0
+   * - victim read request
+     - +211.0
+     - +46.0
+     -
+     -
+     - +359.4 (SRAM)
+     - +84.6
+   * - victim read return
+     -
+     -
+     - +84.1
+     - +163.6
+     - +309.7
+     - +14.1
+   * - tag write
+     - +183.3
+     - -63.3
+     -
+     -
+     - +151.4 (SRAM)
+     - +94.5
+
+Over the whole design the run gives -68.9 ps of setup at SS (57 endpoints, TNS -825 ps) and -16.1 ps of hold at FF
+(37 endpoints); the flops of both levels are clocked 505 to 586 ps after the block pin at SS and the ways' SRAMs 442
+to 486 ps. The way's trunk runs the ways' pins about 190 ps ahead of the top's flops, so the way's own flops run level
+with the top's, and the segment budgets, which count from the mean clock arrival, shift with it: the segments into the
+ways' SRAMs (refill write, store write, tag write) lose the SRAMs' lead of about 80 ps, and the return buses' way pin
+to top register segments run past their 705 ps while the way's own share has 64 to 170 ps left. The refill write bus
+misses by 68.9 ps into the SRAM and the load return of port 1 by 16.4 ps; the lookup broadcast misses by 22.8 ps (after the
+tree, its worst path ran on BUFx3 repeaters with slews near 170 ps). No bus needs a station for its wire: the misses come from the clock scheme
+and the repeaters' sizes.
+
+Repeaters after routing (``make flat-repeaters``, the same databases): lookup broadcast 853, load returns 28 and 29,
+probe results 52, store read request 23, store read return 0, store write 259, refill write 399, victim read request
+6, victim read return 0, tag write 117. The return buses now have few or none: the reduction's stages stand between
+the ways and drive the next stage directly.
+
+The figures of run flat-cts-1 follow, for comparison: ``make flat-timing FLAT_STAGE=final FLAT_PARASITICS=estimated``
+with the top's clock tree database of run top-route-3 in place of its final one, and the routed way of run way-route-9. Both
 levels' wires are placement estimates and the clocks are propagated, so the run fails as a check and every figure is
 an estimate. Setup is at SS and hold at FF, both in ps, after the top's hold repair. Paths that end at or start from an
 SRAM pin rest on the typical-only fakeram views with a 10% derate and are marked.
@@ -406,5 +514,6 @@ SPEF with OpenRCX into ``build/flat/final/`` where the flow wrote none. ``FLAT_S
 databases with no parasitics and ideal clocks, and ``FLAT_PARASITICS=estimated`` adds placement estimates. Both are
 dry runs that always fail.
 
-Flat timing, clock insertion and skew, the layer use of each bus and its repeaters after routing are still to be
-measured on the routed databases.
+The layers that each bus takes are still to be read from the routed database; the layout picture of run top-route-4
+shows the channel's wires on M4 and M6, a few M6 wires over the ways' pin edges, and M7 wires across the upper row of
+ways to the ports on the north edge.

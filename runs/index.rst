@@ -228,3 +228,58 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - not read
      - :doc:`2026-12-20-top-route`
+   * - top-gr-1
+     - ``l1d_cache``
+     - ``0b92f5c``, top-route-3's clock tree database, lower layer derating
+     - global route (probe, stopped after nine iterations)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-route`
+   * - top-gr-2
+     - ``l1d_cache``
+     - ``d5a0977`` (placement), lower layer derating
+     - global route of the placed top (probe)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-route`
+   * - top-cts-4
+     - ``l1d_cache``
+     - ``d5a0977`` placement with top-route-3's clock tree settings
+     - clock tree (probe, stopped in hold repair)
+     - -128 after the tree
+     - not read
+     - -202 (more than 6,900 hold buffers)
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-route`
+   * - top-route-4
+     - ``l1d_cache``
+     - ``d5a0977``; final stage at ``b028820``
+     - GDS, views, whole sign-off run
+     - -37.1 (sign-off, SS)
+     - -185 (sign-off, SS)
+     - -15.0 (sign-off, FF, after repair)
+     - 0
+     - 0 after detailed routing; sign-off in ``runs/signoff.csv``
+     - 8,977
+     - :doc:`2026-12-21-top-route`
+   * - flat-final-1
+     - both
+     - ``b028820``
+     - flat timing, clock insertion (extracted)
+     - -68.9
+     - -825
+     - -16.1 (FF, after repair)
+     - not run
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-route`

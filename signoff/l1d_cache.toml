@@ -38,3 +38,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# inputs that the design does not read, by the interface specification
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB-Lite bridge takes NONSEQ and SEQ alike: HTRANS[1] alone tells an active transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[15]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has bit 15 or a bit above 17"
+
+[[allow]]
+what = "unread_input"
+names = ["ld0_idx[0]", "ld0_idx[1]", "ld0_idx[2]", "ld1_idx[0]", "ld1_idx[1]", "ld1_idx[2]"]
+reason = "the byte offset in a doubleword: a load reads its whole doubleword, and the core selects the bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["pr_idx[0]", "pr_idx[1]", "pr_idx[2]", "pr_idx[3]", "pr_idx[4]", "pr_idx[5]"]
+reason = "the offset in the line: a probe works on a whole line"
+
+# clock-domain crossings between core_clk and fabric_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_config.cfg_ack", "u_ctrl.u_config.cfg_valid", "u_ctrl.u_config.core_ready", "u_ctrl.u_record.rec_req", "u_ctrl.u_regs.cfg_req", "u_ctrl.u_regs.rec_ack"]
+reason = "four-phase request and acknowledge of the configuration and error-record handshakes, each through a two-flop synchroniser (l1d_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_record.rec_data", "u_ctrl.u_regs.cfg_data"]
+reason = "held by the sender while its request is high, and taken when the synchronised request is high and the acknowledge low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl.u_core_reset.meta", "u_ctrl.u_core_reset.stable", "u_ctrl.u_sync_cfg_req.meta", "u_ctrl.u_sync_cfg_req.q", "u_ctrl.u_sync_rec_ack.meta", "u_ctrl.u_sync_rec_ack.q"]
+modes = ["func"]
+reason = "the core reset's synchroniser, and the core side's handshake synchronisers, which reset from the pin so that they show the fabric's state when the core leaves reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the fabric reset's synchroniser, and the fabric side's handshake synchronisers, which reset from the pin"

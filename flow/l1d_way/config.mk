@@ -53,10 +53,12 @@ export POST_GLOBAL_PLACE_TCL = $(WAY_FLOW_DIR)/chains.tcl
 export POST_RESIZE_TCL = $(L1D_COMMON)/place_repair.tcl
 
 # clock tree
-# Without the level balance and the derate the tree builder put the ungated
-# flops 45 ps at SS after the gated ones, behind 115 ps of delay buffers, and
+# Without the buffer derate the tree builder put the ungated flops 45 ps at SS
+# after the gated ones, behind 115 ps of delay buffers, and
 # the gated branches spread over 35 ps with their different depths. The root
 # net's double spacing broke M5 spacing against the pin next to the clock pin.
+# -balance_levels is obsolete in this OpenROAD and does nothing (CTS-0132); the
+# runs that measured the figures above had it with the derate and without both.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -delay_buffer_derate 0.6 \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

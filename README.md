@@ -10,16 +10,21 @@ the AHB-Lite bridge.
 
 ![The routed way partition, run way-route-9](runs/l1d_way_final.png)
 
+![The routed top, run top-route-4: M4 in pale blue, M6 in orange, M7 in red over the eight ways](runs/l1d_cache_final.png)
+
 ## Status
 
-The design is **not signed off**. The way partition is routed to GDS, and its sign-off run passes every check but
-the mutant draw. The top is placed and its clock tree is built (run top-route-3), but it is not routed yet: global
-routing leaves 26,457 overflow, and no sign-off run of the top has been made. Flat timing, clock insertion and the
-scan shift have first figures on the top's clock tree database with estimated wires.
+The design is **not signed off**. Both levels are routed to GDS and each has a whole sign-off run. The way partition
+passes every check but the mutant draw (run way-route-9). The top (run top-route-4) is routed clean, passes LVS,
+equivalence, gate-level simulation, crossings and the bench, and misses on slew (419 pins at SS), setup (-37.1 ps at
+SS, 9 endpoints) and hold (-15.0 ps at FF, 37 endpoints); the verdict of its sign-off run and every other miss are
+in `runs/signoff.csv` and `signoff/pending`. Flat timing across both levels misses by -68.9 ps at SS, and the clock
+skew across both levels misses its 100 ps because the ways' SRAMs are clocked ahead of every flop.
 
-The figures below are from commits `77f4dcd` (run way-route-9) and `b785af4` (runs top-route-3 and flat-cts-1); the
-bench figures hold at both. RTL freeze is not declared: the top's clock tree, its timing and its scan chain ends still
-call for changes, which may reach the RTL.
+The figures below are from commits `77f4dcd` (run way-route-9) and `b028820` (runs top-route-4 and flat-final-1,
+and the own checks on the routed databases); the bench figures hold at both. **RTL freeze** is declared at commit
+`d5a0977`, the last RTL change (the channel's OR-reduction as a chain of column stages, for the congestion that
+run top-route-3 reported). Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -29,18 +34,19 @@ call for changes, which may reach the RTL.
 | Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
 | Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +12.7 ps, +10.0 ps | met |
-| Top setup slack at SS, hold at FF | 0 or better | -142 ps after the tree (114 endpoints, most the scan outputs), hold +10 ps | open |
-| Flat timing across both levels, SS and FF | 0 or better | -118.6 ps at SS, hold -66.2 ps at FF (estimated wires at the top) | open |
-| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 747 ps at SS, 527 ps at FF (estimated wires at the top) | missed |
-| Clock skew across both levels | within 100 ps | 348 ps at SS, 249 ps at FF | missed |
+| Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -37.1 ps (9 endpoints, clock gate enables from an input), hold -15.0 ps (37 endpoints, inputs) | open |
+| Top slew and capacitance (sign-off) | within the Liberty limits | 419 pins over 320 ps at SS (worst 818 ps), 1 pin over its capacitance | open |
+| Flat timing across both levels, SS and FF (extracted) | 0 or better | -68.9 ps at SS (57 endpoints), hold -16.1 ps at FF (37 endpoints) | open |
+| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 585.5 ps at SS, 374.2 ps at FF | met |
+| Clock skew across both levels | within 100 ps | 143.7 ps at SS, 109.9 ps at FF (the flops alone 80.3 and 74.2 ps) | missed |
 | Way utilization | 54% | 54% at sizing, 58.3% routed | met (core sized at 54%, band 54 to 60%) |
-| Plain channels between ways | at most 12 um | 5.5 um | met |
+| Plain channels between ways | at most 12 um | 5.4 um | met |
 | Outline | about 2:1 | 562.5 x 283.0 um (1.99:1) | met |
-| Cells | about 184,000 | about 92,000 after synthesis (8 x 5,647 + 47,387) | far short; nothing padded |
-| SLVT share | at most 25% | 16.7% across both levels (way 20.3%, top 13.2%) | met |
-| Static IR drop | 1.5% per level | way 0.63%, top not run | open at the top |
-| DRC, LVS | sign-off | way clean; top not routed | open at the top |
-| Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the top's clock tree database | met |
+| Cells | about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352) | far short; nothing padded |
+| SLVT share | at most 25% | 16.8% across both levels (way 20.3%, top 13.3%) | met |
+| Static IR drop | 1.5% per level | way 0.63%; top: see its sign-off run | see `runs/signoff.csv` |
+| DRC, LVS | sign-off | way clean; top LVS clean, DRC: see its sign-off run | see `runs/signoff.csv` |
+| Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the routed databases | met |
 | Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
 | Mutants | sign-off draw | top 26 of 30, way 25 of 30 (85% needed) | top met, way missed |
@@ -82,7 +88,7 @@ on 8 cores), runs `signoff run` at each level with `--record`, and then the proj
 and `make flat` (flat timing of both levels in OpenSTA at SS and FF with each way copy's SPEF, and clock insertion
 and skew across both levels). `make checks-selftest` and `make flat-selftest` show each own check failing on its
 bad input. `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC) under `build/handoff/`. Other targets: `make way-picture-final`, `make top-picture`, `make model`.
+SPEF and SDC) under `build/handoff/`. Other targets: `make way-picture-final`, `make top-picture`, `make top-picture-final`, `make model`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit as installed with the flow, Verilator, Icarus Verilog,
