@@ -184,6 +184,14 @@ sign-off run newer than the change of ``rtl/l1d_channel_reduce.sv``, which the w
 run was repeated for that (below). The misses of ir, clocks and rtl were added to ``signoff/pending`` while this run
 went on, after it had read the list, so its verdict is FAIL.
 
+The way's whole run was then repeated at ``8b5c72a`` (``signoff run signoff/l1d_way.toml -j 14 --record``, 7
+minutes): SIGNOFF OPEN, 26 checks pass and the mutant draw stays open at 25 of 30, as in way-route-9. A fourth whole
+run of the top at the same commit (``-j 14 --record``, 36 minutes) read the list with every miss above on it and gave
+
+    SIGNOFF OPEN l1d_cache (not signed off): 23 passed; open: rtl, ir, slack, clocks, electrical, levels
+
+with the same figures as the third; levels is open because the way's own run is.
+
 Flat timing and clock insertion (run flat-final-1)
 --------------------------------------------------
 

@@ -14,12 +14,14 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and each has a whole sign-off run. The way partition
-passes every check but the mutant draw (run way-route-9). The top (run top-route-4) is routed clean, passes LVS,
-equivalence, gate-level simulation, crossings and the bench, and misses on slew (419 pins at SS), setup (-37.1 ps at
-SS, 9 endpoints) and hold (-15.0 ps at FF, 37 endpoints); the verdict of its sign-off run and every other miss are
-in `runs/signoff.csv` and `signoff/pending`. Flat timing across both levels misses by -68.9 ps at SS, and the clock
-skew across both levels misses its 100 ps because the ways' SRAMs are clocked ahead of every flop.
+The design is **not signed off**. Both levels are routed to GDS and each has a whole sign-off run whose verdict is
+SIGNOFF OPEN (at commit `8b5c72a`). The way partition passes every check but the mutant draw (run way-route-9). The
+top (run top-route-4) is routed clean, passes LVS, equivalence, gate-level simulation, crossings and the bench, and
+misses on slew (419 pins at SS), setup (-37.1 ps at SS, 9 endpoints), hold (-15.0 ps at FF, 37 endpoints), static IR
+drop (18.6%), clock slew on 18 fabric-clock pins and the comparison of its netlist with the RTL; every miss is in
+`signoff/pending` with its figure, and the figures of the sign-off runs are in `runs/signoff.csv`. Flat timing across
+both levels misses by -68.9 ps at SS, and the clock skew across both levels misses its 100 ps because the ways' SRAMs
+are clocked ahead of every flop.
 
 The figures below are from commits `77f4dcd` (run way-route-9) and `b028820` (runs top-route-4 and flat-final-1,
 and the own checks on the routed databases); the bench figures hold at both. **RTL freeze** is declared at commit
@@ -44,8 +46,8 @@ run top-route-3 reported). Later RTL changes need a reason from a report, a revi
 | Outline | about 2:1 | 562.5 x 283.0 um (1.99:1) | met |
 | Cells | about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352) | far short; nothing padded |
 | SLVT share | at most 25% | 16.8% across both levels (way 20.3%, top 13.3%) | met |
-| Static IR drop | 1.5% per level | way 0.63%; top: see its sign-off run | see `runs/signoff.csv` |
-| DRC, LVS | sign-off | way clean; top LVS clean, DRC: see its sign-off run | see `runs/signoff.csv` |
+| Static IR drop | 1.5% per level | way 0.63%, top 18.6% (fed at its 13 M9 pin shapes a net; worst inside the ways) | way met, top missed |
+| DRC, LVS | sign-off | LVS clean at both levels; DRC without a marker beyond the rules that stock blocks break, in the windows that the command draws (way 36 of 70, top 331 of 1,653) | met as far as drawn |
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the routed databases | met |
 | Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
@@ -80,7 +82,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
-with an early sign-off run. It took 13 minutes on a fresh clone of commit `ee3819e` (11 steps passed, none failed).
+with an early sign-off run. On a fresh clone of commit `8b5c72a` with an empty HOME, 11 steps passed and none failed,
+in 32 minutes at low priority beside a sign-off run (13 minutes alone on a fresh clone of `ee3819e`).
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, several hours
 on 8 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
