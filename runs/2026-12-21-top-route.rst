@@ -179,7 +179,11 @@ inside the ways' outlines: each way's 50.7 mW reaches its M5 supply pins through
 on M7, 2 each on M8 and M9 a net over way 1), fed only at the block's 13 M9 pin shapes a net. The clock slew is on
 fabric-clock leaves. The rtl comparison found 228 RTL registers without a partner in the netlist, and its random
 runs then differ on 852 registers, 3 outputs and 687 way inputs, while the netlist against the synthesized netlist
-(equiv) and the bench on the final netlist (gatesim) pass; its cause was not read. The levels check asks for a way
+(equiv) and the bench on the final netlist (gatesim) pass. Its list of unmatched points (``rtl/points.txt`` of the
+run) shows registers without a namesake: the RTL's unpacked array ``history_set [2]`` of 6 bits stands in the netlist
+as ``history_set[0][0]`` to ``[0][11]``, and ``sw_data``, ``u_store.stage_set``, ``u_sched.way_busy`` and others have
+no register of their name. That the differences follow from these unpaired registers is a reading of that list, not
+a proof; keeping the RTL's register names through synthesis is the next step. The levels check asks for a way
 sign-off run newer than the change of ``rtl/l1d_channel_reduce.sv``, which the way's bench reads; the way's own
 run was repeated for that (below). The misses of ir, clocks and rtl were added to ``signoff/pending`` while this run
 went on, after it had read the list, so its verdict is FAIL.
