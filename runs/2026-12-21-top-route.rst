@@ -10,11 +10,12 @@ otherwise.
 Channel reduction
 -----------------
 
-The congestion report of top-route-3 put 19,700 of its overflow in the channel between x = 200 and 320 um, the middle
-of the row of ways, and counted its nets: most were repeaters inside ``u_channel``, the way output buses (the victim
-read return alone 17,100 times) and the top's repair buffers on them. ``u_channel`` OR-reduced the 4,408 way output
-bits as one 8-input OR a bit, so the placer put each OR tree at the centroid of its eight way pins, in the middle
-of the channel, and every bit of every way ran there and back.
+The congestion report of top-route-3 listed 19,712 units of overflow, nearly all in the channel between x = 160 and
+360 um and most of it between 200 and 320 um, the middle of the row of ways. Among the nets that it names at the
+overflowing gcells between 200 and 320 um, the most frequent were the top's repair buffers (60,475 mentions), repeaters inside ``u_channel``
+(46,797) and the way output buses (the victim read return alone 17,100). ``u_channel`` OR-reduced the 4,408 way output
+bits as one 8-input OR a bit, so the placer put each OR tree at the centroid of its eight way pins, in the middle of
+the channel, and every bit of every way ran there and back.
 
 RTL change (reason: this congestion report): the reduction is now a chain of one combinational stage a floorplan
 column (``l1d_channel_west``, ``l1d_channel_station`` twice, ``l1d_channel_east``), each an OR gate a bit for the
@@ -41,17 +42,17 @@ placement was at hand, and gave no figure.
 Clock tree
 ----------
 
-The first tree on the new placement (probe top-cts-4, settings of top-route-3) repaired setup only to -128 ps and
-then needed more than 6,900 hold buffers, the worst at -202 ps on scan inputs, when it was stopped. Its log shows the
+The first tree on the new placement (probe top-cts-4, settings of top-route-3) left setup between -104 and -128 ps
+through its repair and then needed more than 6,900 hold buffers, the worst at -202 ps on scan inputs, when it was stopped. Its log shows the
 cause::
 
     clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels -no_insertion_delay
     [WARNING CTS-0132] -balance_levels is obsolete.
 
 ``-balance_levels`` does nothing in this OpenROAD, and ``-no_insertion_delay``, which top-route-3 used to keep the
-ways' insertion from their views out of the balance, also leaves out the latency of the 45 gated branches, so the
-flops behind the clock gates (writeback lines, refill slots, MSHR and directory entries) ran up to 250 ps after the
-free-running ones.
+ways' insertion from their views out of the balance, also leaves out the latency of the 45 gated branches (writeback lines, refill slots, MSHR and directory entries),
+so the tree did not balance them against the free-running flops, and the top's flops spread over 250 ps (399 to 649
+ps at SS in top-route-3).
 
 The ways now leave the tree altogether: their clock pins are taken off before it is built (``pre_cts.tcl``), the
 tree is built with insertion delay on (``-sink_clustering_enable -repair_clock_nets``), so it balances the gated
