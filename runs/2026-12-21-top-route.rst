@@ -173,7 +173,10 @@ It failed::
 
 Diagnosis, as far as it was read. The slew misses lie on long repeater nets of the top's placement (the worst a
 BUFx6f net of 9 pins over 235 um into the MSHR directory's match logic): the top's flow kept no slew or capacitance
-margin, unlike the way's 20%, and its repair after global routing left 158 pins over. The setup miss is the input
+margin, unlike the way's 20%, and its repair after global routing left 158 pins over. A probe on the final database
+(its SPEF read at both corners, ``repair_design -slew_margin 20 -cap_margin 20``, nothing written) found 821 pins
+within the margin, resized 543 cells, inserted 135 buffers and left 4 slew violations and no capacitance violation,
+so a repair on extracted wires with that margin would mend them, if an ECO can route its changes. The setup miss is the input
 ``l2_rf_valid`` into the refill slots' clock gate enables, whose clock runs about 230 ps ahead of their flops now that
 the tree balances the gated branches; the hold misses are inputs into their port registers. The static drop is worst
 inside the ways' outlines: each way's 50.7 mW reaches its M5 supply pins through the top's straps over it (9 on M6, 3
