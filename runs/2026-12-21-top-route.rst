@@ -261,3 +261,5 @@ channels are 5.40 um; the scan shift passes through the way's 4 chains (219 cycl
 cycles).
 
 ``make top-views`` wrote the top's LEF and its Liberty at SS, TT and FF, each in a session with one corner loaded.
+``make handoff`` at ``6b5f1df`` then collected both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDC by mode under ``build/handoff/``.
