@@ -44,7 +44,7 @@ run top-route-3 reported). Later RTL changes need a reason from a report, a revi
 | Way utilization | 54% | 54% at sizing, 58.3% routed | met (core sized at 54%, band 54 to 60%) |
 | Plain channels between ways | at most 12 um | 5.4 um | met |
 | Outline | about 2:1 | 562.5 x 283.0 um (1.99:1) | met |
-| Cells | about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352) | far short; nothing padded |
+| Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
 | SLVT share | at most 25% | 16.8% across both levels (way 20.3%, top 13.3%) | met |
 | Static IR drop | 1.5% per level | way 0.63%, top 18.6% (fed at its 13 M9 pin shapes a net; worst inside the ways) | way met, top missed |
 | DRC, LVS | sign-off | LVS clean at both levels; DRC without a marker beyond the rules that stock blocks break, in the windows that the command draws (way 36 of 70, top 331 of 1,653) | met as far as drawn |
