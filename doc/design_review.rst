@@ -145,8 +145,8 @@ Findings
 Second reading
 --------------
 
-A second reading of the plan found five more faults. The plan as reviewed allowed each of them, and each is fixed in
-the specification.
+A second reading of the plan found six more faults. The plan as reviewed allowed each of them, and each is fixed in
+the specification. The sixth (R28) was answered only once the top's RTL existed, and its fix is in the RTL too.
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +188,24 @@ the specification.
      - Two ordinary flops follow each reset synchronizer, so the assertion also reaches the domain's logic at a
        clock edge.
      - clock-domain crossing check; four-state reset simulation; testbench, reset run: core reset in mid-traffic
+   * - R28
+     - Line L is dirty in way 2, and two bits of its entry in load port 0's tag copy flip. A load of L on that port
+       matches no way, allocates an MSHR, installs L2's stale copy in way 5 and returns it without an error. The
+       other copies then match L in two ways and OR their data.
+     - serious
+     - A lookup (either load port, the probe, a store commit) that reads an uncorrectable tag in any way of its set
+       ends with an error response (``ld*_resp_error``, the new ``pr_resp_error``, ``sc_resp_replay`` with the new
+       ``sc_resp_error``) and allocates and merges nothing. An eviction that finds its victim's tag uncorrectable
+       writes nothing back and sets ``ECC_STATUS[3]`` (victim lost). ``ERR_INJECT`` bits 18 and 19 keep a tag flip
+       out of the load copies or the probe copy, so one copy can be damaged alone.
+     - testbench, error-injection run: uncorrectable tag in one way's copy, then a lookup of another line of that set
+       and an eviction from it
 
 After the first runs
 --------------------
 
-The first synthesis and placement of the way, and the top's RTL, gave two more findings. The first is open.
+The first synthesis and placement of the way, and the top's RTL, gave two more findings. A review of the second by
+reading gave a third.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +221,9 @@ The first synthesis and placement of the way, and the top's RTL, gave two more f
        assumed in R16. Its 1,179 pins take every M5 track and every second M3 track, and global routing of the
        placed way overflows by 1,295 in the top 20 um of the way.
      - serious
-     - Open. The next step is named in the run record of way-place-1.
-     - run way-place-1 and its global-route probe
+     - The check macros moved to the north ends of the bank columns, which widens the pin band to 50 um. Global
+       routing of the placed way then shows no overflow, and the way is routed to GDS.
+     - runs way-place-3 (probe A) and way-route-9
    * - R26
      - The MSHR file in the east column receives the way outputs in s3, and the probe's answer decided there must
        leave a west flop in s4, so the decision crosses the block twice in one cycle.
@@ -217,5 +231,22 @@ The first synthesis and placement of the way, and the top's RTL, gave two more f
      - The MSHR directory (line addresses, merge compare and allocation, victim choice and pseudo-LRU, probe
        answers, retire and the wake-up) sits in the west column beside the port registers. The east column keeps
        each entry's copy for L2 requests, evictions and refills (miss engine, refill buffer, writeback buffer). What
-       could break is that copy, which must follow the west's entry.
+       could break is that copy, which must follow the west's entry. Reviewed by reading: one fault (R27), and
+       thirteen cases held (back-to-back misses to one line and to one set, merges against the retire window,
+       retire and reuse of an entry, kills in s2, an upgrade against victim choice, evictions against stores, E to
+       M through the tag-write bus, an L2 request against the writeback of the same line, way disable mid-traffic,
+       a core reset alone, the credit loop, and the s3 wire budget, which stays a risk for flat timing).
      - testbench: refill, writeback and random runs
+   * - R27
+     - The plan sent each new entry east as line address, kind and way only. A load miss into an empty set then
+       makes the east run an eviction of an invalid way: a writeback line reserved, a probe-copy slot taken (a
+       ``pr_ready`` drop that the interface does not allow) and state I found. With both writeback lines full and
+       no writeback credit back, that eviction never ends, and the refill credits miss their four-cycle bound. The
+       upgrade's held state had no stated source in the east either.
+     - serious as written
+     - The plan and the interface specification list every field of the new-entry message, among them
+       ``alloc_victim_valid`` and ``alloc_held_dirty``, and the east queues an eviction only for a valid victim.
+       The RTL already behaved so and was not changed.
+     - testbench: load miss into an empty set (no eviction, ``pr_ready`` low only for the interface's four
+       reasons); invalid-victim miss with both writeback lines full and writeback credits withheld (refill credits
+       back within their bound)

@@ -212,7 +212,8 @@ Ports ``ld0_`` and ``ld1_`` are identical. Their clock is ``clk``.
      - out
      - 1
      - s5
-     - With ``resp_hit``, the word or its line's tag had an uncorrectable error or the word is poisoned.
+     - With ``resp_hit``, the word had an uncorrectable error or is poisoned, or a tag of the load's set had an
+       uncorrectable error in the port's tag copy.
    * - ``ld*_resp_mshr``
      - out
      - 4
@@ -280,7 +281,7 @@ Probe port
      - out
      - 1
      - s4
-     - Response to the probe accepted four cycles earlier. Exactly one of the next three is high with it.
+     - Response to the probe accepted four cycles earlier. Exactly one of the next four is high with it.
    * - ``pr_resp_hit``
      - out
      - 1
@@ -296,6 +297,11 @@ Probe port
      - 1
      - s4
      - Nothing was done. The probe is to be sent again.
+   * - ``pr_resp_error``
+     - out
+     - 1
+     - s4
+     - A tag of the probe's set had an uncorrectable error. Nothing was done.
    * - ``pr_resp_mshr``
      - out
      - 4
@@ -349,6 +355,11 @@ Store commit port
      - 1
      - response
      - 0 when the store was written, 1 when it was not.
+   * - ``sc_resp_error``
+     - out
+     - 1
+     - response
+     - With ``sc_resp_replay``, the store was not written because a tag of its set had an uncorrectable error.
 
 L2 channels
 ~~~~~~~~~~~
@@ -574,7 +585,8 @@ it, so the core waits for the first pulse with that id after the response. A loa
 pulse or later sees the line's tag. An MSHR id can be allocated again from the cycle after its pulse, and a later miss
 response with that id refers to the new allocation. At most one MSHR retires a cycle.
 
-A load is replayed for exactly these causes:
+A load that reads an uncorrectable tag in its port's tag copy, in any way of its set, gets the error response
+whatever else applies, as the section on ECC states. Otherwise a load is replayed for exactly these causes:
 
 * Its bank is taken in the way that it hits by a user of higher priority. Bank priority within a way is refill
   write, victim read, store write, store read, load port 0, load port 1. Bank ``b`` is ``idx[4:3]``.
@@ -623,6 +635,9 @@ all ways and answers as follows.
    * - absent, with a shared MSHR for the line
      - replay
      - none. A probe never merges into a shared request.
+   * - any, with an uncorrectable tag in any way of the set
+     - error
+     - none. This row goes ahead of every other.
 
 A probe is also replayed when it needs a new MSHR and none can take it, when it hits a reserved way, when it matches an
 MSHR in its retire window, and when its line is still in the writeback buffer. A reserved way includes the victim that
@@ -648,13 +663,18 @@ earliest.
 Every accepted store gets exactly one response, in order of acceptance, within the store response bound. The response
 is written (``sc_resp_replay`` = 0) or replay (``sc_resp_replay`` = 1). A store is answered with replay and not written
 when its line is absent, is present in S or O, or is present in a way that is reserved in the cycle of its compare.
+A store whose tag read finds an uncorrectable tag in any way of its set is answered with replay and
+``sc_resp_error`` high, and is not written, whatever its line's state. A store replayed because of an older store's
+replay or error has ``sc_resp_error`` low.
 A way reserved after that cycle is not evicted before the store has written it. Loads and probes never delay a store
 commit. Refills, evictions and older stores can, and the bound holds with any traffic on them.
 
 When a store is answered with replay, every younger store already accepted, and every store accepted in the cycle in
 which that replay response is at the pins, is also answered with replay, in order, whatever its own line. Stores
 accepted later are processed normally. The core must then probe the replayed store's line until the probe answers
-hit, sending no store commit meanwhile, and then send the replayed stores again in their order.
+hit, sending no store commit meanwhile, and then send the replayed stores again in their order. After a store answered
+with ``sc_resp_error``, a probe of its line answers error for as long as the tag stays uncorrectable, so the core must
+not wait for a hit then.
 
 Stores to one word, or to words ``b`` and ``b+4`` of a line (which share a check entry), may follow each other in
 consecutive cycles. The result is the same as if each store were written before the next one read, because a store
@@ -668,7 +688,8 @@ the error is logged. A mask of 0 is a read-modify-write that changes no byte, so
 Misses, victims and refills
 ---------------------------
 
-A lookup that misses is resolved in ``s3``. At most one new MSHR is allocated a cycle. When several requests in one
+A lookup that misses is resolved in ``s3``. A lookup that gets an error response for an uncorrectable tag is not a
+miss, and neither allocates nor merges. At most one new MSHR is allocated a cycle. When several requests in one
 cycle need new MSHRs, the probe comes first, then load port 0, then load port 1. A request for the same line as the
 one allocated in that cycle merges into it, under the merge rules of its kind. A request for a different line that
 needs a new MSHR in that cycle is replayed.
@@ -701,7 +722,11 @@ the tag write. A store sees it when its compare is in the miss's ``s5`` or later
 refill's tag write by the delay in the numbers table, a load or probe of the refilled line that is accepted in the
 cycle of the pulse or in the eight cycles after it neither misses nor hits a reserved way.
 
-A valid victim is evicted. A clean victim (S or E) leaves nothing. A dirty victim (M or O) is read into the writeback
+A valid victim is evicted. A victim is valid when the allocating lookup found its way valid in the lookup's own tag
+copy (state other than I in the probe tag copy, the valid bit in a load tag copy). An invalid victim runs no eviction at
+all: it reserves no writeback line, reads nothing, takes no probe tag copy slot (so ``pr_ready`` does not drop for it)
+and does not wait for writeback credits, and its refill is written as soon as its beats and the lines ahead of it
+allow. A clean victim (S or E) leaves nothing. A dirty victim (M or O) is read into the writeback
 buffer and leaves on the writeback channel. The eviction reads the victim's tag and state only once every store that
 compared before the reservation and found the victim line in E or M has written its word and its state, so such a
 store is always carried by the eviction. The eviction waits for no other store, in particular not for a store that is
@@ -719,6 +744,48 @@ new tag and state.
 For a shared request, the granted state (S, E, O or M) is written as given. For a unique request, L2 grants E or M and
 that state is written. For an upgrade, the data beats are written only if the held line is in S. A line held in O keeps
 its own data and ends in M whatever the grant, since its data is dirty. A line held in S ends in the granted state.
+
+New-entry message
+~~~~~~~~~~~~~~~~~
+
+The MSHR directory beside the west ports sends every new MSHR to the miss engine in the east column as one message,
+in the cycle after the miss's ``s4``. The message is not at the pins. It is given here because the miss engine acts on
+these fields alone: the L2 request, the eviction and the refill of an MSHR follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``alloc_valid``
+     - 1
+     - A new MSHR is sent in this cycle.
+   * - ``alloc_id``
+     - 4
+     - MSHR index, sent later as ``l2_req_id``.
+   * - ``alloc_line``
+     - 42
+     - Line address ``{ptag, set}``.
+   * - ``alloc_unique``
+     - 1
+     - 1 for a probe's allocation (unique request or upgrade), 0 for a load miss (shared request).
+   * - ``alloc_upgrade``
+     - 1
+     - The line is present in S or O, and ``alloc_way`` is its own way.
+   * - ``alloc_held_dirty``
+     - 1
+     - With ``alloc_upgrade``, the line is held in O. Its refill data is dropped and it ends in M.
+   * - ``alloc_way``
+     - 3
+     - The victim way, or for an upgrade the line's own way. The refill writes this way.
+   * - ``alloc_victim_valid``
+     - 1
+     - The victim way holds a valid line, so an eviction runs. Always 0 for an upgrade.
+
+An eviction runs exactly for messages with ``alloc_victim_valid`` high. Every other MSHR counts as evicted from the
+cycle after its message arrives.
 
 L2 protocol
 -----------
@@ -825,14 +892,106 @@ Requests that meet
    * - A store to a line whose way is chosen as a victim
      - A store whose compare falls in a cycle in which the way is reserved is replayed. A store that compared
        earlier is written before the eviction reads the line, which then carries the store's data.
+   * - An uncorrectable tag in one copy of a way, and lookups of its set through that copy and another
+     - The lookups through the damaged copy end in error and allocate nothing. A lookup through another copy is
+       served as usual and may choose the damaged way as its victim. The eviction then reads the probe tag copy:
+       when that copy is sound, the line is written back if dirty, and when it is damaged, the victim is lost. The
+       refill's tag write repairs the entry in all copies.
 
 ECC
 ---
 
-A data word has eight SEC-DED check bits (72,64, Hsiao). A tag entry has seven check bits over 39 bits: ``{tag,
-state}`` in the probe tag copy and ``{tag, valid, 2'b00}`` in the load tag copies. Every read corrects a single-bit
-error before the data is used. The stored copy is not rewritten, so each later read finds the error again. A poisoned
-word is stored with the check byte of its data XOR 8'h03, a double error that every read reports as uncorrectable.
+A data word has eight SEC-DED check bits (72,64, Hsiao). A tag entry has seven check bits over a 39-bit payload
+``p``: ``{tag, state}`` in the probe tag copy and ``{tag, valid, 2'b00}`` in the load tag copies, so ``p[38:3]`` is
+``tag[35:0]`` and ``p[2:0]`` the state, or the valid bit in ``p[2]``. The two zero bits of a load copy are not stored
+and read as 0. Every read corrects a single-bit error before the data is used. The stored copy is not rewritten, so
+each later read finds the error again. A poisoned word is stored with the check byte of its data XOR 8'h03, a double
+error that every read reports as uncorrectable.
+
+Codes
+~~~~~
+
+Each check bit is the XOR of the payload bits listed in its row. The column of a payload bit is the set of check bits
+whose rows contain it. Every tag column has weight 3 or 5 (``p[3:0]`` weight 5, ``p[38:4]`` the 35 columns of weight
+3), every data column too (``data[55:0]`` weight 3, ``data[63:56]`` weight 5), and no two columns are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check bit
+     - Tag payload bits
+   * - 0
+     - p[18:2, 0]
+   * - 1
+     - p[28:19, 8:2, 0]
+   * - 2
+     - p[34:29, 22:19, 12:9, 4, 3, 1, 0]
+   * - 3
+     - p[37:35, 31:29, 25:23, 19, 15:13, 9, 5, 3, 1, 0]
+   * - 4
+     - p[38, 36, 35, 33, 32, 29, 27, 26, 23, 20, 17, 16, 13, 10, 6, 2:0]
+   * - 5
+     - p[38, 37, 35, 34, 32, 30, 28, 26, 24, 21, 18, 16, 14, 11, 7, 2, 1]
+   * - 6
+     - p[38:36, 34, 33, 31, 28, 27, 25, 22, 18, 17, 15, 12, 8, 3:1]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check bit
+     - Data bits
+   * - 0
+     - data[63:60, 56, 20:0]
+   * - 1
+     - data[63:61, 57, 56, 35:21, 5:0]
+   * - 2
+     - data[63, 62, 58:56, 45:36, 25:21, 10:6, 0]
+   * - 3
+     - data[63, 59:56, 51:46, 39:36, 29:26, 21, 14:11, 6, 1]
+   * - 4
+     - data[60:56, 54:52, 48:46, 42:40, 36, 32:30, 26, 22, 17:15, 11, 7, 2]
+   * - 5
+     - data[61:57, 55, 53, 52, 50, 49, 46, 44, 43, 40, 37, 34, 33, 30, 27, 23, 19, 18, 15, 12, 8, 3]
+   * - 6
+     - data[62:58, 55, 54, 52, 51, 49, 47, 45, 43, 41, 38, 35, 33, 31, 28, 24, 20, 18, 16, 13, 9, 4]
+   * - 7
+     - data[63:59, 55:53, 51, 50, 48, 45, 44, 42, 39, 35, 34, 32, 29, 25, 20, 19, 17, 14, 10, 5]
+
+A read recomputes the check bits from the payload as read, and the syndrome is their XOR with the check bits as read.
+The decoder then acts as follows, for tags and data alike:
+
+* Syndrome 0: no error.
+* Syndrome equal to the column of a payload bit: that bit is inverted, and the error is corrected.
+* Syndrome with one bit set: that check bit was wrong, the payload is used as read, and the error is corrected.
+* Any other syndrome: the payload is used as read, and the error is uncorrectable.
+
+Several flips in one entry or word therefore end as below. Error injection flips check bits only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Flips
+     - In check bits only
+     - In payload bits only
+   * - 1
+     - corrected, payload unchanged
+     - corrected
+   * - 2
+     - uncorrectable
+     - uncorrectable
+   * - 3
+     - reported corrected, and the one payload bit whose column equals the three flipped check bits is inverted
+       (a bit of ``p[38:4]`` or ``data[55:0]``)
+     - reported corrected and wrong when the syndrome equals a column or has one bit set, else uncorrectable
+   * - 4
+     - uncorrectable
+     - uncorrectable, or no error seen when the four columns XOR to 0
+
+Paths
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -850,12 +1009,40 @@ word is stored with the check byte of its data XOR 8'h03, a double error that ev
    * - Dirty victim (victim)
      - the corrected word leaves
      - the word leaves with its poison bit set
-   * - Tag read of any copy (tag)
+   * - Tag read of a lookup (tag)
      - corrected before the compare
-     - the entry is used as read, and a load that hits it gets an error response
+     - error response, nothing allocated (see below)
+   * - Tag read of an eviction (tag)
+     - corrected before the state is used
+     - victim lost, nothing written back (see below)
 
-After an uncorrectable tag error, the line's tag and state may be wrong, and the cache's contents are no longer
-guaranteed. Error injection flips only check bits, so an injected tag error leaves tag and state intact.
+Uncorrectable tags
+~~~~~~~~~~~~~~~~~~
+
+An uncorrectable tag entry may hold any tag and state, so no lookup can tell whether its line is present. Every
+lookup reads its set in all ways: a load in its own port's tag copy, a probe and a store commit in the probe tag copy.
+When that read finds an uncorrectable entry in any way of the set, whatever line the entry holds and whether or not
+another way hits:
+
+* a load gets the error response (``resp_hit`` and ``resp_error`` high, ``resp_data`` undefined),
+* a probe gets ``pr_resp_error``,
+* a store commit is answered with replay and ``sc_resp_error``, is not written, and younger stores are replayed as
+  after any replay,
+* nothing is allocated and nothing merges: no MSHR, no L2 request, no victim and no refill, and the pseudo-LRU state
+  is not updated,
+* the error is logged with source tag, like every tag error.
+
+A killed lookup gets no response, as always. The same entry is found again by every later lookup of the set through the
+same copy, until a refill writes that way or a core reset sweeps the tags. A lookup through another copy sees only
+that copy's entries, so it can still miss, allocate and choose the damaged way as its victim.
+
+An eviction reads its victim's tag and state in the probe tag copy. When that entry is uncorrectable, the victim's
+address and dirtiness are unknown. Nothing is written back, no writeback line is kept, the victim is lost, and the
+refill then goes ahead as for a clean victim. The error is an uncorrectable event with source tag and the victim's
+set and way, logged and counted under the rules below, and it sets ``ECC_STATUS[3]`` (victim lost) in any case.
+
+A tag flip that was written as a single-bit error is corrected on every read and changes nothing else. Three check-bit
+flips change one tag bit silently, so the entry then matches another line.
 
 Every error found is an event for the log. A data error is an event when a load hit delivers the word, a store reads
 it or a victim read uses it. Whether a killed or replayed request logs an error that it met is free. A tag error is an
@@ -888,9 +1075,9 @@ The registers are 32 bits wide, at offsets within the cache's 4 KB AHB-Lite wind
      - 0x0000_0000
    * - 0x04
      - ECC_STATUS
-     - [0] corrected error logged, [1] uncorrectable error logged, [2] overflow, [5:4] source (0 load, 1 store,
-       2 victim, 3 tag)
-     - [2:0] w1c, [5:4] ro
+     - [0] corrected error logged, [1] uncorrectable error logged, [2] overflow, [3] victim lost, [5:4] source
+       (0 load, 1 store, 2 victim, 3 tag)
+     - [3:0] w1c, [5:4] ro
      - 0x0000_0000
    * - 0x08
      - ECC_ADDR
@@ -909,7 +1096,8 @@ The registers are 32 bits wide, at offsets within the cache's 4 KB AHB-Lite wind
      - 0x0000_0000
    * - 0x14
      - ERR_INJECT
-     - [7:0] data check-bit flip mask, [14:8] tag check-bit flip mask, [16] arm data, [17] arm tag
+     - [7:0] data check-bit flip mask, [14:8] tag check-bit flip mask, [16] arm data, [17] arm tag, [18] spare the
+       load tag copies, [19] spare the probe tag copy
      - rw, [17:16] clear when used
      - 0x0000_0000
    * - 0x18
@@ -938,7 +1126,9 @@ crossing bound and affects only victim choice. A disabled way keeps its lines, w
 written back when a later mask enables the way again and it is chosen as a victim.
 
 ``ECC_STATUS``, ``ECC_ADDR`` and ``ECC_SYNDROME`` describe the logged error. Bits 1:0 of ``ECC_STATUS`` are never both
-set. Writing 1 to any of bits 2:0 clears that bit, and once bits 1:0 are both clear the next event is recorded as the
+set. Bit 3 is set when an eviction finds its victim's tag uncorrectable and the victim is lost (see the section on
+uncorrectable tags), whatever the log holds, and reaches the register within the register crossing bound. Writing 1 to
+any of bits 3:0 clears that bit, and once bits 1:0 are both clear the next event is recorded as the
 first. The source, address and syndrome keep their values until another error is recorded. For a single-bit error in
 check bit ``i`` of a data word, the syndrome has only bit ``i`` set. A tag error records syndrome 0, because a way
 reports only whether its tag was corrected or uncorrectable: a syndrome for each of its three tag copies would add 21
@@ -948,8 +1138,12 @@ pins to an edge that is already full.
 
 ``ERR_INJECT``. An armed data flip is applied to the next write of a word's check byte by a refill that writes data
 (the check byte of word 0 of the line) or by a store commit (the check byte of the stored word), whichever comes first.
-An armed tag flip is applied to the check bits of the next refill's tag write, in all tag copies of the way. The stored
-check bits are then the correct ones XOR the mask. Each arm bit clears itself when its flip has been applied. A write
+An armed tag flip is applied to the check bits of the next refill's tag write in that refill's way, in every tag copy
+that bit 18 or 19 does not spare. With both clear, all three copies take the flip. Bit 18 spares both load tag copies
+together, because they share one check-bit write in the way. The stored check bits are then the correct ones XOR the
+mask, so a mask with one, two or three bits set stores a single, double or triple error in the tag entry of the
+refilled line (see the section on codes for their outcomes). With both bits set, the refill still uses the arming and
+stores no flip. Each arm bit clears itself when its flip has been applied. A write
 that clears an arm bit disarms it, and a write in the crossing time of a use may or may not disarm it first. An
 injection that stays armed through a core reset applies to the first qualifying write after it.
 

@@ -89,6 +89,14 @@ run.
      - One response per accepted store, in order, within 24 cycles. A store answered as written needs write
        permission for its line, and its data is not lost to an eviction that it raced. After a replay, every store
        accepted up to the cycle of that response is also answered with replay.
+   * - uncorrectable tags
+     - A test that injects a tag error tells the model which copies of which set it damages, and as what: an
+       uncorrectable entry, or one whose tag decodes to another line. Such a test keeps one way enabled, so the
+       model takes the next refill of the set as the repair, seen by lookups from four cycles before its wake-up.
+       Through an uncorrectable copy, every load of the set must get the error response, every probe
+       ``pr_resp_error`` and every store that is not behind an older replay a replay with ``sc_resp_error``. Through
+       a copy whose tag decodes to another line, the stored line must not hit, and the other line hits with the
+       stored line's words. ``pr_resp_error`` or ``sc_resp_error`` anywhere else fails.
    * - write permission
      - A probe hit and a written store need a line that L2 has granted in E or M (or that a store made M) and that
        has not left since.
@@ -154,16 +162,22 @@ load and probe latency seen. The third column names the findings of the design r
        sixteen misses in sixteen sets, each with a dirty line in that way: every victim leaves once while L2 holds the
        refills, loads and probes of the victim lines are then replayed, and after the refills the victim lines miss.
        Random miss-heavy traffic over 64 sets with L2 answering in any order, and requests withdrawn while not taken.
-     - R5, R7
+       First, a miss into an empty set from each load port and from the probe port, with the refill credits held
+       to their bound. Sampled every cycle, ``pr_ready`` may be low only in the cycle before the refill's tag write,
+       so it must be low exactly once, five cycles before the wake-up pulse. No writeback leaves and the line is
+       requested once.
+     - R5, R7, R27
      -
    * - ``+test=writeback +seed=3``
      - A full set of dirty lines pushed out by new ones. With one way enabled and writeback credits held back,
-       exactly two victims leave on the four credits, two fill the buffer, the next three refills wait for their
+       exactly two victims leave on the four credits and two fill the buffer. A load miss into an invalid way then
+       completes with its refill credits back within four cycles of beat 1, ``pr_ready`` low only in the cycle before
+       its tag write, and the buffer still blocked (no writeback, no credit left). The next three refills wait for their
        evictions until L2 holds no refill credit, and a refill without a victim waits behind them. A line requested
        again while its writeback waits in the buffer (no request until the last beat). One-byte stores that leave
        their word unchanged, accepted while the line's writeback leaves, at least four of them still unanswered when
        their word's beat is at the pins. Streaming stores with writeback credits held back in bursts.
-     - R8
+     - R8, R27
      -
    * - ``+test=store +seed=4``
      - Full, partial and empty masks. Six stores back to back to one word, and to words ``b`` and ``b+4``. Loads in
@@ -188,9 +202,22 @@ load and probe latency seen. The third column names the findings of the design r
        priority, overflow, write-one-to-clear and count clear. Single and double tag errors. A fabric reset that disarms
        injection and clears the log, a flip armed through a core reset, and a data flip armed across an upgrade from O,
        which writes no data and leaves the flip to the next refill. In every way, each of the seven tag check bits
-       flipped alone (corrected, loads on both ports and the probe hit) and two flipped together (both load ports answer
-       with an error, the probe hits).
-     - R10
+       flipped alone (corrected, loads on both ports and the probe hit) and two flipped together (loads of the line and
+       of another line of the set answer with an error on both ports, and the probe with ``pr_resp_error``).
+       Uncorrectable tags in one copy: two flips in the probe copy alone under a line held in M (probes of it and of
+       another line of the set end in error, a store to it is refused with ``sc_resp_error``, no L2 request, the
+       loads still hit), then a load of the other line takes the way as its victim, and the eviction reads the
+       damaged copy (no writeback, ``ECC_STATUS[3]`` set, an uncorrectable tag event with the set and way, cleared
+       alone). Two flips in both load copies alone under a line held in M (loads of it and of another line end in
+       error on both ports, no L2 request), then a probe miss evicts through the sound probe copy (the line is
+       written back, the refill repairs the entry, the log stays empty). In way 0, every flip mask of three or more
+       of the seven tag check bits (99 masks) in both load copies, the probe copy spared, with the outcome that the
+       tag code gives: where the mask is the column of a tag bit, the line misses and the line with that tag bit
+       inverted hits on both ports with the stored line's words; where it is the column of the valid bit, the line
+       misses and refills into the way; where it is the column of a bit that a load copy does not keep, the line
+       hits; and for every other mask, loads of the line and of another line end in error until a probe miss refills
+       the way.
+     - R10, R28
      -
    * - ``+test=oneset +seed=7``
      - A mask written while the core is in reset. One enabled way: a second line evicts the first, two lines of one
@@ -350,9 +377,10 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over every module of the top and 20 more in its control logic, and the
-twelve runs must catch 26 and 14 of them. The top's draw is caught at 26 of 30 and 19 of 20. Four of the five survivors
-below change nothing that the specification makes visible at the ports or registers, and the fifth differs only from
-a power-up state that no run can start from, so no test can catch them.
+twelve runs must catch 26 and 14 of them. The top's draw is caught at 26 of 30 and 19 of 20, on the testbench before
+the tag-code cases were added, and has not been run again since. Three of the five survivors below change nothing
+that the specification makes visible at the ports or registers, one differs only from a power-up state that no run
+can start from, and the tag decoder's is now reachable, as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +393,9 @@ a power-up state that no run can start from, so no test can catch them.
        which two full writeback lines leave free.
    * - ``l1d_tag_ecc_dec`` in the probe tag copy of way 5, ``syndrome[2]`` inverted in the compare for payload bit 17
      - It changes the decoding of the syndromes ``7'b1010001`` and ``7'b1010101`` only, which the ports can produce
-       only by injecting three or four check-bit flips (every tag write is encoded, so the stored tag itself is never
-       wrong), and the specification gives no outcome for errors of more than two bits because it does not fix the
-       tag code.
+       only by injecting three or four check-bit flips. The interface specification now gives the tag code, so both
+       have an outcome, but the ``ecc`` run injects such flips into the load copies alone, which leaves this
+       survivor in the probe copy unanswered.
    * - ``l1d_sram_64x21``, check macro of bank 1 in way 2, ``ce`` stuck at 1
      - The macro then also reads in idle cycles, whose data no output uses, and writes its entry at refill beat 0,
        which beat 1 rewrites in the next cycle while the refill holds every bank of the way, so the enable costs only
@@ -382,23 +410,29 @@ a power-up state that no run can start from, so no test can catch them.
        power-up state that the testbench cannot set (with ``pc_tag`` nonzero and both enables low, the first dirty
        victims of other ways then leave with a wrong address).
 
-The way's own draw (``signoff run signoff/l1d_way.toml``, run way-route-9) catches 25 of 30, below the 85% the check
-asks for, and 19 of 20 in control logic. Its five survivors are two of the kinds above (the tag decoder's column
-compare in the load port 1 copy, twice, and a check macro's enable at refill beat 0) and two reset values of the
-way's own registers that the reset register at the way's pin brought into the draw: ``reset_n`` stuck at 1 for
-``pc_hit`` and for ``beat0_check``. ``pc_hit`` is reloaded in every cycle from the probe's s2 valid, which the reset
+The way's own draw (``signoff run signoff/l1d_way.toml --only mutants``) caught 25 of 30 in run way-route-9, below
+the 85% the check asks for. Two of its survivors were the tag decoder's column compare in the load port 1 copy:
+``syndrome[4]`` stuck at 0 in the compare for payload bit 9 (column ``7'b0001101``), which also decodes the four-flip
+syndrome ``7'b0011101`` as a correction, and bit 5 of the column of payload bit 3 inverted (``7'b1001111`` becomes
+``7'b1101111``), which turns a five-flip miscorrection into an uncorrectable error and a six-flip error into a
+correction. The flip-mask sweep of the ``ecc`` run catches both, and a run of the mutant check alone on this
+testbench catches 27 of 30 (90%) and 19 of 20 in control logic. The three survivors left are a check macro's enable
+at refill beat 0, as above, and two reset values of the way's own registers that the reset register at the way's pin
+brought into the draw: ``reset_n`` stuck at 1 for ``pc_hit`` and for ``beat0_check``. ``pc_hit`` is reloaded in every cycle from the probe's s2 valid, which the reset
 clears, so the mutant only moves its clearing one cycle later inside the reset, and ``beat0_check`` is written at every
 refill's beat 0 before beat 1 reads it. Their reset values are therefore never seen at the ports. The reset run
-was also tried from a random power-up state (``+verilator+rand+reset+2``), which caught neither. The miss stays
-listed as open.
+was also tried from a random power-up state (``+verilator+rand+reset+2``), which caught neither. The control draw's
+survivor is the reset value of ``pc_valid_s2`` stuck at 1, which lasts only until the first cycle after the way's
+reset, while the sweep holds every port.
 
 Not covered
 -----------
 
 The testbench does not check which way a victim takes, since the specification leaves the pseudo-LRU order and the
 choice among invalid ways open, except where a single enabled way fixes it. Nor does it check the order in which two
-full writeback lines leave, which the specification does not fix. Tag check flips of more than two bits are not
-injected, because the specification does not name the tag code and so gives no outcome for them. Replays are checked
+full writeback lines leave, which the specification does not fix. Tag check flips of three or more bits are injected
+into the load copies only, because an entry of the probe copy that decodes to another line would hand write
+permission to a line that L2 never granted, which the model does not follow. Replays are checked
 only where the specification fixes the outcome, and otherwise only for progress. The ECC counters are not driven to
 saturation. The scan chains and the four-state reset behaviour are checked by their own simulations, not by this
 testbench.

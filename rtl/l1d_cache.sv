@@ -55,6 +55,7 @@ module l1d_cache
   output logic                      pr_resp_hit,
   output logic                      pr_resp_miss,
   output logic                      pr_resp_replay,
+  output logic                      pr_resp_error,
   output logic [MSHR_ID_BITS-1:0]   pr_resp_mshr,
 
   // store commit
@@ -65,6 +66,7 @@ module l1d_cache
   input  logic [7:0]                sc_mask,
   output logic                      sc_resp_valid,
   output logic                      sc_resp_replay,
+  output logic                      sc_resp_error,
 
   // L2 line requests
   output logic                      l2_req_valid,
@@ -124,12 +126,15 @@ module l1d_cache
   logic [6:0]                             inject_tag_mask;
   logic                                   inject_tag_arm;
   logic                                   inject_tag_used;
+  logic                                   inject_tag_keep_load;
+  logic                                   inject_tag_keep_probe;
   logic                                   ecc_event;
   logic                                   ecc_uncorrectable;
   logic [1:0]                             ecc_source;
   logic [8:0]                             ecc_set_word;
   logic [2:0]                             ecc_way;
   logic [7:0]                             ecc_syndrome;
+  logic                                   ecc_victim_lost;
   logic                                   sweep_done;
   logic                                   ready_enable;
 
@@ -227,7 +232,7 @@ module l1d_cache
   logic [MSHR_ID_BITS-1:0]                w2_booked_id;
   logic [WAYS-1:0]                        store_write_ways_2;
   logic [WAYS-1:0]                        store_write_ways_3;
-  logic [1:0][WAYS-1:0]                   tag_error_hit;
+  logic [2:0][WAYS-1:0]                   tag_bad;
   logic [1:0]                             load_tag_error;
   logic                                   evict_request;
   logic [MSHR_ID_BITS-1:0]                evict_request_id;
@@ -310,6 +315,7 @@ module l1d_cache
   logic                                   evict_error_uncorrectable;
   logic [8:0]                             evict_error_set_word;
   logic [2:0]                             evict_error_way;
+  logic                                   evict_victim_lost;
 
   logic [TOP_CHAINS-1:0]                  unused_scan_in;
   logic [WAYS-1:0][WAY_SCAN_CHAINS-1:0]   way_scan_in;
@@ -341,6 +347,8 @@ module l1d_cache
     .inject_data_arm   (inject_data_arm),
     .inject_tag_mask   (inject_tag_mask),
     .inject_tag_arm    (inject_tag_arm),
+    .inject_tag_keep_load  (inject_tag_keep_load),
+    .inject_tag_keep_probe (inject_tag_keep_probe),
     .inject_data_used  (inject_data_used),
     .inject_tag_used   (inject_tag_used),
     .ecc_event         (ecc_event),
@@ -349,6 +357,7 @@ module l1d_cache
     .ecc_set_word      (ecc_set_word),
     .ecc_way           (ecc_way),
     .ecc_syndrome      (ecc_syndrome),
+    .ecc_victim_lost   (ecc_victim_lost),
     .sweep_done        (sweep_done)
   );
 
@@ -578,6 +587,9 @@ module l1d_cache
     .pc_hit                (way_pc_hit),
     .pc_line_valid         (way_pc_line_valid),
     .pc_state_any          (pc_state_any),
+    .ld0_tag_bad           (tag_bad[0]),
+    .ld1_tag_bad           (tag_bad[1]),
+    .pc_tag_bad            (tag_bad[2]),
     .load_resp_valid       (load_resp_valid),
     .load_resp_hit         (load_resp_hit),
     .load_resp_replay      (load_resp_replay),
@@ -587,6 +599,7 @@ module l1d_cache
     .pr_resp_hit           (pr_resp_hit),
     .pr_resp_miss          (pr_resp_miss),
     .pr_resp_replay        (pr_resp_replay),
+    .pr_resp_error         (pr_resp_error),
     .pr_resp_mshr          (pr_resp_mshr),
     .alloc_valid           (alloc_valid),
     .alloc_id              (alloc_id),
@@ -678,6 +691,7 @@ module l1d_cache
     .sc_mask           (sc_mask),
     .sc_resp_valid     (sc_resp_valid),
     .sc_resp_replay    (sc_resp_replay),
+    .sc_resp_error     (sc_resp_error),
     .head_valid        (store_head_valid),
     .head_noop         (store_head_noop),
     .head_bank         (store_head_bank),
@@ -701,6 +715,7 @@ module l1d_cache
     .sw_data           (sw_data),
     .sw_check          (sw_check),
     .pc_hit            (way_pc_hit),
+    .pc_tag_bad        (tag_bad[2]),
     .pc_state_any      (pc_state_any),
     .sr_data_any       (sr_data_any),
     .sr_check_any      (sr_check_any),
@@ -721,16 +736,19 @@ module l1d_cache
     .ecc_syndrome      (data_error_syndrome[2])
   );
 
-  // west column: one ECC event a cycle towards the record; a load that hits an uncorrectable tag gets an error
+  // west column: one ECC event a cycle towards the record; an uncorrectable tag in any way ends the lookup in an error.
+  // The probe copy's flags go to the directory and the store unit unmasked, because each of them takes only its own
+  // user's cycle.
   assign way_tag_err[2] = (probe_user_s3 | store_user_s3) ? way_pc_tag_err : '0;
 
-  for (genvar w = 0; w < WAYS; w++) begin : g_tag_error
-    assign tag_error_hit[0][w] = way_lk0_hit[w] & way_tag_err[0][w][1];
-    assign tag_error_hit[1][w] = way_lk1_hit[w] & way_tag_err[1][w][1];
+  for (genvar w = 0; w < WAYS; w++) begin : g_tag_bad
+    assign tag_bad[0][w] = way_tag_err[0][w][1];
+    assign tag_bad[1][w] = way_tag_err[1][w][1];
+    assign tag_bad[2][w] = way_pc_tag_err[w][1];
   end
 
-  assign load_tag_error[0] = |tag_error_hit[0];
-  assign load_tag_error[1] = |tag_error_hit[1];
+  assign load_tag_error[0] = |tag_bad[0];
+  assign load_tag_error[1] = |tag_bad[1];
   assign tag_error_set[0] = lookup_line_s3[0][SET_BITS-1:0];
   assign tag_error_set[1] = lookup_line_s3[1][SET_BITS-1:0];
   assign tag_error_set[2] = probe_copy_set_s3;
@@ -751,12 +769,14 @@ module l1d_cache
     .evict_uncorrectable (evict_error_uncorrectable),
     .evict_set_word      (evict_error_set_word),
     .evict_way           (evict_error_way),
+    .evict_lost          (evict_victim_lost),
     .ecc_event           (ecc_event),
     .ecc_uncorrectable   (ecc_uncorrectable),
     .ecc_source          (ecc_source),
     .ecc_set_word        (ecc_set_word),
     .ecc_way             (ecc_way),
-    .ecc_syndrome        (ecc_syndrome)
+    .ecc_syndrome        (ecc_syndrome),
+    .ecc_victim_lost     (ecc_victim_lost)
   );
 
   // east column: MSHR engine, evictions, L2 requests, tag writes
@@ -829,13 +849,16 @@ module l1d_cache
     .tw_check_probe      (tw_check_probe),
     .inject_tag_arm      (inject_tag_arm),
     .inject_tag_mask     (inject_tag_mask),
+    .inject_tag_keep_load  (inject_tag_keep_load),
+    .inject_tag_keep_probe (inject_tag_keep_probe),
     .inject_tag_used     (inject_tag_used),
     .sweep_done          (sweep_done),
     .l2_link_up          (l2_link_up),
     .ecc_valid           (evict_error_valid),
     .ecc_uncorrectable   (evict_error_uncorrectable),
     .ecc_set_word        (evict_error_set_word),
-    .ecc_way             (evict_error_way)
+    .ecc_way             (evict_error_way),
+    .ecc_victim_lost     (evict_victim_lost)
   );
 
   // east column: refill buffer, beat encoders, refill writes

@@ -27,6 +27,8 @@ module l1d_ctrl #(
   output logic        inject_data_arm,
   output logic [6:0]  inject_tag_mask,
   output logic        inject_tag_arm,
+  output logic        inject_tag_keep_load,
+  output logic        inject_tag_keep_probe,
   input  logic        inject_data_used,
   input  logic        inject_tag_used,
 
@@ -37,6 +39,7 @@ module l1d_ctrl #(
   input  logic [8:0]  ecc_set_word,
   input  logic [2:0]  ecc_way,
   input  logic [7:0]  ecc_syndrome,
+  input  logic        ecc_victim_lost,
 
   input  logic        sweep_done
 );
@@ -48,11 +51,11 @@ module l1d_ctrl #(
   logic [2:0]  write_index;
   logic [31:0] write_data;
   logic        cfg_req;
-  logic [26:0] cfg_data;
+  logic [28:0] cfg_data;
   logic        cfg_ack;
   logic        core_ready;
   logic        rec_req;
-  logic [60:0] rec_data;
+  logic [61:0] rec_data;
   logic        rec_ack;
   logic        data_epoch;
   logic        tag_epoch;
@@ -177,6 +180,8 @@ module l1d_ctrl #(
     .inject_data_arm  (inject_data_arm),
     .inject_tag_mask  (inject_tag_mask),
     .inject_tag_arm   (inject_tag_arm),
+    .inject_tag_keep_load  (inject_tag_keep_load),
+    .inject_tag_keep_probe (inject_tag_keep_probe),
     .inject_data_used (inject_data_used),
     .inject_tag_used  (inject_tag_used),
     .data_epoch       (data_epoch),
@@ -195,6 +200,7 @@ module l1d_ctrl #(
     .ecc_set_word      (ecc_set_word),
     .ecc_way           (ecc_way),
     .ecc_syndrome      (ecc_syndrome),
+    .ecc_victim_lost   (ecc_victim_lost),
     .inject_data_used  (inject_data_used),
     .inject_tag_used   (inject_tag_used),
     .data_epoch        (data_epoch),

@@ -3,7 +3,7 @@ module l1d_ctrl_config (
   input  logic        rst_n,
 
   input  logic        cfg_req_sync,
-  input  logic [26:0] cfg_data,
+  input  logic [28:0] cfg_data,
   output logic        cfg_ack,
 
   output logic        cfg_valid,
@@ -12,6 +12,8 @@ module l1d_ctrl_config (
   output logic        inject_data_arm,
   output logic [6:0]  inject_tag_mask,
   output logic        inject_tag_arm,
+  output logic        inject_tag_keep_load,
+  output logic        inject_tag_keep_probe,
   input  logic        inject_data_used,
   input  logic        inject_tag_used,
   output logic        data_epoch,
@@ -22,6 +24,8 @@ module l1d_ctrl_config (
 );
 
   logic       capture;
+  logic       rx_tag_keep_probe;
+  logic       rx_tag_keep_load;
   logic       rx_tag_epoch;
   logic       rx_data_epoch;
   logic       rx_tag_arm;
@@ -36,7 +40,7 @@ module l1d_ctrl_config (
 
   // the fabric holds cfg_data while cfg_req is high
   assign capture = cfg_req_sync & ~cfg_ack;
-  assign {rx_tag_epoch, rx_data_epoch, rx_tag_arm, rx_data_arm, rx_tag_mask, rx_data_mask, rx_way_disable} = cfg_data;
+  assign {rx_tag_keep_probe, rx_tag_keep_load, rx_tag_epoch, rx_data_epoch, rx_tag_arm, rx_data_arm, rx_tag_mask, rx_data_mask, rx_way_disable} = cfg_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,6 +49,8 @@ module l1d_ctrl_config (
       cfg_way_disable <= '0;
       inject_data_mask <= '0;
       inject_tag_mask <= '0;
+      inject_tag_keep_load <= 1'b0;
+      inject_tag_keep_probe <= 1'b0;
       data_armed <= 1'b0;
       tag_armed <= 1'b0;
       data_epoch <= 1'b0;
@@ -56,6 +62,8 @@ module l1d_ctrl_config (
       cfg_way_disable <= rx_way_disable;
       inject_data_mask <= rx_data_mask;
       inject_tag_mask <= rx_tag_mask;
+      inject_tag_keep_load <= rx_tag_keep_load;
+      inject_tag_keep_probe <= rx_tag_keep_probe;
       data_armed <= rx_data_arm;
       tag_armed <= rx_tag_arm;
       data_epoch <= rx_data_epoch;

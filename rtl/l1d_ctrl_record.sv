@@ -9,6 +9,7 @@ module l1d_ctrl_record (
   input  logic [8:0]  ecc_set_word,
   input  logic [2:0]  ecc_way,
   input  logic [7:0]  ecc_syndrome,
+  input  logic        ecc_victim_lost,
 
   input  logic        inject_data_used,
   input  logic        inject_tag_used,
@@ -16,7 +17,7 @@ module l1d_ctrl_record (
   input  logic        tag_epoch,
 
   output logic        rec_req,
-  output logic [60:0] rec_data,
+  output logic [61:0] rec_data,
   input  logic        rec_ack_sync
 );
 
@@ -29,6 +30,7 @@ module l1d_ctrl_record (
   logic [2:0]  way;
   logic [7:0]  syndrome;
   logic        multiple;
+  logic        victim_lost;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic        data_used;
@@ -54,7 +56,7 @@ module l1d_ctrl_record (
   // held for the fabric, so it takes no reset
   always_ff @(posedge clk) begin
     if (launch) begin
-      rec_data <= {tag_used_epoch, tag_used, data_used_epoch, data_used, uncorrectable_count, corrected_count, multiple, syndrome, way, set_word, source, uncorrectable, valid};
+      rec_data <= {victim_lost, tag_used_epoch, tag_used, data_used_epoch, data_used, uncorrectable_count, corrected_count, multiple, syndrome, way, set_word, source, uncorrectable, valid};
     end
   end
 
@@ -84,6 +86,7 @@ module l1d_ctrl_record (
       way <= '0;
       syndrome <= '0;
       multiple <= 1'b0;
+      victim_lost <= 1'b0;
       corrected_count <= '0;
       uncorrectable_count <= '0;
       data_used <= 1'b0;
@@ -94,6 +97,7 @@ module l1d_ctrl_record (
     else begin
       valid <= base_valid | ecc_event;
       multiple <= (multiple & ~launch) | (ecc_event & base_valid);
+      victim_lost <= (victim_lost & ~launch) | ecc_victim_lost;
       corrected_count <= base_corrected + 16'(count_corrected);
       uncorrectable_count <= base_uncorrectable_count + 16'(count_uncorrectable);
       if (take) begin

@@ -11,13 +11,13 @@ module l1d_ctrl_regs #(
   input  logic [31:0] write_data,
 
   output logic        cfg_req,
-  output logic [26:0] cfg_data,
+  output logic [28:0] cfg_data,
   input  logic        cfg_ack_sync,
   input  logic        cfg_valid_sync,
   input  logic        core_ready_sync,
 
   input  logic        rec_req_sync,
-  input  logic [60:0] rec_data,
+  input  logic [61:0] rec_data,
   output logic        rec_ack
 );
 
@@ -35,13 +35,13 @@ module l1d_ctrl_regs #(
   logic        write_status;
   logic        write_count;
   logic        write_inject;
-  logic [14:0] unused_write_data;
+  logic [12:0] unused_write_data;
 
   assign write_disable = write & (write_index == WAY_DISABLE);
   assign write_status = write & (write_index == ECC_STATUS);
   assign write_count = write & (write_index == ECC_COUNT);
   assign write_inject = write & (write_index == ERR_INJECT);
-  assign unused_write_data = {write_data[31:18], write_data[15]};
+  assign unused_write_data = {write_data[31:20], write_data[15]};
 
   // record from the core, held by the core while rec_req is high
   logic        record_capture;
@@ -58,9 +58,10 @@ module l1d_ctrl_regs #(
   logic        rx_data_epoch;
   logic        rx_tag_used;
   logic        rx_tag_epoch;
+  logic        rx_victim_lost;
 
   assign record_capture = rec_req_sync & ~rec_ack;
-  assign {rx_tag_epoch, rx_tag_used, rx_data_epoch, rx_data_used, rx_uncorrectable_count, rx_corrected_count, rx_multiple, rx_syndrome, rx_way, rx_set_word, rx_source, rx_uncorrectable, rx_valid} = rec_data;
+  assign {rx_victim_lost, rx_tag_epoch, rx_tag_used, rx_data_epoch, rx_data_used, rx_uncorrectable_count, rx_corrected_count, rx_multiple, rx_syndrome, rx_way, rx_set_word, rx_source, rx_uncorrectable, rx_valid} = rec_data;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -93,6 +94,8 @@ module l1d_ctrl_regs #(
   logic [7:0] data_mask_next;
   logic [6:0] tag_mask;
   logic [6:0] tag_mask_next;
+  logic [1:0] tag_keep;
+  logic [1:0] tag_keep_next;
   logic       data_arm;
   logic       data_arm_next;
   logic       tag_arm;
@@ -112,6 +115,7 @@ module l1d_ctrl_regs #(
 
   assign data_mask_next = write_inject ? write_data[7:0] : data_mask;
   assign tag_mask_next = write_inject ? write_data[14:8] : tag_mask;
+  assign tag_keep_next = write_inject ? write_data[19:18] : tag_keep;
   assign data_new_set = write_inject & write_data[16];
   assign tag_new_set = write_inject & write_data[17];
   assign data_use_seen = record_capture & rx_data_used & (rx_data_epoch == data_epoch) & ~data_new;
@@ -148,7 +152,7 @@ module l1d_ctrl_regs #(
   // held for the core, so it takes no reset
   always_ff @(posedge hclk) begin
     if (cfg_launch) begin
-      cfg_data <= {tag_epoch_next, data_epoch_next, tag_arm_next, data_arm_next, tag_mask_next, data_mask_next, way_disable_next};
+      cfg_data <= {tag_keep_next, tag_epoch_next, data_epoch_next, tag_arm_next, data_arm_next, tag_mask_next, data_mask_next, way_disable_next};
     end
   end
 
@@ -156,19 +160,21 @@ module l1d_ctrl_regs #(
   logic        logged_corrected;
   logic        logged_uncorrectable;
   logic        overflow;
+  logic        victim_lost;
   logic [1:0]  source;
   logic [8:0]  set_word;
   logic [2:0]  way;
   logic [7:0]  syndrome;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
-  logic [2:0]  status_clear;
+  logic [3:0]  status_clear;
   logic        corrected_kept;
   logic        uncorrectable_kept;
   logic        take_record;
   logic        corrected_next;
   logic        uncorrectable_next;
   logic        overflow_next;
+  logic        victim_lost_next;
   logic [1:0]  source_next;
   logic [8:0]  set_word_next;
   logic [2:0]  way_next;
@@ -178,7 +184,7 @@ module l1d_ctrl_regs #(
   logic [15:0] corrected_count_next;
   logic [15:0] uncorrectable_count_next;
 
-  assign status_clear = write_status ? write_data[2:0] : 3'b000;
+  assign status_clear = write_status ? write_data[3:0] : 4'b0000;
   assign corrected_kept = logged_corrected & ~status_clear[0];
   assign uncorrectable_kept = logged_uncorrectable & ~status_clear[1];
 
@@ -187,6 +193,7 @@ module l1d_ctrl_regs #(
   assign corrected_next = take_record ? ~rx_uncorrectable : corrected_kept;
   assign uncorrectable_next = take_record ? rx_uncorrectable : uncorrectable_kept;
   assign overflow_next = (overflow & ~status_clear[2]) | (record_capture & rx_valid & (corrected_kept | uncorrectable_kept | rx_multiple));
+  assign victim_lost_next = (victim_lost & ~status_clear[3]) | (record_capture & rx_victim_lost);
   assign source_next = take_record ? rx_source : source;
   assign set_word_next = take_record ? rx_set_word : set_word;
   assign way_next = take_record ? rx_way : way;
@@ -203,6 +210,7 @@ module l1d_ctrl_regs #(
       way_disable <= '0;
       data_mask <= '0;
       tag_mask <= '0;
+      tag_keep <= '0;
       data_arm <= 1'b0;
       tag_arm <= 1'b0;
       data_new <= 1'b0;
@@ -213,6 +221,7 @@ module l1d_ctrl_regs #(
       logged_corrected <= 1'b0;
       logged_uncorrectable <= 1'b0;
       overflow <= 1'b0;
+      victim_lost <= 1'b0;
       source <= '0;
       set_word <= '0;
       way <= '0;
@@ -224,6 +233,7 @@ module l1d_ctrl_regs #(
       way_disable <= way_disable_next;
       data_mask <= data_mask_next;
       tag_mask <= tag_mask_next;
+      tag_keep <= tag_keep_next;
       data_arm <= data_arm_next;
       tag_arm <= tag_arm_next;
       data_new <= data_new_next;
@@ -234,6 +244,7 @@ module l1d_ctrl_regs #(
       logged_corrected <= corrected_next;
       logged_uncorrectable <= uncorrectable_next;
       overflow <= overflow_next;
+      victim_lost <= victim_lost_next;
       source <= source_next;
       set_word <= set_word_next;
       way <= way_next;
@@ -247,11 +258,11 @@ module l1d_ctrl_regs #(
   always_comb begin
     case (read_index)
       WAY_DISABLE: read_data = {24'd0, way_disable_next};
-      ECC_STATUS: read_data = {26'd0, source_next, 1'b0, overflow_next, uncorrectable_next, corrected_next};
+      ECC_STATUS: read_data = {26'd0, source_next, victim_lost_next, overflow_next, uncorrectable_next, corrected_next};
       ECC_ADDR: read_data = {13'd0, way_next, 7'd0, set_word_next};
       ECC_SYNDROME: read_data = {24'd0, syndrome_next};
       ECC_COUNT: read_data = {uncorrectable_count_next, corrected_count_next};
-      ERR_INJECT: read_data = {14'd0, tag_arm_next, data_arm_next, 1'b0, tag_mask_next, data_mask_next};
+      ERR_INJECT: read_data = {12'd0, tag_keep_next, tag_arm_next, data_arm_next, 1'b0, tag_mask_next, data_mask_next};
       STATUS: read_data = {20'd0, 4'(WAYS), 7'd0, core_ready_sync};
       default: read_data = '0;
     endcase

@@ -22,13 +22,15 @@ module l1d_ecc_report
   input  logic                       evict_uncorrectable,
   input  logic [8:0]                 evict_set_word,
   input  logic [2:0]                 evict_way,
+  input  logic                       evict_lost,
 
   output logic                       ecc_event,
   output logic                       ecc_uncorrectable,
   output logic [1:0]                 ecc_source,
   output logic [8:0]                 ecc_set_word,
   output logic [2:0]                 ecc_way,
-  output logic [7:0]                 ecc_syndrome
+  output logic [7:0]                 ecc_syndrome,
+  output logic                       ecc_victim_lost
 );
 
   localparam int EVENTS = 8;
@@ -106,11 +108,14 @@ module l1d_ecc_report
     end
   end
 
+  // a lost victim is flagged whichever event is chosen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ecc_event <= 1'b0;
+      ecc_victim_lost <= 1'b0;
     end else begin
       ecc_event <= |event_valid;
+      ecc_victim_lost <= evict_lost;
     end
   end
 

@@ -84,6 +84,8 @@ module l1d_miss_engine
 
   input  logic                                 inject_tag_arm,
   input  logic [6:0]                           inject_tag_mask,
+  input  logic                                 inject_tag_keep_load,
+  input  logic                                 inject_tag_keep_probe,
   output logic                                 inject_tag_used,
 
   output logic                                 sweep_done,
@@ -92,7 +94,8 @@ module l1d_miss_engine
   output logic                                 ecc_valid,
   output logic                                 ecc_uncorrectable,
   output logic [8:0]                           ecc_set_word,
-  output logic [2:0]                           ecc_way
+  output logic [2:0]                           ecc_way,
+  output logic                                 ecc_victim_lost
 );
 
   typedef enum logic [2:0] {
@@ -167,6 +170,8 @@ module l1d_miss_engine
   logic [6:0]                          probe_check;
   logic [6:0]                          load_check;
   logic [6:0]                          tag_flip;
+  logic [6:0]                          load_flip;
+  logic [6:0]                          probe_flip;
   logic                                tag_inject;
   logic                                tag_inject_consumed;
 
@@ -345,11 +350,12 @@ module l1d_miss_engine
   assign wb_capture_half = evict_timer == 3'd3;
   assign wb_capture_way = evict_way;
 
-  // tag errors seen by the eviction read
+  // tag errors seen by the eviction read; an uncorrectable one loses the victim
   assign ecc_valid = (evict_state == EVICT_TAG_CHECK) & |victim_tag_err;
   assign ecc_uncorrectable = victim_tag_err[1];
   assign ecc_set_word = {evict_set, 3'd0};
   assign ecc_way = evict_way;
+  assign ecc_victim_lost = (evict_state == EVICT_TAG_CHECK) & victim_tag_err[1];
 
   // L2 requests, lowest entry first; a line still in the writeback buffer waits
   always_comb begin
@@ -474,6 +480,8 @@ module l1d_miss_engine
 
   assign tag_inject = tag_slot_grant & inject_tag_arm & ~tag_inject_consumed;
   assign tag_flip = tag_inject ? inject_tag_mask : 7'd0;
+  assign load_flip = inject_tag_keep_load ? 7'd0 : tag_flip;
+  assign probe_flip = inject_tag_keep_probe ? 7'd0 : tag_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -511,8 +519,8 @@ module l1d_miss_engine
       tw_tag <= write_tag;
       tw_valid <= 1'b1;
       tw_state <= write_state;
-      tw_check_load <= load_check ^ tag_flip;
-      tw_check_probe <= probe_check ^ tag_flip;
+      tw_check_load <= load_check ^ load_flip;
+      tw_check_probe <= probe_check ^ probe_flip;
     end else begin
       tw_load <= 1'b0;
       tw_probe <= 1'b1;

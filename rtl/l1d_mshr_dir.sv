@@ -25,6 +25,11 @@ module l1d_mshr_dir
   input  logic [WAYS-1:0]                        pc_line_valid,
   input  logic [2:0]                             pc_state_any,
 
+  // uncorrectable tags read by each lookup, in s3
+  input  logic [WAYS-1:0]                        ld0_tag_bad,
+  input  logic [WAYS-1:0]                        ld1_tag_bad,
+  input  logic [WAYS-1:0]                        pc_tag_bad,
+
   // load results, valid in s4
   output logic [1:0]                             load_resp_valid,
   output logic [1:0]                             load_resp_hit,
@@ -37,6 +42,7 @@ module l1d_mshr_dir
   output logic                                   pr_resp_hit,
   output logic                                   pr_resp_miss,
   output logic                                   pr_resp_replay,
+  output logic                                   pr_resp_error,
   output logic [MSHR_ID_BITS-1:0]                pr_resp_mshr,
 
   // new entries towards the miss engine, valid in the cycle after s4
@@ -153,6 +159,9 @@ module l1d_mshr_dir
   logic                                probe_early_upgrade;
   logic                                probe_early_merge;
   logic                                probe_hit_any;
+  logic                                probe_hit_or_bad;
+  logic                                probe_bad;
+  logic                                probe_error;
   logic                                probe_writable;
   logic                                probe_reserved_hit;
   logic                                probe_upgrade;
@@ -164,6 +173,9 @@ module l1d_mshr_dir
 
   logic [1:0][WAYS-1:0]                load_hit_vector;
   logic [1:0][WAYS-1:0]                load_busy_vector;
+  logic [1:0][WAYS-1:0]                load_bad_vector;
+  logic [1:0]                          load_bad;
+  logic [1:0]                          load_error;
   logic [1:0]                          load_valid;
   logic [1:0]                          load_hit_any;
   logic [1:0]                          load_blocked;
@@ -308,21 +320,27 @@ module l1d_mshr_dir
   assign probe_early_upgrade = probe_valid & ~matched[2] & free_available;
   assign probe_early_merge = probe_valid & probe_unique_match;
 
+  // an uncorrectable tag anywhere in the set may hide the line, so the lookup ends in an error and takes nothing
   assign probe_hit_any = |pc_hit;
+  assign probe_bad = |pc_tag_bad;
+  assign probe_hit_or_bad = |(pc_hit | pc_tag_bad);
+  assign probe_error = probe_valid & probe_bad;
   assign probe_writable = ~pc_state_any[0] & (pc_state_any[1] ^ pc_state_any[2]);
   assign probe_reserved_hit = |(pc_hit & reserved_now[2]);
   assign probe_upgrade = probe_hit_any & ~probe_writable;
-  assign probe_permission = probe_valid & probe_hit_any & probe_writable & ~probe_reserved_hit;
-  assign probe_alloc = (probe_early_absent & ~probe_hit_any) | (probe_early_upgrade & probe_upgrade & ~probe_reserved_hit);
-  assign probe_merge = probe_early_merge & ~probe_reserved_hit & ~(probe_hit_any & probe_writable);
+  assign probe_permission = probe_valid & probe_hit_any & probe_writable & ~probe_reserved_hit & ~probe_bad;
+  assign probe_alloc = (probe_early_absent & ~probe_hit_or_bad) | (probe_early_upgrade & probe_upgrade & ~probe_reserved_hit & ~probe_bad);
+  assign probe_merge = probe_early_merge & ~probe_reserved_hit & ~(probe_hit_any & probe_writable) & ~probe_bad;
   assign probe_miss = probe_alloc | probe_merge;
-  assign probe_replay = probe_valid & ~probe_permission & ~probe_miss;
+  assign probe_replay = probe_valid & ~probe_permission & ~probe_miss & ~probe_bad;
 
   // loads: hit, merge, join this cycle's allocation, or allocate
   assign load_hit_vector[0] = ld0_hit;
   assign load_hit_vector[1] = ld1_hit;
   assign load_busy_vector[0] = ld0_busy;
   assign load_busy_vector[1] = ld1_busy;
+  assign load_bad_vector[0] = ld0_tag_bad;
+  assign load_bad_vector[1] = ld1_tag_bad;
   assign load_valid = lookup_valid_s3[1:0];
 
   // a load that matches in no way cannot hit a reserved one
@@ -332,9 +350,11 @@ module l1d_mshr_dir
       load_early_new[l] = load_valid[l] & ~s3_store_pending[l] & ~matched[l] & ~s3_wb_match[l];
       load_early_alloc[l] = load_early_new[l] & room[l] & free_available;
       load_hit_any[l] = |load_hit_vector[l];
-      load_matched_any[l] = |(load_hit_vector[l] | load_busy_vector[l]);
+      load_bad[l] = |load_bad_vector[l];
+      load_error[l] = load_valid[l] & load_bad[l];
+      load_matched_any[l] = |(load_hit_vector[l] | load_busy_vector[l] | load_bad_vector[l]);
       load_blocked[l] = s3_store_pending[l] | |load_busy_vector[l] | |((load_hit_vector[l] | load_busy_vector[l]) & reserved_now[l]);
-      load_hit_ok[l] = load_valid[l] & load_hit_any[l] & ~load_blocked[l];
+      load_hit_ok[l] = load_valid[l] & load_hit_any[l] & ~load_blocked[l] & ~load_bad[l];
       load_merge[l] = load_early_merge[l] & ~load_matched_any[l];
       load_want_new[l] = load_early_new[l] & ~load_matched_any[l];
       load_want_alloc[l] = load_early_alloc[l] & ~load_matched_any[l];
@@ -382,18 +402,20 @@ module l1d_mshr_dir
       pr_resp_hit <= 1'b0;
       pr_resp_miss <= 1'b0;
       pr_resp_replay <= 1'b0;
+      pr_resp_error <= 1'b0;
       pr_resp_mshr <= '0;
     end else begin
       previous_valid <= alloc_now;
       s4_valid <= alloc_now;
       s4_touch_valid <= |load_hit_ok;
       load_resp_valid <= load_valid;
-      load_resp_hit <= load_hit_ok;
-      load_resp_replay <= load_valid & ~load_hit_ok & ~load_miss;
+      load_resp_hit <= load_hit_ok | load_error;
+      load_resp_replay <= load_valid & ~load_hit_ok & ~load_miss & ~load_error;
       pr_resp_valid <= probe_valid;
       pr_resp_hit <= probe_permission;
       pr_resp_miss <= probe_miss;
       pr_resp_replay <= probe_replay;
+      pr_resp_error <= probe_error;
       pr_resp_mshr <= probe_miss ? (matched[2] ? matched_id[2] : free_id) : '0;
     end
   end

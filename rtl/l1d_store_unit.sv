@@ -15,6 +15,7 @@ module l1d_store_unit
   input  logic [7:0]                  sc_mask,
   output logic                        sc_resp_valid,
   output logic                        sc_resp_replay,
+  output logic                        sc_resp_error,
 
   // slot scheduler
   output logic                        head_valid,
@@ -46,6 +47,7 @@ module l1d_store_unit
 
   // way outputs of the store read
   input  logic [WAYS-1:0]             pc_hit,
+  input  logic [WAYS-1:0]             pc_tag_bad,
   input  logic [2:0]                  pc_state_any,
   input  logic [63:0]                 sr_data_any,
   input  logic [15:0]                 sr_check_any,
@@ -123,6 +125,7 @@ module l1d_store_unit
   logic [63:0]                e_old_data;
   logic [15:0]                e_old_entry;
   logic [WAYS-1:0]            e_reserved;
+  logic                       e_tag_bad;
   logic                       e_write;
   logic [SET_BITS-1:0]        e_set;
   logic [2:0]                 e_word;
@@ -137,6 +140,8 @@ module l1d_store_unit
   logic                       m_allowed;
   logic                       m_write;
   logic                       m_replay;
+  logic                       m_tag_bad;
+  logic                       m_error;
   logic                       m_modify;
   logic [2:0]                 m_way;
   logic [TAG_BITS-1:0]        m_tag;
@@ -169,6 +174,7 @@ module l1d_store_unit
   // P and F
   logic                       p_write;
   logic                       p_replay;
+  logic                       p_error;
   logic                       p_modify;
   logic [6:0]                 p_modify_check;
   logic                       f_valid;
@@ -311,12 +317,13 @@ module l1d_store_unit
     e_old_data <= sr_data_any;
     e_old_entry <= sr_check_any;
     e_reserved <= d_reserved;
+    e_tag_bad <= |pc_tag_bad;
   end
 
-  // E: permission, reservation and the check of the word as read
+  // E: permission, reservation and the check of the word as read; an uncorrectable tag in the set stops the store
   assign e_set = stage_set[E];
   assign e_word = stage_word[E];
-  assign e_write = stage_valid[E] & ~stage_doomed[E] & |e_hit_vector & ~e_state[0] & (e_state[1] ^ e_state[2]) & ~|(e_hit_vector & e_reserved);
+  assign e_write = stage_valid[E] & ~stage_doomed[E] & ~e_tag_bad & |e_hit_vector & ~e_state[0] & (e_state[1] ^ e_state[2]) & ~|(e_hit_vector & e_reserved);
 
   l1d_data_ecc_dec u_decode (
     .data          (e_old_data),
@@ -347,6 +354,7 @@ module l1d_store_unit
 
   always_ff @(posedge clk) begin
     m_modify <= e_state == STATE_E;
+    m_tag_bad <= e_tag_bad;
     m_way <= e_way;
     m_read_data <= e_corrected_data;
     m_read_entry <= e_old_entry;
@@ -365,6 +373,7 @@ module l1d_store_unit
   assign m_mask = stage_mask[M];
   assign m_write = m_allowed & ~stage_doomed[M];
   assign m_replay = stage_valid[M] & ~m_write;
+  assign m_error = m_replay & ~stage_doomed[M] & m_tag_bad;
   assign write_now = m_write;
 
   // forward from the youngest write the read did not see
@@ -420,20 +429,24 @@ module l1d_store_unit
     if (!rst_n) begin
       p_write <= 1'b0;
       p_replay <= 1'b0;
+      p_error <= 1'b0;
       source_valid <= '0;
       sw_en <= '0;
       sc_resp_valid <= 1'b0;
       sc_resp_replay <= 1'b0;
+      sc_resp_error <= 1'b0;
       f_valid <= 1'b0;
       f_replay <= 1'b0;
       modify_valid <= 1'b0;
     end else begin
       p_write <= m_write;
       p_replay <= m_replay;
+      p_error <= m_error;
       source_valid <= {source_valid[SOURCES-1:1], m_write};
       sw_en <= p_write ? (WAYS'(1) << source_way[1]) : '0;
       sc_resp_valid <= stage_valid[P];
       sc_resp_replay <= p_replay;
+      sc_resp_error <= p_error;
       f_valid <= stage_valid[P];
       f_replay <= p_replay;
       modify_valid <= modify_need;

@@ -92,7 +92,6 @@ module l1d_l2_model
   int poison_per_mille = 0;
   logic noise_while_down = 1'b0;
   logic mark_next_uncorrectable = 1'b0;
-  logic mark_next_tag_uncorrectable = 1'b0;
 
   // statistics
   int beats_sent = 0;
@@ -173,6 +172,12 @@ module l1d_l2_model
         && (previous_view[line] == VIEW_E || previous_view[line] == VIEW_M))
       return 1'b1;
     return 1'b0;
+  endfunction
+
+  // a victim lost to an uncorrectable tag leaves the cache without a writeback
+  function automatic void lose_line(line_t line);
+    set_view(line, VIEW_NONE);
+    l1d_tb.model.lose_line(line);
   endfunction
 
   function automatic void note_store(line_t line);
@@ -265,11 +270,6 @@ module l1d_l2_model
     if (mark_next_uncorrectable) begin
       l1d_tb.model.expect_uncorrectable(word_addr(request.line, 0));
       mark_next_uncorrectable = 1'b0;
-    end
-    if (mark_next_tag_uncorrectable) begin
-      for (int w = 0; w < 8; w++)
-        l1d_tb.model.expect_uncorrectable(word_addr(request.line, w));
-      mark_next_tag_uncorrectable = 1'b0;
     end
     if (keep_own)
       set_view(request.line, VIEW_M);

@@ -54,6 +54,7 @@ module l1d_port_driver
   int hit_count = 0;
   int miss_count = 0;
   int replay_count = 0;
+  int error_count = 0;
   int killed_count = 0;
   int first_ready_cycle = -1;
   logic ready_seen = 1'b0;
@@ -170,14 +171,18 @@ module l1d_port_driver
           kind = KIND_REPLAY;
         else if (resp_miss)
           kind = KIND_MISS;
+        else if (resp_error)
+          kind = KIND_ERROR;
         else
           kind = KIND_REPLAY;
         case (kind)
           KIND_HIT: hit_count++;
           KIND_MISS: miss_count++;
+          KIND_ERROR: error_count++;
           default: replay_count++;
         endcase
-        if (!op.until_done || kind == KIND_HIT) begin
+        // a probe that meets an uncorrectable tag is not sent again
+        if (!op.until_done || kind == KIND_HIT || kind == KIND_ERROR) begin
           finish_op(op, kind, cycle);
         end
         else if (kind == KIND_MISS) begin

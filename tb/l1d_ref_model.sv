@@ -29,6 +29,7 @@ module l1d_ref_model
   input logic                  pr_resp_hit,
   input logic                  pr_resp_miss,
   input logic                  pr_resp_replay,
+  input logic                  pr_resp_error,
   input logic [3:0]            pr_resp_mshr,
 
   input logic                  sc_valid,
@@ -38,6 +39,7 @@ module l1d_ref_model
   input logic [7:0]            sc_mask,
   input logic                  sc_resp_valid,
   input logic                  sc_resp_replay,
+  input logic                  sc_resp_error,
 
   input logic                  l2_req_valid,
   input logic                  l2_req_ready,
@@ -127,6 +129,18 @@ module l1d_ref_model
   logic store_writeback_unknown [int];
   int evicted_cycle [line_t];
 
+  // Damaged tag entries, by set and copy (index 4 * set + copy: load port 0, load port 1, probe). The tests that
+  // damage an entry keep one way enabled, so the next refill of the set rewrites it. An armed fault takes effect
+  // with the next refill of its set, and a lookup sees a refill's tag write from the s0 four cycles before the wake-up.
+  int fault_kind [int];
+  int fault_old_kind [int];
+  int fault_from [int];
+  line_t fault_real_line [int];
+  line_t fault_shown_line [int];
+  int armed_kind [int];
+  logic [35:0] armed_tag_flip [int];
+  int tag_error_responses = 0;
+
   // reset tracking
   int core_state = CORE_DOWN;
   int grace_start = 0;
@@ -196,6 +210,51 @@ module l1d_ref_model
     if (!arch_value.exists(waddr))
       l1d_tb.fail($sformatf("model: word %h is not in the cache", waddr));
     arch_poison[waddr] = 1'b1;
+  endfunction
+
+  // a dirty line whose victim tag was uncorrectable is gone, and L2's copy of it is stale
+  function automatic void lose_line(line_t line);
+    for (int w = 0; w < 8; w++) begin
+      arch_value.delete(word_addr(line, w));
+      arch_poison.delete(word_addr(line, w));
+    end
+  endfunction
+
+  // tag faults
+  function automatic void arm_tag_fault(int set, logic [2:0] copies, int kind, logic [35:0] tag_flip);
+    for (int copy = 0; copy < 3; copy++)
+      if (copies[copy]) begin
+        armed_kind[4 * set + copy] = kind;
+        armed_tag_flip[4 * set + copy] = tag_flip;
+      end
+  endfunction
+
+  function automatic int fault_of(int copy, int set, int s0);
+    int key;
+    key = 4 * set + copy;
+    if (!fault_kind.exists(key))
+      return FAULT_NONE;
+    return s0 >= fault_from[key] ? fault_kind[key] : fault_old_kind[key];
+  endfunction
+
+  function automatic void refill_tag_written(line_t line, int wake_cycle);
+    int set;
+    int key;
+    set = int'(line[5:0]);
+    for (int copy = 0; copy < 3; copy++) begin
+      key = 4 * set + copy;
+      if (!fault_kind.exists(key) && !armed_kind.exists(key))
+        continue;
+      fault_old_kind[key] = fault_kind.exists(key) ? fault_kind[key] : FAULT_NONE;
+      fault_kind[key] = armed_kind.exists(key) ? armed_kind[key] : FAULT_NONE;
+      fault_from[key] = wake_cycle - 4;
+      if (fault_kind[key] == FAULT_MOVED) begin
+        fault_real_line[key] = line;
+        fault_shown_line[key] = {line[41:6] ^ armed_tag_flip[key], line[5:0]};
+      end
+      armed_kind.delete(key);
+      armed_tag_flip.delete(key);
+    end
   endfunction
 
   function automatic void refill_line(line_t line, logic [511:0] data, logic [7:0] poison, logic keep_own);
@@ -409,6 +468,7 @@ module l1d_ref_model
       if (early_waiters[i].id == id && early_waiters[i].cycle >= cycle)
         l1d_tb.fail($sformatf("ld_wake for MSHR %0d in the cycle of a miss response that names it", id));
     woken_cycle[mshr_line[id]] = cycle;
+    refill_tag_written(mshr_line[id], cycle);
     mshr_active[id] = 1'b0;
   endfunction
 
@@ -427,6 +487,9 @@ module l1d_ref_model
       mshr_active[m] = 1'b0;
     store_in_writeback.delete();
     store_writeback_unknown.delete();
+    fault_kind.delete();
+    fault_old_kind.delete();
+    fault_from.delete();
   endfunction
 
   // a lookup of a refilled line accepted in the cycle of its wake-up or the eight after it does not miss
@@ -445,6 +508,8 @@ module l1d_ref_model
 
   function automatic void load_response(int port, int cycle);
     int i;
+    int fault;
+    int key;
     lookup_t entry;
     late_check_t late;
     i = find_lookup(port);
@@ -462,6 +527,31 @@ module l1d_ref_model
         max_load_latency = cycle - entry.s0;
       if (ld_resp_hit[port] && ld_resp_replay[port])
         l1d_tb.fail($sformatf("ld%0d: resp_hit and resp_replay together", port));
+
+      // a damaged tag entry in the port's copy
+      fault = fault_of(port, int'(entry.waddr[8:3]), entry.s0);
+      key = 4 * int'(entry.waddr[8:3]) + port;
+      if (fault == FAULT_BAD) begin
+        if (!ld_resp_hit[port] || !ld_resp_error[port] || ld_resp_replay[port])
+          l1d_tb.fail($sformatf("ld%0d: load of %h (cycle %0d) reads an uncorrectable tag in its set, but gets hit %0b replay %0b error %0b",
+                                port, entry.waddr, entry.s0, ld_resp_hit[port], ld_resp_replay[port],
+                                ld_resp_error[port]));
+        else
+          tag_error_responses++;
+        return;
+      end
+      if (fault == FAULT_MOVED && ld_resp_hit[port] && line_of(entry.waddr) == fault_real_line[key])
+        l1d_tb.fail($sformatf("ld%0d: load of %h (cycle %0d) hits, but its tag entry now shows line %h", port,
+                              entry.waddr, entry.s0, fault_shown_line[key]));
+      if (fault == FAULT_MOVED && ld_resp_hit[port] && line_of(entry.waddr) == fault_shown_line[key]) begin
+        load_hits++;
+        check_load_value(port, entry.s0, word_addr(fault_real_line[key], int'(entry.waddr[2:0])), 1'b1,
+                         word_poisoned(word_addr(fault_real_line[key], int'(entry.waddr[2:0]))),
+                         word_value(word_addr(fault_real_line[key], int'(entry.waddr[2:0]))), ld_resp_data[port],
+                         ld_resp_error[port]);
+        return;
+      end
+
       if (ld_resp_hit[port] && entry.bank_shadow && !port0_killed.exists(entry.s0))
         l1d_tb.fail($sformatf("ld1: hit in cycle %0d although ld0 took its bank in the same cycle", entry.s0));
       if (ld_resp_hit[port]) begin
@@ -489,7 +579,8 @@ module l1d_ref_model
       end
       else begin
         load_misses++;
-        check_not_missed($sformatf("ld%0d", port), line_of(entry.waddr), entry.s0);
+        if (fault == FAULT_NONE)
+          check_not_missed($sformatf("ld%0d", port), line_of(entry.waddr), entry.s0);
         add_waiter(int'(ld_resp_mshr[port]), line_of(entry.waddr), 1'b0, cycle, $sformatf("ld%0d", port));
       end
     end
@@ -519,10 +610,21 @@ module l1d_ref_model
                               entry.s0));
       if (cycle - entry.s0 > max_probe_latency)
         max_probe_latency = cycle - entry.s0;
-      if (int'(pr_resp_hit) + int'(pr_resp_miss) + int'(pr_resp_replay) != 1)
-        l1d_tb.fail($sformatf("pr: response with hit %0b miss %0b replay %0b", pr_resp_hit, pr_resp_miss,
-                              pr_resp_replay));
-      if (pr_resp_hit) begin
+      if (int'(pr_resp_hit) + int'(pr_resp_miss) + int'(pr_resp_replay) + int'(pr_resp_error) != 1)
+        l1d_tb.fail($sformatf("pr: response with hit %0b miss %0b replay %0b error %0b", pr_resp_hit, pr_resp_miss,
+                              pr_resp_replay, pr_resp_error));
+      if (fault_of(PROBE_PORT, int'(entry.waddr[8:3]), entry.s0) == FAULT_BAD) begin
+        if (!pr_resp_error)
+          l1d_tb.fail($sformatf("pr: probe of %h (cycle %0d) reads an uncorrectable tag in its set, but gets hit %0b miss %0b replay %0b",
+                                entry.waddr, entry.s0, pr_resp_hit, pr_resp_miss, pr_resp_replay));
+        else
+          tag_error_responses++;
+      end
+      else if (pr_resp_error) begin
+        l1d_tb.fail($sformatf("pr: pr_resp_error for the probe of %h (cycle %0d), but no tag of its set is uncorrectable",
+                              entry.waddr, entry.s0));
+      end
+      else if (pr_resp_hit) begin
         probe_hits++;
         if (entry.s0 >= window_start && entry.s0 < window_end)
           window_probe_hits++;
@@ -571,12 +673,12 @@ module l1d_ref_model
     end
     if (!ld_wake_valid && ld_wake_mshr != 0)
       l1d_tb.fail_rule("wake idle", $sformatf("ld_wake_mshr %0d while ld_wake_valid is low", ld_wake_mshr));
-    if (!pr_resp_valid && (pr_resp_hit || pr_resp_miss || pr_resp_replay || pr_resp_mshr != 0))
+    if (!pr_resp_valid && (pr_resp_hit || pr_resp_miss || pr_resp_replay || pr_resp_error || pr_resp_mshr != 0))
       l1d_tb.fail_rule("pr idle fields",
-                       $sformatf("pr: response fields not 0 while pr_resp_valid is low (hit %0b miss %0b replay %0b mshr %0d)",
-                                 pr_resp_hit, pr_resp_miss, pr_resp_replay, pr_resp_mshr));
-    if (!sc_resp_valid && sc_resp_replay)
-      l1d_tb.fail_rule("sc idle fields", "sc: sc_resp_replay high while sc_resp_valid is low");
+                       $sformatf("pr: response fields not 0 while pr_resp_valid is low (hit %0b miss %0b replay %0b error %0b mshr %0d)",
+                                 pr_resp_hit, pr_resp_miss, pr_resp_replay, pr_resp_error, pr_resp_mshr));
+    if (!sc_resp_valid && (sc_resp_replay || sc_resp_error))
+      l1d_tb.fail_rule("sc idle fields", "sc: sc_resp_replay or sc_resp_error high while sc_resp_valid is low");
     if (!l2_req_valid && (l2_req_addr != 0 || l2_req_unique || l2_req_id != 0))
       l1d_tb.fail_rule("l2_req idle fields",
                        $sformatf("l2_req fields not 0 while l2_req_valid is low (addr %h unique %0b id %0d)",
@@ -667,6 +769,20 @@ module l1d_ref_model
       end
       else begin
         store = stores.pop_front();
+        if (sc_resp_error && (!sc_resp_replay || store.seq <= replay_barrier))
+          l1d_tb.fail($sformatf("sc: sc_resp_error for store %0d to %h with replay %0b, behind an older replay %0b",
+                                store.seq, store.waddr, sc_resp_replay, store.seq <= replay_barrier));
+        else if (store.seq > replay_barrier && fault_of(PROBE_PORT, int'(store.waddr[8:3]), cycle) == FAULT_BAD) begin
+          if (!sc_resp_error)
+            l1d_tb.fail($sformatf("sc: store %0d to %h reads an uncorrectable tag in its set, but gets replay %0b error 0",
+                                  store.seq, store.waddr, sc_resp_replay));
+          else
+            tag_error_responses++;
+        end
+        else if (sc_resp_error) begin
+          l1d_tb.fail($sformatf("sc: sc_resp_error for store %0d to %h, but no tag of its set is uncorrectable",
+                                store.seq, store.waddr));
+        end
         if (sc_resp_replay) begin
           stores_replayed++;
           replay_barrier = store_accepted - 1;

@@ -9,7 +9,8 @@ module l1d_store_driver
   output logic [63:0] sc_data,
   output logic [7:0]  sc_mask,
   input  logic        sc_resp_valid,
-  input  logic        sc_resp_replay
+  input  logic        sc_resp_replay,
+  input  logic        sc_resp_error
 );
 
   localparam int STORE_WAITING = 0;
@@ -29,7 +30,7 @@ module l1d_store_driver
   logic reprobe_active = 1'b0;
   int reprobe_id = 0;
 
-  // results by sequence number: 1 written, 2 aborted
+  // results by sequence number: 1 written, 2 aborted, 3 refused for an uncorrectable tag
   int result [int];
   int result_accept [int];
 
@@ -42,6 +43,7 @@ module l1d_store_driver
   int accepted_count = 0;
   int written_count = 0;
   int replay_count = 0;
+  int error_count = 0;
   int reprobe_count = 0;
 
   logic [63:0] rng = 64'h2;
@@ -134,6 +136,12 @@ module l1d_store_driver
           program_q.delete(pos);
           written_count++;
         end
+        else if (sc_resp_error && pos == 0) begin
+          // the core drops a store refused for an uncorrectable tag; younger ones come back as replays
+          result[seq] = 3;
+          program_q.delete(pos);
+          error_count++;
+        end
         else begin
           program_q[pos].state = STORE_WAITING;
           replay_count++;
@@ -150,7 +158,7 @@ module l1d_store_driver
         presenting = 1'b0;
         if (reprobe_active) begin
           kind = l1d_tb.prober.kind_of(reprobe_id);
-          if (kind == KIND_HIT) begin
+          if (kind == KIND_HIT || kind == KIND_ERROR) begin
             reprobe_active = 1'b0;
             blocked = 1'b0;
           end

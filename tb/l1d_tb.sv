@@ -53,6 +53,7 @@ module l1d_tb;
   logic pr_resp_hit;
   logic pr_resp_miss;
   logic pr_resp_replay;
+  logic pr_resp_error;
   logic [3:0] pr_resp_mshr;
   logic sc_valid;
   logic sc_ready;
@@ -61,6 +62,7 @@ module l1d_tb;
   logic [7:0] sc_mask;
   logic sc_resp_valid;
   logic sc_resp_replay;
+  logic sc_resp_error;
 
   // L2 ports
   logic l2_req_valid;
@@ -199,6 +201,7 @@ module l1d_tb;
     .pr_resp_hit     (pr_resp_hit),
     .pr_resp_miss    (pr_resp_miss),
     .pr_resp_replay  (pr_resp_replay),
+    .pr_resp_error   (pr_resp_error),
     .pr_resp_mshr    (pr_resp_mshr),
     .sc_valid        (sc_valid),
     .sc_ready        (sc_ready),
@@ -207,6 +210,7 @@ module l1d_tb;
     .sc_mask         (sc_mask),
     .sc_resp_valid   (sc_resp_valid),
     .sc_resp_replay  (sc_resp_replay),
+    .sc_resp_error   (sc_resp_error),
     .l2_req_valid    (l2_req_valid),
     .l2_req_ready    (l2_req_ready),
     .l2_req_addr     (l2_req_addr),
@@ -295,7 +299,7 @@ module l1d_tb;
     .resp_hit    (pr_resp_hit),
     .resp_miss   (pr_resp_miss),
     .resp_replay (pr_resp_replay),
-    .resp_error  (1'b0),
+    .resp_error  (pr_resp_error),
     .resp_mshr   (pr_resp_mshr),
     .resp_data   (64'h0),
     .wake_valid  (ld_wake_valid),
@@ -311,7 +315,8 @@ module l1d_tb;
     .sc_data        (sc_data),
     .sc_mask        (sc_mask),
     .sc_resp_valid  (sc_resp_valid),
-    .sc_resp_replay (sc_resp_replay)
+    .sc_resp_replay (sc_resp_replay),
+    .sc_resp_error  (sc_resp_error)
   );
 
   l1d_l2_model l2 (
@@ -379,6 +384,7 @@ module l1d_tb;
     .pr_resp_hit    (pr_resp_hit),
     .pr_resp_miss   (pr_resp_miss),
     .pr_resp_replay (pr_resp_replay),
+    .pr_resp_error  (pr_resp_error),
     .pr_resp_mshr   (pr_resp_mshr),
     .sc_valid       (sc_valid),
     .sc_ready       (sc_ready),
@@ -387,6 +393,7 @@ module l1d_tb;
     .sc_mask        (sc_mask),
     .sc_resp_valid  (sc_resp_valid),
     .sc_resp_replay (sc_resp_replay),
+    .sc_resp_error  (sc_resp_error),
     .l2_req_valid   (l2_req_valid),
     .l2_req_ready   (l2_req_ready),
     .l2_req_addr    (l2_req_addr),

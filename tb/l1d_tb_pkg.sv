@@ -31,6 +31,12 @@ package l1d_tb_pkg;
   localparam int KIND_REPLAY = 3;
   localparam int KIND_KILLED = 4;
   localparam int KIND_ABORTED = 5;
+  localparam int KIND_ERROR = 6;
+
+  // a tag entry damaged by injection, as the lookups of one tag copy see it
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_BAD = 1;
+  localparam int FAULT_MOVED = 2;
 
   // what L2 has handed to the cache for one line
   localparam int VIEW_NONE = 0;

@@ -38,6 +38,22 @@ module l1d_tests;
     return 8'hff ^ (8'h01 << way);
   endfunction
 
+  // rows of the tag code: check bit r covers the payload bits set in row r
+  localparam logic [38:0] TAG_ROWS [7] = '{39'h00_0007_fffd, 39'h00_1ff8_01fd, 39'h07_e078_1e1b, 39'h38_e388_e22b,
+                                           39'h5b_2c93_2447, 39'h6d_5525_4886, 39'h76_9a46_910e};
+
+  // the payload bit whose column equals a syndrome, or -1
+  function automatic int tag_column_of(logic [6:0] syndrome);
+    logic [6:0] column;
+    for (int i = 0; i < 39; i++) begin
+      for (int r = 0; r < 7; r++)
+        column[r] = TAG_ROWS[r][i];
+      if (column == syndrome)
+        return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void fail(string message);
     l1d_tb.fail(message);
   endfunction
@@ -230,12 +246,19 @@ module l1d_tests;
   task automatic clear_ecc_log();
     cycles(16);
     fabric_cycles(16);
-    write_register(REG_ECC_STATUS, 32'h7);
+    write_register(REG_ECC_STATUS, 32'hf);
     write_register(REG_ECC_COUNT, 32'h0);
   endtask
 
   task automatic expect_ecc_log(logic uncorrectable, int source, int set, int word, int way, logic [7:0] syndrome,
                                 int corrected_count, int uncorrectable_count, logic overflow, string what);
+    expect_ecc_record(uncorrectable, source, set, word, way, syndrome, corrected_count, uncorrectable_count, overflow,
+                      1'b0, what);
+  endtask
+
+  task automatic expect_ecc_record(logic uncorrectable, int source, int set, int word, int way, logic [7:0] syndrome,
+                                   int corrected_count, int uncorrectable_count, logic overflow, logic victim_lost,
+                                   string what);
     logic [31:0] status;
     logic [31:0] address;
     logic [31:0] syndrome_read;
@@ -253,7 +276,9 @@ module l1d_tests;
       fail($sformatf("%s: ECC_STATUS overflow %b, expected %b", what, status[2], overflow));
     if (int'(status[5:4]) != source)
       fail($sformatf("%s: ECC_STATUS source %0d, expected %0d", what, status[5:4], source));
-    if (status[31:6] != 0 || status[3] != 0)
+    if (status[3] != victim_lost)
+      fail($sformatf("%s: ECC_STATUS victim lost %b, expected %b", what, status[3], victim_lost));
+    if (status[31:6] != 0)
       fail($sformatf("%s: ECC_STATUS unused bits set (%h)", what, status));
     if (address[8:0] != {6'(set), 3'(word)} || int'(address[18:16]) != way || address[31:19] != 0
         || address[15:9] != 0)
@@ -501,6 +526,63 @@ module l1d_tests;
     expect_ecc_clean("workload");
   endtask
 
+  // A miss (port 0, 1 or 2 for the probe) whose set has an invalid way runs no eviction. Every cycle in which
+  // pr_ready is low must be the one before the refill's tag write, which is five cycles before the wake-up pulse, and
+  // there must be exactly one. No writeback leaves, and L2 holds the refill credits to their bound.
+  task automatic miss_without_eviction(int port, line_t line, string what);
+    int id;
+    int kind;
+    int cycle;
+    int mshr;
+    int wake;
+    int writebacks;
+    int requests;
+    int low_cycles[$];
+
+    writebacks = l1d_tb.l2.writeback_lines;
+    requests = l1d_tb.l2.count_requests(line);
+    l1d_tb.l2.strict_credits = 1'b1;
+    if (port == 2)
+      id = l1d_tb.prober.push(word_addr(line, 0), 1'b0, 1'b0, 1'b0);
+    else
+      id = push_load(port, word_addr(line, 2 * port), 1'b0, 1'b0, 1'b0);
+    kind = KIND_NONE;
+    mshr = -1;
+    wake = -1;
+    for (int waited = 0; waited < 2000 && (wake < 0 || l1d_tb.cycle < wake + 8); waited++) begin
+      @(posedge l1d_tb.clk);
+      cycle = l1d_tb.cycle;
+      if (!l1d_tb.pr_ready)
+        low_cycles.push_back(cycle);
+      if (low_cycles.size() > 0 && cycle == low_cycles[0] + 5) begin
+        if (!l1d_tb.ld_wake_valid || int'(l1d_tb.ld_wake_mshr) != mshr)
+          fail($sformatf("%s: pr_ready low in cycle %0d, but no wake-up of MSHR %0d five cycles later", what,
+                         low_cycles[0], mshr));
+      end
+      if (kind == KIND_NONE) begin
+        kind = port == 2 ? l1d_tb.prober.kind_of(id) : port == 0 ? l1d_tb.ld0.kind_of(id) : l1d_tb.ld1.kind_of(id);
+        if (kind == KIND_MISS)
+          mshr = port == 2 ? l1d_tb.prober.result_mshr[id] : port == 0 ? l1d_tb.ld0.result_mshr[id]
+                                                                       : l1d_tb.ld1.result_mshr[id];
+        else if (kind != KIND_NONE)
+          fail($sformatf("%s: request gives kind %0d, expected a miss", what, kind));
+      end
+      if (wake < 0 && mshr >= 0 && l1d_tb.ld_wake_valid && int'(l1d_tb.ld_wake_mshr) == mshr)
+        wake = cycle;
+    end
+    l1d_tb.l2.strict_credits = 1'b0;
+    if (wake < 0)
+      fail($sformatf("%s: no wake-up of the miss's MSHR", what));
+    else if (low_cycles.size() != 1 || low_cycles[0] != wake - 5)
+      fail($sformatf("%s: pr_ready low in %0d cycles (first %0d) around the wake-up in cycle %0d, expected only cycle %0d",
+                     what, low_cycles.size(), low_cycles.size() > 0 ? low_cycles[0] : -1, wake, wake - 5));
+    if (l1d_tb.l2.writeback_lines != writebacks)
+      fail($sformatf("%s: a writeback left for a miss into an invalid way", what));
+    if (l1d_tb.l2.count_requests(line) != requests + 1)
+      fail($sformatf("%s: %0d L2 requests for the line, expected one", what,
+                     l1d_tb.l2.count_requests(line) - requests));
+  endtask
+
   // misses, merges and MSHR exhaustion
   task automatic test_refill();
     int kind0;
@@ -524,6 +606,13 @@ module l1d_tests;
 
     l2_random(12, 0, 100, 2);
     set_grants(30, 30, 20, 20);
+
+    // misses into empty sets, one from each port
+    for (int port = 0; port < 3; port++) begin
+      drain();
+      miss_without_eviction(port, test_line(900 + port, 60 + port), $sformatf("miss into an empty set, port %0d", port));
+    end
+    drain();
 
     // two loads to one new line in one cycle
     for (int k = 0; k < 6; k++) begin
@@ -820,6 +909,12 @@ module l1d_tests;
     for (int s = 0; s < 4; s++)
       fill(chain[s][1], GRANT_M);
     cycles(20);
+
+    // a miss into an invalid way needs no writeback line, so its refill and credits go ahead of the blocked buffer
+    miss_without_eviction(0, test_line(261, 25), "invalid victim beside a full writeback buffer");
+    if (l1d_tb.l2.writeback_lines - count_before != 2 || l1d_tb.l2.cache_wb_credits != 0)
+      fail($sformatf("writeback buffer not blocked: %0d writebacks on four credits, the cache holds %0d credits",
+                     l1d_tb.l2.writeback_lines - count_before, l1d_tb.l2.cache_wb_credits));
 
     // victims with nowhere to go: their refills wait in the refill buffer until its credits run out
     l1d_tb.l2.random_order = 1'b0;
@@ -1194,7 +1289,7 @@ module l1d_tests;
     if (rdata != 32'h0000_7f5a)
       fail($sformatf("ERR_INJECT read directly after its write gives %h", rdata));
     write_register(REG_ERR_INJECT, 32'hffff_ffff);
-    expect_register(REG_ERR_INJECT, 32'h0003_7fff, 32'hffff_ffff, "ERR_INJECT fields");
+    expect_register(REG_ERR_INJECT, 32'h000f_7fff, 32'hffff_ffff, "ERR_INJECT fields");
     write_register(REG_ERR_INJECT, 32'h0);
     write_register(REG_ECC_STATUS, 32'hffff_ffff);
     expect_register(REG_ECC_STATUS, 32'h0, 32'hffff_ffff, "ECC_STATUS after reset");
@@ -1373,21 +1468,24 @@ module l1d_tests;
     load(1, word_addr(line, 6));
     clear_ecc_log();
 
-    // tag, double error: the entry is used as read and a hit gets an error response
+    // tag, double error in every copy: every lookup of the set ends with an error response
     set = 12;
     line = test_line(511, set);
     write_register(REG_ERR_INJECT, 32'h0002_0600);
     fabric_cycles(20);
-    l1d_tb.l2.mark_next_tag_uncorrectable = 1'b1;
+    l1d_tb.model.arm_tag_fault(set, 3'b111, FAULT_BAD, '0);
     l1d_tb.l2.force_grant[line] = int'(GRANT_E);
     load_error(0, word_addr(line, 0), error);
     l1d_tb.l2.force_grant.delete(line);
     if (!error)
-      fail("first hit on an entry with an uncorrectable tag error: no error response");
+      fail("first load after a refill with an uncorrectable tag error: no error response");
     expect_ecc_log(1'b1, SOURCE_TAG, set, 0, way, 8'h00, 0, 1, 1'b0, "double tag error");
     load_error(1, word_addr(line, 3), error);
     if (!error)
-      fail("load hit on an entry with an uncorrectable tag error: no error response");
+      fail("load on an entry with an uncorrectable tag error: no error response");
+    load_error(1, word_addr(test_line(516, set), 2), error);
+    if (!error)
+      fail("load of another line of a set with an uncorrectable tag: no error response");
     clear_ecc_log();
 
     // a fabric reset disarms injection and clears the log
@@ -1432,7 +1530,186 @@ module l1d_tests;
     clear_ecc_log();
 
     test_tag_columns();
+    test_tag_uncorrectable(way);
+    test_tag_codes(0);
     set_way_disable(8'h00);
+  endtask
+
+  // Every flip mask of three or more check bits, in both load copies of one way, with the probe copy spared. The
+  // syndrome is the mask, so the code decides the outcome: a payload bit inverted where the mask is a column, else
+  // an uncorrectable entry.
+  task automatic test_tag_codes(int way);
+    line_t line;
+    line_t shown;
+    line_t repair;
+    int column;
+    int set;
+    int number;
+    logic error;
+    logic [31:0] count;
+
+    set_way_disable(only_way(way));
+    clear_ecc_log();
+    number = 0;
+    for (int mask = 1; mask < 128; mask++) begin
+      if ($countones(7'(mask)) < 3)
+        continue;
+      column = tag_column_of(7'(mask));
+      set = 56 + number % 8;
+      line = test_line(1700 + number, set);
+      write_register(REG_ERR_INJECT, 32'h000a_0000 | (32'(mask) << 8));
+      fabric_cycles(24);
+      if (column < 0)
+        l1d_tb.model.arm_tag_fault(set, 3'b011, FAULT_BAD, '0);
+      else if (column >= 3)
+        l1d_tb.model.arm_tag_fault(set, 3'b011, FAULT_MOVED, 36'(1) << (column - 3));
+      own(line, GRANT_E);
+
+      if (column < 0) begin
+        // uncorrectable: every load of the set ends in error until a probe miss refills the way
+        repair = test_line(1850 + number, set);
+        for (int port = 0; port < 2; port++) begin
+          load_error(port, word_addr(line, 3 * port), error);
+          if (!error)
+            fail($sformatf("tag check bits %b flipped in the load copies: load on port %0d without an error", 7'(mask),
+                           port));
+          load_error(port, word_addr(repair, 1 + port), error);
+          if (!error)
+            fail($sformatf("tag check bits %b flipped in the load copies: load of another line on port %0d without an error",
+                           7'(mask), port));
+        end
+        probe(word_addr(repair, 0));
+        for (int port = 0; port < 2; port++)
+          load_present(port, word_addr(repair, 4 + port), "entry rewritten after an uncorrectable tag");
+      end
+      else if (column >= 3) begin
+        // a tag bit inverted: the entry shows another line, and the line itself misses
+        shown = {line[41:6] ^ (36'(1) << (column - 3)), line[5:0]};
+        for (int port = 0; port < 2; port++)
+          load_present(port, word_addr(shown, 2 + port),
+                       $sformatf("tag check bits %b flipped, tag bit %0d inverted", 7'(mask), column - 3));
+        load_absent(1, word_addr(line, 5), $sformatf("tag check bits %b flipped, tag bit %0d inverted", 7'(mask),
+                                                     column - 3));
+        load(0, word_addr(line, 5));
+      end
+      else if (column == 2) begin
+        // the valid bit inverted: the line misses in the load copies, and its refill evicts nothing
+        load_absent(0, word_addr(line, 1), "tag check bits flipped onto the valid bit");
+        load(1, word_addr(line, 1));
+      end
+      else begin
+        // a payload bit that a load copy does not keep
+        for (int port = 0; port < 2; port++)
+          load_present(port, word_addr(line, 6 + port), "tag check bits flipped onto an unused payload bit");
+      end
+      number++;
+    end
+    fabric_cycles(24);
+    cycles(24);
+    read_register(REG_ECC_COUNT, count);
+    $display("tag codes: %0d flip masks in way %0d, ECC_COUNT %h", number, way, count);
+    if (count[15:0] == 0 || count[31:16] == 0)
+      fail($sformatf("tag flips of three or more check bits: ECC_COUNT %h, expected both counts above 0", count));
+    clear_ecc_log();
+  endtask
+
+  // one copy of a way damaged: lookups through it end in error, an eviction that reads it loses its victim
+  task automatic test_tag_uncorrectable(int way);
+    line_t dirty;
+    line_t other;
+    int set;
+    int id;
+    int seq;
+    int kind;
+    int mshr;
+    int requests;
+    int writebacks;
+    logic [63:0] data;
+    logic error;
+
+    set_way_disable(only_way(way));
+
+    // two check bits flipped in the probe copy alone, under a line held in M
+    set = 50;
+    dirty = test_line(1600, set);
+    other = test_line(1601, set);
+    clear_ecc_log();
+    write_register(REG_ERR_INJECT, 32'h0006_1200);
+    fabric_cycles(24);
+    l1d_tb.model.arm_tag_fault(set, 3'b100, FAULT_BAD, '0);
+    fill(dirty, GRANT_M);
+    for (int port = 0; port < 2; port++)
+      load_present(port, word_addr(dirty, 2 + port), "probe copy damaged, load copies sound");
+    requests = l1d_tb.l2.requests_received;
+    probe_once(word_addr(other, 0), kind, mshr);
+    if (kind != KIND_ERROR)
+      fail($sformatf("probe of another line of a set with an uncorrectable probe-copy tag: kind %0d, expected an error",
+                     kind));
+    probe_once(word_addr(dirty, 0), kind, mshr);
+    if (kind != KIND_ERROR)
+      fail($sformatf("probe of a line with an uncorrectable probe-copy tag: kind %0d, expected an error", kind));
+    seq = l1d_tb.storer.push(word_addr(dirty, 1), random_data(), 8'hff);
+    l1d_tb.storer.wait_done(seq);
+    if (l1d_tb.storer.result[seq] != 3)
+      fail($sformatf("store to a line with an uncorrectable probe-copy tag: result %0d, expected replay with sc_resp_error",
+                     l1d_tb.storer.result[seq]));
+    cycles(40);
+    if (l1d_tb.l2.requests_received != requests)
+      fail("L2 request after lookups that found an uncorrectable tag in their set");
+    expect_ecc_log(1'b1, SOURCE_TAG, set, 0, way, 8'h00, 0, -1, 1'b1, "uncorrectable probe-copy tag");
+
+    // a load through a sound copy takes the way as its victim; the eviction reads the damaged copy
+    clear_ecc_log();
+    writebacks = l1d_tb.l2.count_writebacks(dirty);
+    l1d_tb.l2.lose_line(dirty);
+    load(0, word_addr(other, 0));
+    cycles(40);
+    if (l1d_tb.l2.count_writebacks(dirty) != writebacks)
+      fail("victim with an uncorrectable probe-copy tag written back");
+    expect_ecc_record(1'b1, SOURCE_TAG, set, 0, way, 8'h00, 0, 1, 1'b0, 1'b1, "victim lost to an uncorrectable tag");
+    write_register(REG_ECC_STATUS, 32'h8);
+    expect_register(REG_ECC_STATUS, 32'h0000_0032, 32'h0000_003f, "victim lost cleared alone");
+    probe(word_addr(other, 0));
+    load_absent(1, word_addr(dirty, 0), "line lost with its victim tag");
+    clear_ecc_log();
+
+    // two check bits flipped in both load copies alone, under a line held in M
+    set = 51;
+    dirty = test_line(1602, set);
+    other = test_line(1603, set);
+    write_register(REG_ERR_INJECT, 32'h000a_2400);
+    fabric_cycles(24);
+    l1d_tb.model.arm_tag_fault(set, 3'b011, FAULT_BAD, '0);
+    own(dirty, GRANT_M);
+    requests = l1d_tb.l2.requests_received;
+    for (int port = 0; port < 2; port++) begin
+      id = push_load(port, word_addr(other, port), 1'b0, 1'b0, 1'b0);
+      wait_load(port, id, kind, data, error, mshr);
+      if (kind != KIND_HIT || !error)
+        fail($sformatf("load on port %0d of another line of a set with an uncorrectable load-copy tag: kind %0d error %0b",
+                       port, kind, error));
+      load_error(port, word_addr(dirty, 4 + port), error);
+      if (!error)
+        fail($sformatf("load on port %0d of a line with an uncorrectable load-copy tag: no error response", port));
+    end
+    cycles(40);
+    if (l1d_tb.l2.requests_received != requests)
+      fail("L2 request after loads that found an uncorrectable tag in their set");
+    expect_ecc_log(1'b1, SOURCE_TAG, set, 0, way, 8'h00, 0, -1, 1'b1, "uncorrectable load-copy tags");
+
+    // the probe copy is sound, so a probe miss evicts the dirty line as usual and the refill repairs the entry
+    clear_ecc_log();
+    writebacks = l1d_tb.l2.count_writebacks(dirty);
+    probe(word_addr(other, 0));
+    cycles(40);
+    if (l1d_tb.l2.count_writebacks(dirty) != writebacks + 1)
+      fail("dirty victim with a sound probe-copy tag not written back");
+    for (int port = 0; port < 2; port++)
+      load_present(port, word_addr(other, 6 + port), "entry rewritten by a refill");
+    fabric_cycles(24);
+    cycles(24);
+    expect_register(REG_ECC_STATUS, 32'h0, 32'h0000_000f, "eviction through a sound probe copy");
+    expect_register(REG_ECC_COUNT, 32'h0, 32'hffff_ffff, "eviction through a sound probe copy");
   endtask
 
   // every tag check bit in every way: a single flip is corrected in every copy, a double flip is reported
@@ -1471,13 +1748,13 @@ module l1d_tests;
       if (status[1:0] != 2'b01 || int'(status[5:4]) != SOURCE_TAG || count[31:16] != 0 || count[15:0] == 0)
         fail($sformatf("single tag check-bit flips in way %0d: ECC_STATUS %h ECC_COUNT %h", way, status, count));
 
-      // double flip: the entry is used as read and every load hit answers with an error
+      // double flip in every copy: every lookup of the set ends with an error response
       clear_ecc_log();
       flip = 7'(1 << (way % 7)) | 7'(1 << ((way + 2 + way / 7) % 7));
       line = test_line(1580 + way, 40 + way);
       write_register(REG_ERR_INJECT, 32'h0002_0000 | {17'h0, flip, 8'h00});
       fabric_cycles(24);
-      l1d_tb.l2.mark_next_tag_uncorrectable = 1'b1;
+      l1d_tb.model.arm_tag_fault(40 + way, 3'b111, FAULT_BAD, '0);
       fill(line, GRANT_E);
       for (int port = 0; port < 2; port++) begin
         load_error(port, word_addr(line, 3 + 4 * port), error);
@@ -1486,8 +1763,9 @@ module l1d_tests;
                          port));
       end
       probe_once(word_addr(line, 0), kind, mshr);
-      if (kind != KIND_HIT)
-        fail($sformatf("tag check bits %b flipped in way %0d: probe gives kind %0d, expected a hit", flip, way, kind));
+      if (kind != KIND_ERROR)
+        fail($sformatf("tag check bits %b flipped in way %0d: probe gives kind %0d, expected an error", flip, way,
+                       kind));
       fabric_cycles(24);
       cycles(24);
       read_register(REG_ECC_STATUS, status);
