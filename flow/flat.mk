@@ -134,3 +134,90 @@ flat-selftest: flat-views
 	  grep -q "no parasitics were written" $(dir $(FLAT_BROKEN))extract.log \
 	  || { echo "flat_views.tcl failed for another reason"; exit 1; }; \
 	  echo "flat_views.tcl fails on an unrouted database, as it must"
+
+# bus plan figures
+# The flat run's own views and parasitics are timed again, one corner a session, with the way's
+# port budgets as they stood at the run's commit. The fragment is written only when every figure
+# is found and the block's worst slacks match the run's logs.
+BUS_FIGURES_DIR = $(FLAT_RUN)/bus_figures
+BUS_FIGURES_RST ?= $(FLAT_ROOT)/doc/bus_plan_figures.rst
+BUS_FIGURES_PYTHON ?= python3
+BUS_FIGURES_TABLE = $(FLAT_ROOT)/scripts/bus_plan_buses.txt
+BUS_FIGURES_INPUTS = --run-log $(FLAT_RUN)/timing_slow.log --run-log $(FLAT_RUN)/timing_fast.log \
+  --layout $(BUS_FIGURES_DIR)/layout_top.txt --layout $(BUS_FIGURES_DIR)/layout_way.txt \
+  --fast $(BUS_FIGURES_DIR)/figures_fast.txt
+
+# $(1) corner, $(2) bus table, $(3) output folder
+define bus_figures_session
+	$(FLAT_ENV) FLAT_CORNER=$(1) FLAT_REPORT=$(3)/figures_$(1).rpt \
+	  FLAT_TOP_NETLIST=$(FLAT_DIR)/l1d_cache.v FLAT_WAY_NETLIST=$(FLAT_DIR)/l1d_way.v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_WAY_SPEF=$(FLAT_WAY_SPEF) BUS_TABLE=$(2) \
+	  BUS_WAY_SDC=$(BUS_FIGURES_DIR)/l1d_way_func.sdc BUS_FIGURES=$(3)/figures_$(1).txt \
+	  sta -no_init -exit $(FLAT_ROOT)/scripts/bus_plan_figures.tcl > $(3)/figures_$(1).log 2>&1
+endef
+
+# $(1) level, $(2) database
+define bus_layout
+	BUS_ODB=$(2) BUS_LEVEL=$(1) BUS_FIGURES=$(BUS_FIGURES_DIR)/figures_slow.txt \
+	  BUS_LAYOUT=$(BUS_FIGURES_DIR)/layout_$(1).txt $(FLAT_OPENROAD) $(FLAT_ROOT)/scripts/bus_plan_layout.tcl \
+	  > $(BUS_FIGURES_DIR)/layout_$(1).log 2>&1; \
+	  result=$$?; grep -E '^(FAIL|BUS LAYOUT)' $(BUS_FIGURES_DIR)/layout_$(1).log; \
+	  [ $$result -eq 0 ] && grep -q '^BUS LAYOUT $(1) PASS$$' $(BUS_FIGURES_DIR)/layout_$(1).log
+endef
+
+.PHONY: flat-bus-figures flat-bus-figures-selftest
+flat-bus-figures:
+	@test -n "$(FLAT_RUN_NAME)" && test -n "$(FLAT_RUN_COMMIT)" \
+	  || { echo "FAIL: name the flat run and its commit (FLAT_RUN_NAME, FLAT_RUN_COMMIT)"; exit 1; }
+	@for file in $(FLAT_DIR)/l1d_cache.v $(FLAT_DIR)/l1d_way.v; do \
+	  test $(FLAT_RUN)/timing_slow.log -nt $$file && test $(FLAT_RUN)/timing_fast.log -nt $$file \
+	  || { echo "FAIL: $$file is not the view that the flat run in $(FLAT_RUN) timed"; exit 1; }; \
+	done
+	@mkdir -p $(BUS_FIGURES_DIR)
+	@git -C $(FLAT_ROOT) show $(FLAT_RUN_COMMIT):flow/constraints/l1d_way_func.sdc > $(BUS_FIGURES_DIR)/l1d_way_func.sdc \
+	  || { echo "FAIL: no way constraints at $(FLAT_RUN_COMMIT)"; exit 1; }
+	@for corner in slow fast; do \
+	  $(call bus_figures_session,$$corner,$(BUS_FIGURES_TABLE),$(BUS_FIGURES_DIR)); \
+	  result=$$?; grep -E '^(FAIL|BUS FIGURES)' $(BUS_FIGURES_DIR)/figures_$$corner.log; \
+	  [ $$result -eq 0 ] && grep -q "^BUS FIGURES $$corner PASS$$" $(BUS_FIGURES_DIR)/figures_$$corner.log || exit 1; \
+	done
+	@$(call bus_layout,top,$(call FLAT_ODB,l1d_cache))
+	@$(call bus_layout,way,$(call FLAT_ODB,l1d_way))
+	$(BUS_FIGURES_PYTHON) $(FLAT_ROOT)/scripts/bus_plan_figures.py --run $(FLAT_RUN_NAME) --commit $(FLAT_RUN_COMMIT) \
+	  --table $(BUS_FIGURES_TABLE) --slow $(BUS_FIGURES_DIR)/figures_slow.txt $(BUS_FIGURES_INPUTS) --output $(BUS_FIGURES_RST)
+
+# The fragment must not be written from figures with one segment's slack deleted or against
+# another run's logs, and the SS session must fail on a bus whose way ports don't exist.
+BUS_FIGURES_BROKEN = $(BUS_FIGURES_DIR)/selftest
+flat-bus-figures-selftest:
+	@test -s $(BUS_FIGURES_DIR)/figures_slow.txt || { echo "FAIL: run make flat-bus-figures first"; exit 1; }
+	@mkdir -p $(BUS_FIGURES_BROKEN)
+	@rm -f $(BUS_FIGURES_BROKEN)/bus_plan_figures.rst
+	sed -f $(FLAT_ROOT)/tests/cases/bus_plan/missing_segment.sed $(BUS_FIGURES_DIR)/figures_slow.txt \
+	  > $(BUS_FIGURES_BROKEN)/figures_slow.txt
+	@! cmp -s $(BUS_FIGURES_DIR)/figures_slow.txt $(BUS_FIGURES_BROKEN)/figures_slow.txt
+	@$(BUS_FIGURES_PYTHON) $(FLAT_ROOT)/scripts/bus_plan_figures.py --run selftest --commit HEAD \
+	  --table $(BUS_FIGURES_TABLE) --slow $(BUS_FIGURES_BROKEN)/figures_slow.txt $(BUS_FIGURES_INPUTS) \
+	  --output $(BUS_FIGURES_BROKEN)/bus_plan_figures.rst > $(BUS_FIGURES_BROKEN)/missing_segment.log 2>&1 \
+	  && { echo "bus_plan_figures.py passed figures with a segment missing"; exit 1; }; \
+	  grep -q "refill_write way_pin_to_register: no setup_slack_ps at SS" $(BUS_FIGURES_BROKEN)/missing_segment.log \
+	  && test ! -e $(BUS_FIGURES_BROKEN)/bus_plan_figures.rst \
+	  || { echo "bus_plan_figures.py failed for another reason (see $(BUS_FIGURES_BROKEN)/missing_segment.log)"; exit 1; }; \
+	  echo "bus_plan_figures.py fails on a missing segment figure, as it must"
+	sed -f $(FLAT_ROOT)/tests/cases/bus_plan/other_run.sed $(FLAT_RUN)/timing_slow.log > $(BUS_FIGURES_BROKEN)/timing_slow.log
+	@$(BUS_FIGURES_PYTHON) $(FLAT_ROOT)/scripts/bus_plan_figures.py --run selftest --commit HEAD \
+	  --table $(BUS_FIGURES_TABLE) --slow $(BUS_FIGURES_DIR)/figures_slow.txt --fast $(BUS_FIGURES_DIR)/figures_fast.txt \
+	  --run-log $(BUS_FIGURES_BROKEN)/timing_slow.log --run-log $(FLAT_RUN)/timing_fast.log \
+	  --layout $(BUS_FIGURES_DIR)/layout_top.txt --layout $(BUS_FIGURES_DIR)/layout_way.txt \
+	  --output $(BUS_FIGURES_BROKEN)/bus_plan_figures.rst > $(BUS_FIGURES_BROKEN)/other_run.log 2>&1 \
+	  && { echo "bus_plan_figures.py passed figures of another run"; exit 1; }; \
+	  grep -q "so these are not the run's databases" $(BUS_FIGURES_BROKEN)/other_run.log \
+	  && test ! -e $(BUS_FIGURES_BROKEN)/bus_plan_figures.rst \
+	  || { echo "bus_plan_figures.py failed for another reason (see $(BUS_FIGURES_BROKEN)/other_run.log)"; exit 1; }; \
+	  echo "bus_plan_figures.py fails on figures that differ from the run's, as it must"
+	cat $(BUS_FIGURES_TABLE) $(FLAT_ROOT)/tests/cases/bus_plan/unknown_port.txt > $(BUS_FIGURES_BROKEN)/buses.txt
+	@$(call bus_figures_session,slow,$(BUS_FIGURES_BROKEN)/buses.txt,$(BUS_FIGURES_BROKEN)) \
+	  && { echo "bus_plan_figures.tcl passed a bus without way ports"; exit 1; }; \
+	  grep -q "^FAIL: bus store_mask: the way has no input port sm_\*$$" $(BUS_FIGURES_BROKEN)/figures_slow.log \
+	  || { echo "bus_plan_figures.tcl failed for another reason (see $(BUS_FIGURES_BROKEN)/figures_slow.log)"; exit 1; }; \
+	  echo "bus_plan_figures.tcl fails on a bus without way ports, as it must"
