@@ -12,7 +12,7 @@ WAY_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 WAY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WAY_ROOT)/flow/l1d_way/config.mk \
-  WORK_HOME=$(WAY_BUILD) NUM_CORES=8 \
+  WORK_HOME=$(WAY_BUILD) NUM_CORES=4 \
   WAY_RTL="$(WAY_RTL)" DONT_USE_CELLS="$(WAY_DONT_USE)"
 
 # stage inputs, hashed by content

@@ -1,10 +1,14 @@
 include = "signoff/l1d_way.limits.toml"
 design = "designs/l1d_way.json"
 
+# the way flow's work folder (make way-views WAY_BUILD=...)
+[vars]
+way_build = "build/flow/l1d_way"
+
 [files]
-synth = "build/flow/l1d_way/results/asap7/l1d_way/base/1_2_yosys.v"
-odb = "build/flow/l1d_way/results/asap7/l1d_way/base/6_final.odb"
-gds = "build/flow/l1d_way/results/asap7/l1d_way/base/6_final.gds"
+synth = "$way_build/results/asap7/l1d_way/base/1_2_yosys.v"
+odb = "$way_build/results/asap7/l1d_way/base/6_final.odb"
+gds = "$way_build/results/asap7/l1d_way/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -31,7 +35,7 @@ sdc = ["flow/constraints/l1d_way_shift.sdc"]
 [[timing.port]]
 name = ["lk0_ptag*", "lk1_ptag*", "pc_ptag*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.010, 0.550]
 output_ns = [0.0, 0.705]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -39,7 +43,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.010, 0.650]
 output_ns = [0.0, 0.705]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -47,7 +51,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.010, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -1,5 +1,10 @@
 source $::env(L1D_COMMON)/sram_clock.tcl
-sram_clock_attach 40.0
+sram_clock_hang
+clock_delay_buffers_remove clk
+
+# The SRAMs are set 10 ps ahead of the flops as a margin for their inputs'
+# hold. After routing they ran 24 ps ahead at SS and 14 ps at FF.
+clock_sink_balance clk BUFx4f_ASAP7_75t_L 10.0 5.0
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -38,10 +38,13 @@ set_load 4 [all_outputs]
 # Outputs leave way flops and cross the channel to a top column register in
 # the next cycle. The top keeps 0.6 T (705 ps), which leaves the way 436 ps
 # for clock to output and the wire to its north edge.
+# Every input leaves a top flop, so the earliest change comes a clock to
+# output and a wire after the top's clock, which the top holds within 30 ps
+# of the way's flops. That leaves 10 ps at FF.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 650 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max 705 [all_outputs]
 
 # the physical tags have only the channel to cross in the top, and feed the

@@ -25,9 +25,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 [all_outputs]
 
 # port budgets
+# the top's flops drive every input while shifting too, so the functional
+# minimum of 10 ps holds here as well
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 2000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -59,6 +59,9 @@ export POST_RESIZE_TCL = $(L1D_COMMON)/place_repair.tcl
 # net's double spacing broke M5 spacing against the pin next to the clock pin.
 # -balance_levels is obsolete in this OpenROAD and does nothing (CTS-0132); the
 # runs that measured the figures above had it with the derate and without both.
+# The delay buffers come out again after the tree (post_cts.tcl), where the
+# gated branches, the ungated flops and the SRAMs are balanced with small
+# buffers instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -delay_buffer_derate 0.6 \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
