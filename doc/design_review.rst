@@ -250,3 +250,94 @@ reading gave a third.
      - testbench: load miss into an empty set (no eviction, ``pr_ready`` low only for the interface's four
        reasons); invalid-victim miss with both writeback lines full and writeback credits withheld (refill credits
        back within their bound)
+
+Review of the top's new outline
+-------------------------------
+
+The top's outline shrank to fit the specification's 102,000 um². Before its first run, the changed plan (Top level,
+Long buses, Clocking, Cycle budgets, Port budgets and Power) was read against the requirements by a reviewer with no
+part in it, with figures measured on the routed database of run top-route-4 and the flat run flat-final-1. Nothing
+was placed on the new outline for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R29
+     - In top-route-4 the placer put the MSHR directory and the ECC record in the middle of the channel. With the
+       logic in the columns, the load return from way 7 to the west column grows by 85 to 150 um, at about
+       0.7 ps/um of repeated wire at SS, and its flat slack of -16.4 ps would fall to about -75 to -120 ps.
+     - serious
+     - No fence. The placer fills the channel first and puts the s3 logic at the channel's west end, beside the
+       column (placement pictures of probes top-fp-1, top-fp-2 and top-fp-3). The stage table's wire budget is read
+       from flat timing at placement. A station on the load return stays the fallback, at a latency of 6.
+     - flat timing of the placed and of the routed top
+   * - R30
+     - At the middle of top-route-4's channel, 2,746 horizontal wires crossed (1,966 of them on M4 and M6). A
+       channel of 38.88 um offers about 1,190 usable M4 and M6 tracks once derated and less its M6 straps, and the
+       outline cannot grow at 2:1 within the bound.
+     - serious
+     - The through-buses may rise to M6 over the ways, which the grid leaves free between its straps. The outline
+       goes to 1.91:1 for a channel of 41.04 um with a north strip, and the channel carries no M6 strap denser than
+       every 10.8 um. Channels of 38.88 and 45.36 um were placed and routed globally first (probes top-fp-1 and
+       top-fp-2).
+     - global routing of the placed top, overflow by layer; detailed routing's violations
+   * - R31
+     - The plan derived no minimum input delay for the way, whose constraints kept zero, so SRAM clocks balanced
+       with the flops would miss hold at FF on the write buses by about 8 ps.
+     - serious
+     - The way's port budgets take their minimum from the top's earliest arrival at FF (the plan, under Port
+       budgets), the way repairs the rest inside, and its SRAM clocks sit with its flops.
+     - the way's sign-off run, flat hold at FF and the flat clock check
+   * - R32
+     - Clocking kept the 300 ps and 250 ps split, while the ways' pins run at 379 to 406 ps under the trunk, and
+       insertion was 585.5 ps against 590 in flat-final-1, with nearly every top flop now in a far column.
+     - moderate
+     - The budget is stated in the trunk's terms (top flops, ways' pins ahead of them by the way's insertion). A
+       buffer under the clock pin drives the root net in place of the port's driver and three repair buffers,
+       about 140 ps at SS, and the clock gates are clustered in groups of eight within 60 um.
+     - flat clock check at SS and FF
+   * - R33
+     - Without a north strip, the north pins stand over the upper row of ways, about 100 um from the nearest row,
+       and the fabric domain could spread over both columns; its tree already failed the clock slew limit.
+     - moderate
+     - The AHB-Lite, fabric clock and reset pins stand above the west column, and a north strip of 4.32 um keeps
+       rows under the north edge. A tree of the fabric clock's own, built in a first run of the tree builder, made
+       the second run fail (CTS-0065, then a crash placing dummy loads), so both trees come from one run.
+     - sign-off clocks and electrical checks; flat clock check
+   * - R34
+     - The grid's reckoning gave about 93 mV for the old grid against the 130 mV that sign-off read, and it
+       understated the M6 and M7 track cost. M8 and M9 straps stood 0.4 um apart where the kit's spacing table asks
+       1.0 um between wide wires.
+     - moderate
+     - A drop probe on the floorplan database (top-ir-1, the ways at 50.7 mW each) replaced the reckoning: 32.7 mV
+       with M6 every 5.4 um and M7 every 10.8 um over the ways, 8.4 mV with both every 2.7 um, which the grid
+       now has over the ways alone. M8 and M9 keep 1.0 um. Outside the ways M6 and M7 stay every 10.8 um. The kit
+       defines no current-density rule and sign-off does not judge one.
+     - sign-off ir on the routed top
+   * - R35
+     - The plan said top-route-4's columns held nothing but port wires; they held 31% of the top's cell area.
+     - minor
+     - Corrected in the plan.
+     - the placement report
+   * - R36
+     - The column widths did not add up after the ways are snapped to the 0.432 um grid.
+     - minor
+     - The plan gives the snapped figures from the floorplan's own report.
+     - the floorplan check
+   * - R37
+     - The clock-gate split named neither where it is made nor how many loads a gate keeps.
+     - minor
+     - A flow step before the tree splits every gate of more than 48 loads into gates of at most 48, by location.
+       Registers keep their names, so the comparison with the RTL is unchanged.
+     - sign-off setup at the refill slots' gates; equivalence
+   * - R38
+     - The plan's Size section still gave the old planned counts.
+     - minor
+     - Brought in line with the specification's limits.
+     - the sign-off size check

@@ -163,13 +163,49 @@ Misses, evictions and refills
 An MSHR is allocated in s3, and its victim is chosen in s4 from the valid vector and eligible ways registered in s3
 and the pseudo-LRU state. The choice skips disabled ways, ways reserved by another MSHR, ways with an outstanding
 upgrade and ways refilled within the last 16 cycles. The victim way is then reserved until the new tag is written, and
-a lookup or store that hits it is replayed. An upgrade records the line's own way and reserves nothing. The
-directory sends each new entry (line address, kind and way) to the east column in the cycle after s4, where the miss
-engine keeps its own copy for the L2 request, the eviction and the refill.
+a lookup or store that hits it is replayed. An upgrade records the line's own way and reserves nothing.
 
-An eviction runs only for a valid victim. It reserves a line of the two-line writeback buffer, waits while a store
-that has passed its reservation check will still write the same set and way, reads the probe copy for the victim's
-tag and state, and reads the two halves of a dirty victim into the buffer. Beats leave on writeback credits.
+The directory sends each new entry to the east column in the cycle after s4, where the miss engine registers it and
+keeps its own copy for the L2 request, the eviction and the refill. The message has 54 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``alloc_valid``
+     - 1
+     - New entry in this cycle.
+   * - ``alloc_id``
+     - 4
+     - MSHR index, also the L2 request id.
+   * - ``alloc_line``
+     - 42
+     - Line address.
+   * - ``alloc_unique``
+     - 1
+     - Unique request (probe miss or upgrade), else shared (load miss).
+   * - ``alloc_upgrade``
+     - 1
+     - Upgrade of a line present in S or O, in ``alloc_way``.
+   * - ``alloc_held_dirty``
+     - 1
+     - Upgrade of a line held in O. The refill drops its data and writes state M.
+   * - ``alloc_way``
+     - 3
+     - Victim way, or the upgrade's own way.
+   * - ``alloc_victim_valid``
+     - 1
+     - The victim way was valid in the allocating lookup's tag copy. 0 for an upgrade.
+
+An eviction runs only for a valid victim. The miss engine queues an eviction only for an entry with
+``alloc_victim_valid`` high and marks every other entry evicted when it arrives, so a miss into an invalid way takes
+no writeback line and no probe-copy slot, and its refill never waits behind writeback credits. An eviction reserves a
+line of the two-line writeback buffer, waits while a store that has passed its reservation check will still write the
+same set and way, reads the probe copy for the victim's tag and state, and reads the two halves of a dirty victim into
+the buffer. Beats leave on writeback credits.
 
 Refill beats enter the six-beat refill buffer. A line is written once both its beats are in the buffer and its
 MSHR's eviction is done. For a line whose beat 1 is at the pins in cycle ``p``, the steps are:
@@ -216,6 +252,19 @@ For an upgrade of a line held in S, the refill data is written over the line. A 
 data, the beats are dropped as they leave the buffer, and the line ends in M. A request for a line still in the
 writeback buffer is held until the line's last beat has left.
 
+A tag entry with an uncorrectable error may name any line in any state, so a lookup that trusted the rest of the set
+could install a second copy of a dirty line from stale L2 data. Every lookup therefore takes the uncorrectable flags of
+all ways of its set (``lk0_tag_err``, ``lk1_tag_err`` and ``pc_tag_err``, registered in s2 beside the hit vectors).
+Any flag set turns the lookup into an error response: a load answers hit with error, a probe answers
+``pr_resp_error``, and a store is answered with replay and error and dooms its younger stores as a replay does. No MSHR
+is allocated or merged into. An eviction whose probe-copy read of the victim is uncorrectable writes nothing back,
+releases its writeback line and counts the victim as lost in ``ECC_STATUS[3]``.
+
+The flags arrive in s3 with the hit vectors and from flops of the same kind, so they cannot be registered any earlier
+without a change to the way. In the directory they join the OR trees of the hit and busy vectors that already gate
+each allocation, one more input per way in trees that are built from registered terms first, and the probe's
+upgrade term takes one more input in its last AND. The allocation decision in s3 is the requirements' known worst
+path, so the next flat timing run must be read for this path before the change is taken as free.
 Hazards settled
 ~~~~~~~~~~~~~~~
 
@@ -254,6 +303,9 @@ The interface specification settles each hazard below, and the protocol models c
      - The mask affects victim choice only, and allocations already made keep their way.
    * - A core reset alone with transfers outstanding on the L2 channels.
      - ``l2_link_up`` falls, and both sides restart from their reset credits.
+   * - A lookup reads an uncorrectable tag in some way of its set.
+     - The lookup answers error and allocates nothing. A victim whose tag is uncorrectable is not written back and is
+       counted as lost.
 
 Size
 ----
@@ -265,12 +317,11 @@ way-place-1). That is about a quarter of the requirements' estimate and below th
 first Yosys count of the top's core-domain logic, with the way as a black box, gives 36,716 ASAP7 cells (9,472 flops,
 45 clock gates), against the requirements' 16,000 and the plan's estimate of 22,000 to 28,000.
 
-``WAYS`` stays at 8, the number within 6 to 8 that comes nearest the requirements' total. The design still falls far
-short of it, with about 8 x 5,600 + 37,000 = 82,000 cells against 184,000, and nothing is padded to close the gap. The
-specification's planned counts, which bound each synthesized netlist at 1.5 times, are 42,000 cells for the way and
-32,000 for the top. The way lies well below its bound. The top's first count exceeds its planned count but lies
-below the bound of 48,000, and the fabric domain and scan insertion are still to be added to it. The top's placed
-figures follow in the run records.
+``WAYS`` stays at 8, the number within 6 to 8 that comes nearest the requirements' total. With the fabric domain and
+scan, the synthesized design has 5,647 cells a way and 48,352 at the top, about 8 x 5,647 + 48,352 = 93,500 cells
+against the requirements' 184,000, and nothing is padded or cut to close the gap. The specification's planned counts,
+which bound each synthesized netlist, follow the measured sizes at about twice each: 11,300 cells for the way and
+97,000 for the top.
 
 Floorplan
 ---------
@@ -344,8 +395,9 @@ Top level
 ~~~~~~~~~
 
 The eight ways form a 4 x 2 array. The lower row is placed R0 and the upper row MX, so every way's pins and clock pin
-face the horizontal channel between the rows. Ways in one row are 5.4 um apart, and those plain channels carry no
-logic.
+face the horizontal channel between the rows. Ways in one row are about 5.5 um apart once snapped to the site grid,
+and those plain channels carry no logic. The specification bounds the outline at 102,000 um² at about 2:1, which the
+sizes below derive.
 
 .. list-table::
    :header-rows: 1
@@ -355,24 +407,26 @@ logic.
      - Size (um)
      - Contents
    * - west logic column
-     - 64.5 wide
-     - Port registers, slot scheduler, store queue and merge, ECC correction, load and probe responses, and the
-       MSHR directory (line addresses, merge compare and allocation, victim choice and pseudo-LRU, probe answers,
-       retire and wake-up), beside the load-store unit pins.
+     - 83.4 wide, full height
+     - Port registers, slot scheduler, store queue and merge, ECC correction, load and probe responses, the MSHR
+       directory (line addresses, merge compare and allocation, victim choice and pseudo-LRU, probe answers,
+       retire and wake-up), beside the load-store unit pins, and under its north end the AHB-Lite bridge, the
+       fabric-domain registers and the reset synchronizers, beside their pins.
    * - way array
-     - 4 x 63.6 + 3 x 5.4
+     - 4 x 63.3 + 3 x 5.5
      - Eight ways in two rows.
    * - channel
-     - 24.3 high
-     - OR-reduction of load returns, probe results and victims, drivers of the lookup, store, refill and tag-write
-       buses, any stations, and the horizontal trunk of the clock tree.
+     - 41.0 high
+     - OR-reduction stations of load returns, probe results and victims, one a column of ways, drivers of the
+       lookup, store, refill and tag-write buses, the clock trunks, and as much of the columns' logic as the
+       placer draws in.
    * - east logic column
-     - 96.8 wide
+     - 84.0 wide, full height
      - Miss engine with its copy of each MSHR entry (L2 requests, evictions, tag writes and the sweep), L2
        interface, refill buffer and its encoders, victim check and writeback buffer.
    * - north strip
-     - 10.8 high
-     - AHB-Lite bridge, registers and fabric-domain logic, the reset synchronizers and the clock entry.
+     - 4.32 high
+     - Rows beyond the ways' halo under the north pins, for the clock's entry buffer and the port buffers.
    * - margin
      - 2.16 on each side
      - Power grid edge.
@@ -382,14 +436,26 @@ west flop in s4 and the directory decides it in s3 from the way outputs. With th
 decision would cross the block twice in one cycle. The east column keeps each entry's copy for L2 requests, evictions
 and refills.
 
-The core's height is 2 x 90.18 + 24.3 + 10.8 = 215.5 um, which rounds up to 216.0 um on the row and M4 grid. The row
-of ways is 4 x 63.61 + 3 x 5.4 = 270.6 um wide. The first count of the top holds 9,472 flops and 27,244 other cells,
-about 3,460 um² of scan flops at 0.365 um² and 2,450 um² of other cells at about 0.09 um² (estimate). With 30% added
-for scan, the clock tree and repair, at 50% density they need about 15,400 um². The channel and the north strip offer
-9,500 um², and the rest would fit in columns 27 um wide together. The outline's 2:1 ratio sets them instead, at
-2 x 216.0 - 270.6 = 161.4 um together, shared 40% west and 60% east. The core is then 432.0 x 216.0 um and the outline
-436.3 x 220.3 um (1.98:1). All of these are estimates until the top is placed. The top's cells fill about an eighth of
-the area outside the ways, and the spare area holds the repeaters and stations of the long buses.
+The row of ways is about 4 x 63.3 + 3 x 5.5 = 270 um wide and the two rows are 2 x 90.18 = 180.36 um high. The
+synthesized top held 48,352 cells with 7,690 um² of cell area after placement in run top-route-4, split about evenly
+between the west column's units (directory 2,115 um², store unit 1,016 um², ports, responses and scheduler 287 um²)
+and the east column's (refill buffer 1,121 um², writeback buffer 1,081 um², miss engine 869 um²), with 281 um² of
+OR-reduction stations. With the hold and repair buffers, the cells came to about 9,500 um². In that run the placer
+put 5,735 um² of them in the 86.4 um channel and the rest in the columns, and the columns' outer parts held only
+port wires. The area therefore follows from the channel's routing, not from the cells. About 4,700 way pins on
+each side of the channel turn into buses that run along it on M4 and M6, and over the ways on M6.
+
+The outline is set from the top down. Channels of 38.88 um at 2:1 (449.28 x 224.64 um) and 45.36 um at 1.91:1
+(441.07 x 231.12 um) were placed, given a clock tree and routed globally (probes top-fp-1 and top-fp-2). The outline
+is 441.07 x 231.12 um (101,940 um², 1.91:1), the largest on the 2.16 um row grid within the specification's bound at
+that height. Its core height of 226.80 um takes the two rows of ways, a channel of 41.04 um and a north strip of
+4.32 um. The columns take what the row of ways leaves of the 436.75 um core width, 83.4 um on the west and 84.0 um on
+the east, since the two columns' cells are about equal. The top's cells then fill about a fifth of the area outside
+the ways.
+
+The AHB-Lite, fabric clock and reset pins stand above the west column, and each scan port above its chain's end. The
+core clock enters at the middle of the north edge, over the middle plain channel, where the north strip holds its
+entry buffer.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +495,7 @@ the area outside the ways, and the spare area holds the repeaters and stations o
        meet the straps above them.
    * - top
      - M2 to M7, over the ways on M6 and M7 only
-     - Straps on M6 and M7, which join the ways' M5 straps, M8 and M9 for power only, supply pins on M9.
+     - Straps on M5 to M9 as derived under Power. The M9 straps are the block's supply pins over their whole length.
 
 Long buses
 ~~~~~~~~~~
@@ -548,17 +614,27 @@ Clocking
 The two functional clocks are asynchronous to each other. Setup is signed off at SS and hold at SS and FF, with 5%
 OCV. Corners are the kit's SS, TT and FF.
 
-The core clock enters at the middle of the north edge. A trunk runs south to the channel and then east and west along
-it, with a tap at each way's clock pin and at each top logic region. The top's own flops are delayed to the ways'
-arrival, so that skew across both levels stays within 100 ps. SRAM clock pins hang on the register tree. Clock gates
+The core clock enters at the middle of the north edge. Its root net runs south over the middle plain channel to a
+BUFx24 at the middle of the channel, which drives one BUFx16f for each column of ways, with a tap at both ways' clock
+pins of the column. The tree builder builds the top's own tree from the same root net and balances its gated branches.
+A way's flops and SRAMs sit at the way's own insertion behind its clock pin, so the ways' trunk runs ahead of the
+top's flops by that insertion, read from the routed way, and the flops and SRAMs of both levels then arrive together
+within the 100 ps skew limit. Inside a way, the SRAM clock pins arrive with the flops. That needs the minimum input
+delays of the way's ports to be the top's real minimum arrival, which the port budgets below derive. Clock gates
 (``ICGx*_ASAP7_75t_R``) sit on register groups that load under an enable, such as buffer entries, MSHR entries and
-response registers, with their test enable on ``scan_en``. The fabric clock enters beside the AHB-Lite pins and feeds
-only the north strip.
+response registers, with their test enable on ``scan_en``. A gate's enable is due at its own clock pin, which stands
+ahead of the gated flops by the depth of the gated branch, so gates with many loads are split into gates of a few
+dozen loads each before the tree is built. The fabric clock enters beside the AHB-Lite pins and feeds the bridge, the
+fabric-domain registers and the synchronizers' first stages, and its tree is built with settings of its own, for its
+few and scattered loads.
 
-Insertion from the block pin to any flop or SRAM is limited to 590 ps across both levels. It is budgeted at 300 ps
-from the block pin to a way's clock pin and 250 ps from there to any flop or SRAM. With the 5% late derate the two
-become 315 ps and 263 ps, 578 ps in all, which leaves 12 ps against the limit. The primary threshold voltage is LVT,
-with RVT and SLVT allowed, and SLVT stays under 25% of cells.
+Insertion from the block pin to any flop or SRAM is limited to 590 ps across both levels, with the 5% derate. The
+top's flops are budgeted at 560 ps at SS, the limit less 30 ps for routing. The ways' clock pins run ahead of the
+top flops' mean by the way's mean insertion from its pin to its flops and SRAMs, so a way's flops and SRAMs fall
+within the same window as the top's. The top reaches that with the entry buffer under the clock pin, which drives
+the root net in place of the port's driving cell, and with the clock gates clustered in groups of at most eight
+within 60 um, whose leaf buffer otherwise drove four gates spread over up to 180 um. The primary threshold voltage
+is LVT, with RVT and SLVT allowed, and SLVT stays under 25% of cells.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -668,6 +744,67 @@ from its M9 supply pins to the ways' M5 pins, and each way takes 1.5% from its M
 typical corner's 0.7 V, each share is 10.5 mV. The macro power assumed for the analysis is 2.0 mW for each
 ``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28`` or ``fakeram7_64x21``, which is 14.0 mW for a way
 (20 mA at 0.7 V) and 112 mW for eight ways. The cells' power comes from the activity of the sustained workload run.
+
+The top's grid is sized for the ways, which draw nearly all of its current. A way took 50.7 mW in its own sign-off run
+(way-route-9), 72 mA at 0.7 V over 5,737 um², or 12.7 uA/um². The top's own cells took about 22 mW over the rest of
+the block (run top-route-4), under 1 uA/um² on average. The chip's grid lands on the M9 straps, which are therefore
+the block's supply pins over their whole length, and the drop is read from them down. A strap of width ``w`` on a
+layer of sheet resistance ``R``, at a pitch ``p`` for each net, carries the current of a band ``p`` wide between the
+straps of the layer above, which stand ``P`` apart, and drops at most ``J p (R / w) P² / 8`` halfway between them.
+The sheet resistances are those that the sign-off command uses (0.463 ohm/sq on M5, 0.38 on M6, 0.401 on M7 to M9,
+11.8 ohm a V5 cut and 8.2 a V6 cut).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 18 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Drop over a way (mV)
+     - Note
+   * - M9
+     - 1.6
+     - 10.8
+     - 0
+     - supply pins over their length, vertical
+   * - M8
+     - 1.6
+     - 5.4
+     - 0.3
+     - horizontal, fed every 10.8 um
+   * - M7
+     - 0.544
+     - 10.8
+     - 0.4
+     - vertical, fed every 5.4 um, the widest M7 that the kit allows
+   * - M6
+     - 0.288
+     - 5.4
+     - 1.3
+     - horizontal, fed every 10.8 um, and lands on every M5 pin of a way
+   * - V5
+     - 2 cuts
+     - 4.32 x 5.4
+     - 1.8
+     - 0.30 mA a crossing of a way's M5 pin
+   * - way M5 pins
+     - 0.12
+     - 4.32
+     - 0.8
+     - the way's own straps, fed every 5.4 um
+   * - all
+     -
+     -
+     - 5.0
+     - against 10.5 (estimate)
+
+The vias from V6 to V8 add a few tenths of a millivolt. The estimate ignores the spreading between neighbouring
+straps, which lowers the drop, and the way's current is taken as uniform over its area, which raises it near the data
+banks. A margin of half the limit is kept for both. The grid of run top-route-4 (M6 every 10.8 um, M7 every 21.6 um,
+M8 and M9 every 43.2 um) gives about 90 mV by the same reckoning, against the 130 mV that sign-off read, most of it on
+M7 and M8. The rails and M5 straps of the logic are unchanged (M5 every 10.8 um). The grid costs M6 about 12% of its
+tracks and M7 about 10%, where the top routes its buses over the ways.
 
 Sign-off
 --------

@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
   WAY_LEF=$(TOP_WAY_LEF) WAY_LIB_SLOW=$(TOP_WAY_LIB_SLOW) WAY_LIB_TYP=$(TOP_WAY_LIB_TYP) WAY_LIB_FAST=$(TOP_WAY_LIB_FAST) \
   WAY_GDS=$(TOP_WAY_GDS)
 
-TOP_SETTINGS = $(TOP_CONFIG) $(TOP_ROOT)/flow/l1d_cache/layer_rc.tcl \
+TOP_SETTINGS = $(TOP_CONFIG) $(TOP_ROOT)/flow/l1d_cache/layer_rc.tcl $(TOP_ROOT)/flow/common/synth_names.tcl \
   $(wildcard $(TOP_ROOT)/flow/constraints/l1d_cache_*.sdc) $(TOP_WAY_VIEWS)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/l1d_cache/,floorplan.tcl post_floorplan.tcl pins.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan.tcl
@@ -76,6 +76,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
 
 # clock tree, routing and the final database with its GDS
 TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl) $(TOP_ROOT)/flow/l1d_cache/cts.mk $(TOP_ROOT)/flow/l1d_cache/way_clock.tcl \
+  $(TOP_ROOT)/flow/l1d_cache/gate_split.tcl $(TOP_ROOT)/flow/l1d_cache/clock_entry.tcl \
   $(TOP_ROOT)/flow/common/sram_clock.tcl
 TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl) $(TOP_ROOT)/flow/l1d_cache/route.mk
 

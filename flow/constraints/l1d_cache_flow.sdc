@@ -1,5 +1,10 @@
 source $::env(TOP_FUNC_SDC)
 
+# Hold on the core inputs is repaired against 25 ps less than their minimum delay. With the
+# flow's hold margin of 10 ps alone, the routed top still missed hold from ld0_idx into its
+# port registers by 15 ps at FF (run top-route-4).
+set_input_delay {*}$core -min -25 [concat $lookup_inputs $store_inputs $l2_inputs]
+
 # The flow leaves scan enable and scan mode free, so that placement, repair and hold fixing
 # also see the shift and reset bypass paths. Sign-off holds them in each mode's own constraints.
 unset_case_analysis [get_ports scan_en]

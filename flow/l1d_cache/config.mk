@@ -35,14 +35,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 TOP_RTL ?= $(filter-out $(wildcard $(TOP_ROOT)/rtl/l1d_way*.sv $(TOP_ROOT)/rtl/l1d_sram_*.sv),$(wildcard $(TOP_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# Synthesis is flat and keeps every register bit under its RTL name (synth_names.tcl), so that
+# sign-off's comparison with the RTL pairs every register. Kept modules named registers at their
+# outputs after the port, merged bits of equal next state and widened the unpacked
+# history_set into one word, and 228 RTL registers went without a partner (run top-route-4).
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(L1D_COMMON)/synth_names.tcl
 # The channel's OR-reduction is a chain of one station a floorplan column, and the RTL marks
 # the stations keep_hierarchy, so that the chain keeps its order through synthesis and each
 # station's gates sit between its two ways. As one 8-input OR a bit, the placer drew the
 # reduction of all 4,408 way output bits to the middle of the channel, where global routing
 # overflowed (run top-route-3).
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export TIE_SEPARATION = 5
 

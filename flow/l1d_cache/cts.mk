@@ -5,8 +5,19 @@
 # ways' insertion from their views (236 ps, run top-cts-1), or, with -no_insertion_delay,
 # also left the gated branches' latency out, and their flops ran up to 250 ps after the
 # free-running ones (runs top-route-3 and top-route-4).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# One tree builder run builds both clocks' trees. A first run for the fabric clock alone, with
+# clusters of its own, made the second run for the core clock fail (CTS-0065), and with
+# reset_cts_config between them crash while placing dummy loads.
+# The clock gates, which the tree builder clusters as macros, were grouped four at a time over
+# up to 180 um, and a leaf buffer driving such a group took 81 ps at SS (probe top-fp-2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The ways' clock pins run ahead of the top flops' mean arrival at SS, on placement parasitics,
+# by the way's own mean insertion from its pin to its flops and SRAMs: 232 ps to its flops and
+# 208 ps to its SRAMs at SS in the way's sign-off run, less its port's driving cell and root wire.
+export L1D_WAY_CLOCK_LEAD = 230
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -3,15 +3,17 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and logic straps, and the M7 to M9 mesh over the whole block with its pins on M9
+# rails and logic straps, and the M7 to M9 mesh over the whole block, sized for the ways' current
+# (the plan, under Power); the M9 straps are the block's supply pins over their whole length.
+# M8 and M9 keep the 1.0 um that the kit's spacing table asks between wide wires.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -21,7 +23,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# ways: the M6 straps land on their M5 supply pins
+# Over the ways, M6 and M7 straps every 2.7 um: a way draws about 72 mA into its M5 supply pins,
+# and probe top-ir-1 on the floorplan, with the ways at their sign-off power, read 32.7 mV of static drop
+# with M6 every 5.4 um over them and M7 every 10.8 um, 16.9 mV with M6 every 2.7 um, and 8.4 mV
+# with both every 2.7 um (limit 10.5). The channel and the columns keep their M6 and M7 tracks
+# for the buses.
 set way_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -30,4 +36,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name ways -macro -cells [lsort -unique $way_masters] -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid ways -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid ways -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid ways -layers {M5 M6}
+add_pdn_connect -grid ways -layers {M7 M8}
+add_pdn_connect -grid ways -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,3 +1,7 @@
+# Repair keeps a fifth below the slew and capacitance limits, as in the way: with none, 419
+# pins were over the slew limit at SS after routing (run top-route-4).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.45
 
 # Routability-driven placement inflated the cells by 70 to 180% and diverged with its overflow

@@ -1,8 +1,10 @@
-# The ways' own trunk, with their clock pins 190 ps ahead of the top flops' mean
-# at SS on placement parasitics: the way clocks its flops 119 to 236 ps after
-# its pin (the clock tree path of its view at SS).
+# a buffer under the clock pin drives the root net (clock_entry.tcl)
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_entry.tcl]
+clock_entry clk BUFx24_ASAP7_75t_L
+
+# the ways' own trunk, their clock pins ahead of the top flops' mean by the lead (cts.mk)
 source [file join [file dirname $::env(POST_CTS_TCL)] way_clock.tcl]
-way_clock_attach 190.0
+way_clock_attach $::env(L1D_WAY_CLOCK_LEAD)
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built,
 # so the constraints are read again here and the timing repair that CTS skipped runs after.

@@ -2,6 +2,10 @@
 # and above at 19 or less, so the tree would be over-buffered.
 set_wire_rc -clock -layer M5
 
+# clock gates of many loads split before the tree (gate_split.tcl)
+source [file join [file dirname $::env(PRE_CTS_TCL)] gate_split.tcl]
+gate_split 48
+
 # the ways' clock pins leave the tree and join their own trunk after it (way_clock.tcl)
 source $::env(L1D_COMMON)/sram_clock.tcl
 sram_clock_detach
