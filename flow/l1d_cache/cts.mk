@@ -9,9 +9,13 @@
 # clusters of its own, made the second run for the core clock fail (CTS-0065), and with
 # reset_cts_config between them crash while placing dummy loads.
 # The clock gates, which the tree builder clusters as macros, were grouped four at a time over
-# up to 180 um, and a leaf buffer driving such a group took 81 ps at SS (probe top-fp-2).
+# up to 180 um, and a leaf buffer driving such a group took 81 ps at SS (probe top-fp-2). The
+# tree builder then delayed the register tree behind 146 ps of delay buffers to meet the gated
+# branches, and the core registers spread from 480 to 673 ps at SS (probe top-fp-3). With the
+# delay buffers derated as in the way, a trial tree on the same placement put them at 410 to
+# 495 ps (trial top-cts-t1, before the trunk and repair).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 60
+  -macro_clustering_max_diameter 60 -delay_buffer_derate 0.6
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The ways' clock pins run ahead of the top flops' mean arrival at SS, on placement parasitics,
