@@ -624,9 +624,10 @@ delays of the way's ports to be the top's real minimum arrival, which the port b
 (``ICGx*_ASAP7_75t_R``) sit on register groups that load under an enable, such as buffer entries, MSHR entries and
 response registers, with their test enable on ``scan_en``. A gate's enable is due at its own clock pin, which stands
 ahead of the gated flops by the depth of the gated branch, so gates with many loads are split into gates of a few
-dozen loads each before the tree is built. The fabric clock enters beside the AHB-Lite pins and feeds the bridge, the
-fabric-domain registers and the synchronizers' first stages, and its tree is built with settings of its own, for its
-few and scattered loads.
+dozen loads each before the tree is built. The fabric clock enters beside the AHB-Lite pins above the west column and feeds the
+bridge, the fabric-domain registers and the synchronizers' first stages, which sit together under those pins. Its
+tree comes from the same run of the tree builder as the core clock's, since a run of its own made the second run
+fail.
 
 Insertion from the block pin to any flop or SRAM is limited to 590 ps across both levels, with the 5% derate. The
 top's flops are budgeted at 560 ps at SS, the limit less 30 ps for routing. The ways' clock pins run ahead of the
@@ -635,6 +636,64 @@ within the same window as the top's. The top reaches that with the entry buffer 
 the root net in place of the port's driving cell, and with the clock gates clustered in groups of at most eight
 within 60 um, whose leaf buffer otherwise drove four gates spread over up to 180 um. The primary threshold voltage
 is LVT, with RVT and SLVT allowed, and SLVT stays under 25% of cells.
+
+The way has six clock gates, which clock 580 of its 618 flops, and 38 ungated flops. The SRAM clock pins are taken
+off the clock net before the tree is built, since the tree builder would put them on a macro tree of their own.
+After the tree, each SRAM gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer of the
+ungated register tree and fed from the same net. The tree builder's delay buffers are then taken out, and the
+sinks are balanced in groups: the flops of each clock gate, the ungated flops and each SRAM. A group whose mean
+arrival lies more than 5 ps before its target gets ``BUFx4f_ASAP7_75t_L`` stages in front of its first cell, one at
+a time, beside the driver of the net that the stage takes over, so that the long wires are each driven by a
+buffer of their own. The target is the latest flop group's mean arrival, and 10 ps before it for the SRAMs as a
+margin for their inputs' hold. The balance is done at SS on placement parasitics with the clock wires estimated on
+M4, since the way routes its clock on M4 and M5. Hold at the SRAM inputs is then repaired with the kit's ``HB``
+delay cells, after the tree and again after global routing.
+
+The figures below are from the way's sign-off on the routed way of run way-route-10 and, for comparison, of run
+way-route-9, read at SS and FF on the sign-off parasitics with propagated clocks. Arrivals are late arrivals from
+the way's ``clk`` port, and include the port's ``BUFx2_ASAP7_75t_R`` driving cell and the root wire (50.4 ps at SS
+and 24.4 ps at FF in way-route-10, 38.8 ps and 19.3 ps in way-route-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - way-route-9
+     - way-route-10
+   * - flop arrival at SS, min / mean / max (ps)
+     - 250.0 / 291.2 / 302.0
+     - 272.5 / 281.9 / 300.0
+   * - SRAM arrival at SS, min / mean / max (ps)
+     - 186.3 / 198.0 / 209.9
+     - 248.4 / 258.3 / 268.5
+   * - flop arrival at FF, min / mean / max (ps)
+     - 145.6 / 167.3 / 176.5
+     - 149.1 / 157.6 / 168.1
+   * - SRAM arrival at FF, min / mean / max (ps)
+     - 109.4 / 116.3 / 123.4
+     - 137.4 / 143.2 / 149.8
+   * - SRAM lead on the flops' mean, SS / FF (ps)
+     - 93.2 / 51.0
+     - 23.6 / 14.4
+   * - flop spread, SS / FF (ps)
+     - 52.0 / 30.9
+     - 27.5 / 19.0
+   * - largest insertion after the root wire, SS / FF (ps)
+     - 263.2 / 157.2
+     - 249.6 / 143.7
+   * - sign-off setup slack at SS (ps)
+     - +12.7
+     - +6.4
+   * - sign-off hold slack at FF (ps)
+     - +10.0
+     - +6.6
+   * - sign-off clock skew (ps)
+     - 44.1
+     - 28.3
+   * - hold cells (``HB`` and hold buffers)
+     - 464
+     - 639
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -722,6 +781,62 @@ that register the path from the top's reset synchronizer through both levels' re
 (run top-route-1), and in the way alone by 46 ps after global routing (run way-route-3). A way therefore enters and
 leaves reset one cycle after the top, which changes nothing at the ports, since the tag sweep writes the SRAMs
 straight from the top and every port holds ready low until it is over.
+
+Every way input is driven by a top flop across the channel, so the earliest change at a way pin comes one clock to
+output and one wire after the top flop's clock edge. The way's hold budget is taken from that arrival at FF, less
+the skew that the two levels keep between the top's flops and the way's flops.
+
+The arrival was measured on the routed top of run top-route-4 (its sign-off database and FF parasitics, the way's
+fast view, propagated clocks and the early derate), from the clock pin of the launching flop to the way pin, over
+the 4,840 timed inputs of the eight way copies. The smallest is 44.3 ps, on ``vr_en`` of way 5: 31.7 ps of clock
+to ``QN`` in ``SDFHx1_ASAP7_75t_L``, 12.3 ps in the inverter that follows it and 0.3 ps of wire. In that run
+every input passes at least one cell behind its flop, since the scan flops have only a ``QN`` output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Way inputs
+     - Timed pins (eight ways)
+     - Smallest clock to pin at FF (ps)
+   * - ``lk0_``
+     - 368
+     - 65.3
+   * - ``lk1_``
+     - 368
+     - 55.6
+   * - ``pc_``
+     - 352
+     - 44.6
+   * - ``sr_``
+     - 80
+     - 76.7
+   * - ``sw_``
+     - 720
+     - 48.2
+   * - ``rw_``
+     - 2,368
+     - 55.3
+   * - ``vr_``
+     - 64
+     - 44.3
+   * - ``tw_``
+     - 496
+     - 49.8
+   * - ``rst_n``
+     - 8
+     - 214.4
+
+The top balances its flops with the ways' flops, and the budget allows them 30 ps apart at FF. The minimum input
+delay is therefore 44.3 - 30 = 14.3 ps, which is rounded down to 10 ps for every input, in the functional and the
+shift mode alike, since the same top flops drive the way pins while shifting. The maximum budgets stay as derived
+above.
+
+The 30 ps and the 10 ps are not checked at the way. Hold at every way pin is checked against the top's real
+arrival in two places: by the top's own sign-off, whose timing reads the way's fast view with the hold time of
+each input pin, and by the flat hold check at FF across both levels (``make flat-timing``). ``make flat-clock``
+reports the skew between the levels. A way input that a future top drives straight from a flop's ``QN`` would
+arrive after about 31 ps, which leaves only 1 ps of the budget, and those checks would show it.
 
 Resets and scan
 ---------------
