@@ -283,3 +283,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - not read
      - :doc:`2026-12-21-top-route`
+   * - way-route-10
+     - ``l1d_way``
+     - ``a86ad2e``
+     - GDS, views, sign-off
+     - +6.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 889
+     - :doc:`2026-12-21-way-route`

@@ -16,8 +16,8 @@ foreach side {max min} check {setup hold} {
 # long buses
 # Each bus is the set of way ports with its prefix and direction, in every way copy. A way pin
 # splits each path in two segments, and each segment's slack is taken against the way's own
-# port budgets: inputs arrive 650 ps after the mean clock arrival, outputs are due 705 ps before
-# the next edge. The two segment slacks of a path add up to its flat slack.
+# port budgets: inputs arrive 650 ps after the mean clock arrival (the physical tags 550 ps),
+# outputs are due 705 ps before the next edge. The two segment slacks of a path add up to its flat slack.
 set buses {
   lookup_broadcast    {lk0_ input lk1_ input pc_ input}
   load_return_0       {lk0_ output}
@@ -34,6 +34,8 @@ set buses {
 set period [get_property [get_clocks core_clk] period]
 set mean [expr {$::env(FLAT_CLOCKS) eq "propagated" ? [mean_clock_arrival core_clk] : 0.0}]
 set input_due [expr {$mean + 650.0}]
+# the physical tags have a budget of their own in the way's constraints
+set tag_due [expr {$mean + 550.0}]
 set output_due [expr {$mean + $period - 35.0 - 705.0}]
 puts "FIGURE flat_${corner}_core_clk_mean_arrival_ps [format %.1f $mean]"
 
@@ -85,7 +87,8 @@ foreach {bus members} $buses {
           set hold [worst_value $pin {slack_min} min]
           if {$arrival eq "" || $slack eq ""} { lappend untimed [get_full_name $pin]; continue }
           if {$direction eq "input"} {
-            set margin($first) [expr {$input_due - $arrival}]
+            set due [expr {[regexp {^(lk0|lk1|pc)_ptag} $port] ? $tag_due : $input_due}]
+            set margin($first) [expr {$due - $arrival}]
           } else {
             set margin($first) [expr {$output_due - $arrival}]
           }
