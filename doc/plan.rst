@@ -847,9 +847,11 @@ clock edge. All other flops reset synchronously from the last flop, because the 
 reset. ``scan_mode`` takes each reset straight from its pin. A reset of one domain alone leaves the other running.
 
 Scan is full. Every flop except the synchronizers is on a chain, and every chain holds one clock domain. Each way has
-4 chains of about 155 flops (617 flops in its synthesis). The top has 7 core-domain chains of about 1,350 flops each
-(9,472 flops in its first count) and 1 fabric-domain chain, which makes 40 chains with eight ways. Chains are stitched
-by location, and their lengths are estimates until scan is inserted.
+4 chains of 154 or 155 flops. The ways' chains pass the top by wire, way ``w`` in series with way ``w + 4``, which
+makes 16 chains through the ways. The top has 12 core-domain chains of about 800 flops, each in a vertical strip of
+its own so that it starts and ends at the strip's north end below its ports, and 1 fabric-domain chain: 29 chains
+and 29 scan ports of each direction in all. The chains' lengths are read by the scan shift check on the routed
+databases.
 
 Power
 -----
@@ -860,66 +862,50 @@ typical corner's 0.7 V, each share is 10.5 mV. The macro power assumed for the a
 ``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28`` or ``fakeram7_64x21``, which is 14.0 mW for a way
 (20 mA at 0.7 V) and 112 mW for eight ways. The cells' power comes from the activity of the sustained workload run.
 
-The top's grid is sized for the ways, which draw nearly all of its current. A way took 50.7 mW in its own sign-off run
-(way-route-9), 72 mA at 0.7 V over 5,737 um², or 12.7 uA/um². The top's own cells took about 22 mW over the rest of
-the block (run top-route-4), under 1 uA/um² on average. The chip's grid lands on the M9 straps, which are therefore
-the block's supply pins over their whole length, and the drop is read from them down. A strap of width ``w`` on a
-layer of sheet resistance ``R``, at a pitch ``p`` for each net, carries the current of a band ``p`` wide between the
-straps of the layer above, which stand ``P`` apart, and drops at most ``J p (R / w) P² / 8`` halfway between them.
-The sheet resistances are those that the sign-off command uses (0.463 ohm/sq on M5, 0.38 on M6, 0.401 on M7 to M9,
-11.8 ohm a V5 cut and 8.2 a V6 cut).
+The top's grid is sized for the ways, which draw nearly all of its current. A way took 50.7 mW in its own sign-off
+run (way-route-9), 72 mA at 0.7 V over 5,707 um², or 12.7 uA/um². The top's own cells took about 22 mW over the rest
+of the block (run top-route-4), under 1 uA/um² on average. The chip's grid lands on the M9 straps, which are
+therefore the block's supply pins over their whole length, and the drop is read from them down.
+
+A reckoning of each layer's drop, ``J p (R / w) P² / 8`` for straps of width ``w`` at a pitch ``p`` fed every ``P``,
+with the sign-off command's sheet resistances, gave about 5 mV for M6 every 5.4 um and M7 every 10.8 um over the
+ways. A drop probe on the floorplan database, with the ways at 50.7 mW each and the cells left out (top-ir-1, in the
+run record of the outline), read 32.7 mV for that grid, six times more, and showed where the drop sits: denser M9 did
+nothing, while M6 and M7 over the ways did most. The grid is therefore set by the probe.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 14 18 40
+   :widths: 12 16 30 42
 
    * - Layer
      - Width (um)
      - Pitch (um)
-     - Drop over a way (mV)
      - Note
    * - M9
      - 1.6
      - 10.8
-     - 0
-     - supply pins over their length, vertical
+     - vertical, supply pins over their length, 1.0 um between VDD and VSS as the kit's spacing table asks
    * - M8
      - 1.6
      - 5.4
-     - 0.3
-     - horizontal, fed every 10.8 um
+     - horizontal, 1.0 um between VDD and VSS
    * - M7
      - 0.544
-     - 10.8
-     - 0.4
-     - vertical, fed every 5.4 um, the widest M7 that the kit allows
+     - 2.7 over the ways, 10.8 elsewhere
+     - vertical, the widest M7 that the kit allows
    * - M6
      - 0.288
-     - 5.4
-     - 1.3
-     - horizontal, fed every 10.8 um, and lands on every M5 pin of a way
-   * - V5
-     - 2 cuts
-     - 4.32 x 5.4
-     - 1.8
-     - 0.30 mA a crossing of a way's M5 pin
-   * - way M5 pins
+     - 2.7 over the ways, 10.8 elsewhere
+     - horizontal, and lands on every M5 supply pin of a way
+   * - M5
      - 0.12
-     - 4.32
-     - 0.8
-     - the way's own straps, fed every 5.4 um
-   * - all
-     -
-     -
-     - 5.0
-     - against 10.5 (estimate)
+     - 10.8
+     - the logic's straps over its M1 and M2 rails
 
-The vias from V6 to V8 add a few tenths of a millivolt. The estimate ignores the spreading between neighbouring
-straps, which lowers the drop, and the way's current is taken as uniform over its area, which raises it near the data
-banks. A margin of half the limit is kept for both. The grid of run top-route-4 (M6 every 10.8 um, M7 every 21.6 um,
-M8 and M9 every 43.2 um) gives about 90 mV by the same reckoning, against the 130 mV that sign-off read, most of it on
-M7 and M8. The rails and M5 straps of the logic are unchanged (M5 every 10.8 um). The grid costs M6 about 12% of its
-tracks and M7 about 10%, where the top routes its buses over the ways.
+The probe read 8.4 mV for this grid against the 10.5 mV allowed. The ways' M6 and M7 straps come from a grid of
+their own over each way, so the channel and the columns keep their tracks for the buses. Over the ways the straps
+take about a quarter of M6's tracks and over 40% of M7's, where the top's buses run mostly on M6 and few wires run
+north and south. The kit defines no current-density rule and sign-off does not judge one.
 
 Sign-off
 --------

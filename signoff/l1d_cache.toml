@@ -47,8 +47,8 @@ reason = "the AHB-Lite bridge takes NONSEQ and SEQ alike: HTRANS[1] alone tells 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[15]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable register has bit 15 or a bit above 17"
+names = ["ahb_hwdata[15]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has bit 15 or a bit above 19"
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,1 @@
+/^ *set_\(input\|output\)_delay /d
