@@ -146,8 +146,8 @@ Clocks, resets and scan
      - out
      - ``SCAN_CHAINS``
      - scan
-     - Chain outputs. Chains ``4w`` to ``4w+3`` belong to way ``w``, the next seven to the top's core domain and the
-       last one to the fabric domain.
+     - Chain outputs. Chains ``4w`` to ``4w+3`` run through way ``w`` and then way ``w + WAYS/2``, the next twelve
+       belong to the top's core domain and the last one to the fabric domain.
 
 Load ports
 ~~~~~~~~~~
