@@ -18,3 +18,9 @@ puts "pre global route: non-default rule taken off $relaxed nets"
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.1
+
+# The ways' timing views give their input pins no slew limit, so the repair after global
+# routing left wires of 300 um to the far ways unbuffered: 734 ps of slew and 245 ps of wire at
+# way 7's pc_ptag[19], 125 ps short of its setup (top-route-5 at global route). A limit over the
+# whole design, below the cells' 320 ps, brings those nets into the repair.
+set_max_transition 250 [current_design]
