@@ -294,3 +294,47 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - 0
      - 889
      - :doc:`2026-12-21-way-route`
+   * - top-fp-1
+     - ``l1d_cache``
+     - ``095decc``, outline 449.28 x 224.64
+     - global route (stopped)
+     - +6.8 (placement)
+     - not read
+     - not read
+     - 23 gcells at iteration 10
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-outline`
+   * - top-fp-2
+     - ``l1d_cache``
+     - ``095decc``, outline 441.07 x 231.12
+     - global route (stopped)
+     - -33.3 (tree)
+     - not read
+     - 4,006 hold buffers
+     - 94 gcells at iteration 10
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-outline`
+   * - top-fp-3
+     - ``l1d_cache``
+     - ``c4743e9`` with the final grid
+     - global route (stopped)
+     - +1.0 (tree)
+     - not read
+     - 5,659 hold buffers
+     - 12 gcells at iteration 10
+     - not run
+     - not read
+     - :doc:`2026-12-21-top-outline`
+   * - top-ir-1
+     - ``l1d_cache``
+     - ``095decc``, floorplan of top-fp-1
+     - static drop probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-21-top-outline`
