@@ -91,8 +91,15 @@ at their clock pins (1.345 pJ an edge on both edges, 2.29 mW a macro at 850 MHz)
 high in only 15 to 34% of the workload's cycles. The way's 5,150 cells take 2.7 mW (clock tree 0.87, repair buffers
 0.75, logic 0.69, port buffers 0.21, flops 0.14, hold cells 0.03 mW), about 0.52 uW a cell against the top's 0.58.
 The reported 50.7 mW also adds the specification's 14.0 mW of assumed SRAM power (``power.macro_mw``) on top of the
-Liberty figure. The fault is the SRAM clocks, which no gate stops: gating each macro's clock with its ``ce`` would
-save about 25 mW a way. That is an RTL change in the way, which this run does not make; it is open.
+Liberty figure. The fault is the SRAM clocks, which no gate stops.
+
+The mend was tried on a branch of its own (``sram-clock-gates``, commit ``a927b21``, not merged): each SRAM wrapper
+clocks its macro through the project's clock gate with ``ce`` as the enable, and the flow hangs each SRAM's clock
+buffer below its gate. The way's power fell from 50.5 to 25.2 mW, but its sign-off failed: with 20 gates where there
+were 6 the tree grew a level deeper (the flops' mean insertion at SS from 282 to 346 ps), and setup missed by 20.8 ps
+with the SRAMs 10 ps ahead of the flops and by 2.3 ps with them 25 ps behind, at ``rw_en`` into a data SRAM, where
+the inverted ``rw_en`` select of the write-data multiplexers (84 loads over four banks) also broke the slew limit on
+40 pins (up to 351 ps). That net, split by bank, is the next step; the fault stays open.
 
 Not checked
 -----------
