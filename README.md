@@ -14,19 +14,18 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and each has a whole sign-off run whose verdict is
-SIGNOFF OPEN (at commit `8b5c72a`). The way partition passes every check but the mutant draw (run way-route-9). The
-top (run top-route-4) is routed clean, passes LVS, equivalence, gate-level simulation, crossings and the bench, and
-misses on slew (419 pins at SS), setup (-37.1 ps at SS, 9 endpoints), hold (-15.0 ps at FF, 37 endpoints), static IR
-drop (18.6%), clock slew on 18 fabric-clock pins and the comparison of its netlist with the RTL; every miss is in
-`signoff/pending` with its figure, and the figures of the sign-off runs are in `runs/signoff.csv`. Flat timing across
-both levels misses by -68.9 ps at SS, and the clock skew across both levels misses its 100 ps because the ways' SRAMs
-are clocked ahead of every flop.
+The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
+SIGNOFF PASS at `l1d_way` (28 checks passed), with its SRAM clocks now on its flops' tree and its minimum input
+delays taken from the top's real arrival. The top is being laid out again at a new outline within the
+specification's 102,000 um² (441.07 x 231.12 um, run top-route-5 from commit `11daeae`); the figures of its
+sign-off follow when that run is routed, and until then the top's figures below are those of run top-route-4 at the
+old outline (562.5 x 283.0 um), which is SIGNOFF OPEN and breaks the die-area goal. Every miss is in
+`signoff/pending` with its figure, and the figures of the sign-off runs are in `runs/signoff.csv`.
 
-The figures below are from commits `77f4dcd` (run way-route-9) and `b028820` (runs top-route-4 and flat-final-1,
-and the own checks on the routed databases); the bench figures hold at both. **RTL freeze** is declared at commit
-`d5a0977`, the last RTL change (the channel's OR-reduction as a chain of column stages, for the congestion that
-run top-route-3 reported). Later RTL changes need a reason from a report, a review or a failing test.
+The way's figures are from commit `a86ad2e` (run way-route-10), the top's from `b028820` (runs top-route-4 and
+flat-final-1, and the own checks on the routed databases). **RTL freeze** is declared at commit `d5a0977`. The RTL
+changed once since, at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag
+ends in an error and allocates nothing).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -35,7 +34,7 @@ run top-route-3 reported). Later RTL changes need a reason from a report, a revi
 | Load hits a cycle, conflict-free | 2.0 | 2.0 (workload run) | met |
 | Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
-| Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +12.7 ps, +10.0 ps | met |
+| Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +6.4 ps, +6.6 ps (way-route-10) | met |
 | Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -37.1 ps (9 endpoints, clock gate enables from an input), hold -15.0 ps (37 endpoints, inputs) | open |
 | Top slew and capacitance (sign-off) | within the Liberty limits | 419 pins over 320 ps at SS (worst 818 ps), 1 pin over its capacitance | open |
 | Flat timing across both levels, SS and FF (extracted) | 0 or better | -68.9 ps at SS (57 endpoints), hold -16.1 ps at FF (37 endpoints) | open |
@@ -43,7 +42,7 @@ run top-route-3 reported). Later RTL changes need a reason from a report, a revi
 | Clock skew across both levels | within 100 ps | 143.7 ps at SS, 109.9 ps at FF (the flops alone 80.3 and 74.2 ps) | missed |
 | Way utilization | 54% | 54% at sizing, 58.3% routed | met (core sized at 54%, band 54 to 60%) |
 | Plain channels between ways | at most 12 um | 5.4 um | met |
-| Outline | about 2:1 | 562.5 x 283.0 um (1.99:1) | met |
+| Outline | about 2:1; die at most 102,000 um² (top) and 5,770 um² (way) | top 562.5 x 283.0 um (159,188 um², top-route-4; the new outline is 441.07 x 231.12 um, 101,940 um², 1.91:1); way 5,707 um² (way-route-10) | top open, way met |
 | Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
 | SLVT share | at most 25% | 16.8% across both levels (way 20.3%, top 13.3%) | met |
 | Static IR drop | 1.5% per level | way 0.63%, top 18.6% (fed at its 13 M9 pin shapes a net; worst inside the ways) | way met, top missed |
@@ -51,7 +50,7 @@ run top-route-3 reported). Later RTL changes need a reason from a report, a revi
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the routed databases | met |
 | Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
-| Mutants | sign-off draw | top 26 of 30, way 25 of 30 (85% needed) | top met, way missed |
+| Mutants | sign-off draw | top 26 of 30 (top-route-4), way 27 of 30 (way-route-10; 85% needed) | met |
 
 What is open, with its figure and reason, is listed in `signoff/pending` and in the run records under `runs/`
 (`runs/index.rst` is the table of runs). The protocol models (`make model`, outside CI, about 50 minutes) pass, and
