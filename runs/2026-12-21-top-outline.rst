@@ -28,7 +28,8 @@ bus, in the channel beside ways 1 and 5. Neither probe was routed in detail.
 
 The outline chosen is top-fp-2's, 441.07 x 231.12 um (101,940 um², 1.91:1), with the channel at 41.04 um and a
 north strip of 4.32 um that keeps rows under the north pins for the clock's entry buffer and the port buffers.
-Top-fp-3 is that outline with the working tree's RTL at ``c4743e9``, flat synthesis and the final grid.
+Top-fp-3 is that outline with the working tree's RTL at ``c4743e9``, flat synthesis and the final grid; its
+placement is the picture ``runs/l1d_cache_place.png``.
 
 .. list-table::
    :header-rows: 1

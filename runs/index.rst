@@ -338,3 +338,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - n/a
      - n/a
      - :doc:`2026-12-21-top-outline`
+   * - top-route-5
+     - ``l1d_cache``
+     - ``11daeae``, sign-off at ``32d20b2``
+     - GDS, sign-off
+     - -85.3 (sign-off)
+     - see record
+     - -15.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - see record
+     - :doc:`2026-12-21-top-route-5`

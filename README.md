@@ -10,7 +10,7 @@ the AHB-Lite bridge.
 
 ![The routed way partition, run way-route-9](runs/l1d_way_final.png)
 
-![The routed top, run top-route-4: M4 in pale blue, M6 in orange, M7 in red over the eight ways](runs/l1d_cache_final.png)
+![The routed top at the new outline, run top-route-5: M4 in pale blue, M6 in orange, M7 in red over the eight ways](runs/l1d_cache_final.png)
 
 ## Status
 
