@@ -36,7 +36,8 @@ The ways' timing views give their input pins no slew limit, so the repair left t
 west column to ways 3 and 7 unbuffered. The sign-off run read the same cause on the routed database. The fix, a
 slew limit of 250 ps over the whole design in the repair after global routing, is in ``pre_global_route.tcl`` at
 commit ``02c4997``. A second route of this run's placement and tree with it (top-route-6) reached -66.5 ps after
-global routing and was in detailed routing when this record was written.
+global routing, with 2,130 buffers inserted in 1,013 nets, and was stopped in its detailed routing to leave the
+machine to the sign-off run.
 
 The store queue's inputs carry hold buffers, which the flow's input hold margin of 25 ps asks for and which sit on
 their setup paths (three in series on ``sc_paddr[3]`` to ``u_store/queue_data[33]`` in probe top-fp-2).
@@ -44,7 +45,8 @@ their setup paths (three in series on ``sc_paddr[3]`` to ``u_store/queue_data[33
 Sign-off
 --------
 
-``signoff run signoff/l1d_cache.toml -j 6 --record`` at commit ``32d20b2`` with this run's databases:
+``signoff run signoff/l1d_cache.toml -j 6 --record`` at commit ``32d20b2`` with this run's databases. The pending
+list that it read did not yet carry the rows for crossings, clocks and IR, which were written from this run:
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +67,33 @@ Sign-off
      - pass
      - fail: the entries name the registers of the hierarchical netlist, and flat synthesis keeps further
        registers (the receiving side's ``rx_*``) that need entries of their own
-   * - remaining checks
-     - see that run's record
-     - SIGNOFF_REST
+   * - clocks
+     - clock slew 114.4 ps at TT on 18 fabric-clock pins
+     - clock slew 187.2 ps at TT on 30 core-clock pins (the worst ``u_writeback.check_way[1]``), port-register skew
+       60.4 ps at SS against 58.8
+   * - static IR drop
+     - 18.6%
+     - 2.02% on VDD, 2.19% on VSS (the ways' pins at most 8.3 mV, the worst in the channel's logic beside way 1)
+   * - levels
+     - open (way open)
+     - fail: the way's GDS had been replaced by an identical build with other timestamps after the way's own run
+   * - rtl
+     - 852 registers differ, 228 unpaired
+     - pass, 7 of 7
+   * - mutants
+     - 26 of 30
+     - 27 of 30 (control 19 of 20)
+   * - passing
+     - 
+     - lock, size, placement, structure, design, grid, macros, equiv, parasitics, corners, coverage, lvs, bench,
+       rtl, power, exceptions, constrained, sdc, routing, gatesim, mutants
+
+The way's sign-off was then repeated on the GDS in place (``signoff run signoff/l1d_way.toml -j 12 --record``,
+SIGNOFF PASS, 28 passed), and a run of the top's levels, power and IR checks alone (``--only levels,power,ir``)
+passed levels, read 429.4 mW with each way at the 50.54 mW of its run, and the same drop::
+
+    fail drop/VDD: 2.0209 % (at most 1.5), 14.1 mV at clkbuf_4_8__f_clk_regs (161.46, 95.85)
+    PASS  levels       1 of 1 items passed
 
 Flat timing and clocks
 ----------------------
@@ -113,4 +139,5 @@ levels, plain channels 5.40 to 5.83 um and way utilization pass, scan shift thro
 What went unchecked
 -------------------
 
-The top's views were not written and the hand-off was not collected for this run. Top-route-6 was not finished.
+The top's views were not written and the hand-off was not collected for this run. Top-route-6 was not finished. The
+30 pins of the clock slew miss were not traced to their leaf.

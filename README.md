@@ -15,17 +15,26 @@ the AHB-Lite bridge.
 ## Status
 
 The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
-SIGNOFF PASS at `l1d_way` (28 checks passed), with its SRAM clocks now on its flops' tree and its minimum input
-delays taken from the top's real arrival. The top is being laid out again at a new outline within the
-specification's 102,000 um² (441.07 x 231.12 um, run top-route-5 from commit `11daeae`); the figures of its
-sign-off follow when that run is routed, and until then the top's figures below are those of run top-route-4 at the
-old outline (562.5 x 283.0 um), which is SIGNOFF OPEN and breaks the die-area goal. Every miss is in
-`signoff/pending` with its figure, and the figures of the sign-off runs are in `runs/signoff.csv`.
+SIGNOFF PASS at `l1d_way` (28 checks passed), with its SRAM clocks on its flops' tree and its minimum input delays
+taken from the top's real arrival. The top is routed clean at the new outline within the specification's
+102,000 um² (441.07 x 231.12 um, run top-route-5, flow of commit `11daeae`), and its sign-off run at `32d20b2`
+gives SIGNOFF FAIL (23 checks passed, among them LVS, DRC as far as drawn, equivalence, the comparison of the
+netlist with the RTL, where every register now pairs, gate-level simulation, the bench, coverage, mutants and
+routing). It misses on setup (-85.3 ps at SS) and slew (318 pins), both on
+wires of about 300 um to the far ways that the repair left unbuffered because the ways' views give their pins no
+slew limit (fixed in the flow at `02c4997`, not yet routed), on hold at FF (-15.8 ps at the scan inputs), on clock
+slew and port-register skew, on static IR drop and on crossings, whose entries name the registers of the former
+hierarchical netlist. Its levels check failed because the way's GDS was replaced by an identical build with other
+timestamps after the way's own sign-off run; the way's run was repeated on that GDS (SIGNOFF PASS), and a run of
+levels, power and IR at the top then passed levels and read the same drop with the ways at 50.5 mW each. Flat timing across both levels misses badly on the same wires
+(-398.6 ps at SS), and insertion (597.0 ps) and skew (148.8 ps) miss because the top's own flops spread over 140 ps
+once routed. Every miss is in `signoff/pending` with its figure and reason, and the figures of the sign-off runs are
+in `runs/signoff.csv`.
 
-The way's figures are from commit `a86ad2e` (run way-route-10), the top's from `b028820` (runs top-route-4 and
-flat-final-1, and the own checks on the routed databases). **RTL freeze** is declared at commit `d5a0977`. The RTL
-changed once since, at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag
-ends in an error and allocates nothing).
+The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-5 (flow of `11daeae`, sign-off and own
+checks at `32d20b2`), unless a row names another run. **RTL freeze** is declared at commit `d5a0977`. The RTL changed
+once since, at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an
+error and allocates nothing).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -35,22 +44,24 @@ ends in an error and allocates nothing).
 | Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
 | Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +6.4 ps, +6.6 ps (way-route-10) | met |
-| Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -37.1 ps (9 endpoints, clock gate enables from an input), hold -15.0 ps (37 endpoints, inputs) | open |
-| Top slew and capacitance (sign-off) | within the Liberty limits | 419 pins over 320 ps at SS (worst 818 ps), 1 pin over its capacitance | open |
-| Flat timing across both levels, SS and FF (extracted) | 0 or better | -68.9 ps at SS (57 endpoints), hold -16.1 ps at FF (37 endpoints) | open |
-| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 585.5 ps at SS, 374.2 ps at FF | met |
-| Clock skew across both levels | within 100 ps | 143.7 ps at SS, 109.9 ps at FF (the flops alone 80.3 and 74.2 ps) | missed |
-| Way utilization | 54% | 54% at sizing, 58.3% routed | met (core sized at 54%, band 54 to 60%) |
-| Plain channels between ways | at most 12 um | 5.4 um | met |
-| Outline | about 2:1; die at most 102,000 um² (top) and 5,770 um² (way) | top 562.5 x 283.0 um (159,188 um², top-route-4; the new outline is 441.07 x 231.12 um, 101,940 um², 1.91:1); way 5,707 um² (way-route-10) | top open, way met |
+| Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -85.3 ps (126 endpoints, the tag broadcast over unbuffered wires to the far ways), hold -15.8 ps (131 endpoints, scan inputs) (top-route-5) | open |
+| Top slew and capacitance (sign-off) | within the Liberty limits | 318 pins over 320 ps at SS (worst 644 ps), 2 pins over their capacitance (top-route-5) | open |
+| Flat timing across both levels, SS and FF (extracted) | 0 or better | -398.6 ps at SS (820 endpoints), hold -12.9 ps at FF (147 endpoints) (top-route-5, way-route-10) | open |
+| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 597.0 ps at SS, 433.0 ps at FF (top-route-5, way-route-10) | missed |
+| Clock skew across both levels | within 100 ps | 148.8 ps at SS, 133.3 ps at FF; the top's flops alone spread 140 ps at SS, the ways' SRAMs now arrive with their flops (top-route-5, way-route-10) | missed |
+| Way utilization | 54% | 54% at sizing, 58.2% routed (way-route-10) | met (core sized at 54%, band 54 to 60%) |
+| Plain channels between ways | at most 12 um | 5.40 to 5.83 um (top-route-5) | met |
+| Outline | about 2:1; die at most 102,000 um² (top) and 5,770 um² (way) | top 441.07 x 231.12 um, 101,940 um², 1.91:1 (top-route-5); way 5,707 um² (way-route-10) | met |
 | Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
-| SLVT share | at most 25% | 16.8% across both levels (way 20.3%, top 13.3%) | met |
-| Static IR drop | 1.5% per level | way 0.63%, top 18.6% (fed at its 13 M9 pin shapes a net; worst inside the ways) | way met, top missed |
-| DRC, LVS | sign-off | LVS clean at both levels; DRC without a marker beyond the rules that stock blocks break, in the windows that the command draws (way 36 of 70, top 331 of 1,653) | met as far as drawn |
-| Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core, 1 fabric), on the routed databases | met |
+| SLVT share | at most 25% | 10.8% across both levels (way 13.5%, top 8.0%) (top-route-5, way-route-10) | met |
+| Static IR drop | 1.5% per level | way 0.63% (way-route-10); top 2.02% on VDD and 2.19% on VSS, fed over its 40 and 41 M9 straps with each way at 50.5 mW, the worst in the channel's logic (top-route-5; top-route-4 read 18.6%) | way met, top missed |
+| DRC, LVS | sign-off | LVS clean at both levels (way-route-10, top-route-5); DRC without a marker beyond the rules that stock blocks break, in the windows that the command draws: way 36 of 70 (way-route-10), top 216 of 1,080 (top-route-5) | met as far as drawn |
+| Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core of about 792 flops, 1 fabric), shifted in 857 cycles on the routed databases (top-route-5, way-route-10) | met |
 | Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
+| Netlist against the RTL (sign-off rtl) | every register paired, no difference | 7 of 7 items (top-route-5) | met |
+| Clock-domain crossings (sign-off) | every crossing listed with its scheme | 1,196 unlisted: the entries name the hierarchical netlist's registers (top-route-5) | open |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
-| Mutants | sign-off draw | top 26 of 30 (top-route-4), way 27 of 30 (way-route-10; 85% needed) | met |
+| Mutants | sign-off draw | top 27 of 30 (top-route-5), way 27 of 30 (way-route-10; 85% needed) | met |
 
 What is open, with its figure and reason, is listed in `signoff/pending` and in the run records under `runs/`
 (`runs/index.rst` is the table of runs). The protocol models (`make model`, outside CI, about 50 minutes) pass, and
@@ -89,8 +100,9 @@ on 8 cores), runs `signoff run` at each level with `--record`, and then the proj
 (four-state reset simulation in Icarus, SLVT share, utilization and channel widths, scan shift through every chain)
 and `make flat` (flat timing of both levels in OpenSTA at SS and FF with each way copy's SPEF, and clock insertion
 and skew across both levels). `make checks-selftest` and `make flat-selftest` show each own check failing on its
-bad input. `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC) under `build/handoff/`. Other targets: `make way-picture-final`, `make top-picture`, `make top-picture-final`, `make model`.
+bad input. `make handoff HANDOFF_RUN_WAY=... HANDOFF_COMMIT_WAY=... HANDOFF_RUN_TOP=... HANDOFF_COMMIT_TOP=...` collects the
+hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC) under
+`build/handoff/` with a manifest of each file's level, corner, checksum, run and commit. Other targets: `make way-picture-final`, `make top-picture`, `make top-picture-final`, `make model`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit as installed with the flow, Verilator, Icarus Verilog,
