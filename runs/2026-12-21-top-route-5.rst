@@ -98,7 +98,7 @@ passed levels, read 429.4 mW with each way at the 50.54 mW of its run, and the s
 Flat timing and clocks
 ----------------------
 
-``make flat`` on the routed and extracted databases of this run and way-route-10:
+``make flat`` on the routed and extracted databases of this run and way-route-10 (run flat-final-2):
 
 .. list-table::
    :header-rows: 1

@@ -349,3 +349,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - 0 (router)
      - see record
      - :doc:`2026-12-21-top-route-5`
+   * - flat-final-2
+     - both levels, flat
+     - ``32d20b2``
+     - flat timing and clocks on the routed databases of top-route-5 and way-route-10
+     - -398.6
+     - -61,759
+     - -12.9
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-21-top-route-5`
