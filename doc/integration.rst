@@ -130,10 +130,9 @@ column.
 
 The specification limits insertion from ``clk`` to any flop or SRAM, across both levels, to 590 ps and the skew
 between them to 100 ps, so that the load-store unit and L2 can be matched to the block. The insertion is
-``[figure: largest insertion from clk to a flop or SRAM at SS and at FF, from the flat run on the final databases]``
-and the skew ``[figure: skew across both levels at SS and at FF, from the flat run on the final databases]``. For
-the fabric clock they are ``[figure: fabric clock insertion and skew at SS and at FF, from the flat run on the
-final databases]``.
+597.0 ps at SS and 433.0 ps at FF, and the skew 148.8 ps at SS and 133.3 ps at FF (run flat-final-2, on the routed
+databases of top-route-5 and way-route-10), both over their limits. For the fabric clock they are 120.6 ps and a skew
+of 9.6 ps at SS.
 
 Resets
 ------
@@ -216,9 +215,8 @@ ways' M5 pins and 1.5% inside each way. The top's sign-off reads the drop with t
 with the full supply along each strap, so the drop in the chip's grid up to the straps is not part of it and must be
 held by the chip. The analysis assumes 2.0 mW for each ``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28``
 or ``fakeram7_64x21``, and takes the cells' power from the testbench's sustained workload. The worst static drop is
-``[figure: worst static drop on VDD and on VSS, from the final top sign-off run]`` at the top and ``[figure: worst
-static drop on VDD and on VSS, from the final way sign-off run]`` in a way, at a power of ``[figure: block power at
-the workload, from the final top sign-off run]``.
+2.02% on VDD and 2.19% on VSS at the top (run top-route-5, over the 1.5% that the top may take) and 0.63% in a way
+(run way-route-10), at a block power of 429.4 mW.
 
 Port budgets
 ------------
@@ -315,8 +313,8 @@ top flop across the channel, and every way output goes to a register in a top co
 The 10 ps minimum is the top's earliest arrival at a way pin at FF, 44.3 ps in run top-route-4, less 30 ps that
 the two levels' flops may stand apart, rounded down. A top that drives a way input straight from a flop's ``QN``
 output would leave about 1 ps of it. Hold at every way pin is checked by the top's sign-off and by the flat hold
-check at FF (``make flat-timing``). The flat setup and hold slack across both levels is ``[figure: flat setup slack
-at SS and hold slack at FF and SS, from the flat run on the final databases]``.
+check at FF (``make flat-timing``). The flat setup slack across both levels is -398.6 ps at SS and the hold slack -12.9 ps at FF and -11.9 ps at SS
+(run flat-final-2), so both miss.
 
 Scan
 ----
@@ -351,9 +349,9 @@ the channel, so their chains are joined in pairs.
      - the top's fabric logic
      - on the north edge
 
-Each chain's length, and whether it inverts, is ``[figure: flops and inversion of each chain, from the scan shift
-check on the final databases]``, and a shift through every chain takes ``[figure: shift cycles, from the scan shift
-check on the final databases]`` cycles.
+Each way chain holds 154 or 155 flops, a core chain of the top about 792 and the fabric chain 161, and a shift
+through every chain takes 857 cycles (the scan shift check on the routed databases of top-route-5 and way-route-10,
+which lists each chain's length and inversion).
 
 Way abstracts
 -------------
@@ -374,8 +372,9 @@ full, with the wires and clocks of both levels, only by a flat analysis.
 Open items
 ----------
 
-The block is not signed off. The state of both levels is ``[figure: sign-off verdict and open items of each level,
-from the final runs of both levels]``, and each open item stands in ``signoff/pending`` with its figure. Two points
+The block is not signed off. The way is signed off (run way-route-10, SIGNOFF PASS). The top's run top-route-5 gives SIGNOFF FAIL,
+with setup, slew, hold at the scan inputs, clock slew and port skew, static drop and the crossings' entries open,
+and each open item stands in ``signoff/pending`` with its figure. Two points
 concern the integration directly. The SRAMs are fakeram macros without a layout and with typical-only timing, so
 the SRAMs that take their place must have the same pins and size, and every figure through them must be read again.
 The SDC files need ``at_mean_arrival`` from outside the hand-off.
