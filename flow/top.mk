@@ -5,7 +5,10 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/base
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+# Threads are pinned, so that a stage repeats exactly: four for every stage but detailed
+# routing, which runs at ten (runs top-route-5 on).
 TOP_NUM_CORES ?= 4
+TOP_DRT_CORES ?= 10
 
 # the way's views: those of the routed way, or of the placed way for early runs
 TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/views
@@ -22,8 +25,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_RTL ?= $(filter-out $(wildcard $(TOP_ROOT)/rtl/l1d_way*.sv $(TOP_ROOT)/rtl/l1d_sram_*.sv),$(wildcard $(TOP_ROOT)/rtl/*.sv))
 
+TOP_STAGE_CORES = $(TOP_NUM_CORES)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' \
+  NUM_CORES=$(TOP_STAGE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' \
   WAY_LEF=$(TOP_WAY_LEF) WAY_LIB_SLOW=$(TOP_WAY_LIB_SLOW) WAY_LIB_TYP=$(TOP_WAY_LIB_TYP) WAY_LIB_FAST=$(TOP_WAY_LIB_FAST) \
   WAY_GDS=$(TOP_WAY_GDS)
 
@@ -80,8 +84,9 @@ TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl) $(TOP_ROOT)/f
   $(TOP_ROOT)/flow/common/sram_clock.tcl
 TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl) $(TOP_ROOT)/flow/l1d_cache/route.mk
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
@@ -91,14 +96,22 @@ $(TOP_BUILD)/cts.hash: $(TOP_RESULTS)/3_place.odb top-always
 $(TOP_BUILD)/route.hash: $(TOP_RESULTS)/4_cts.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
 
+$(TOP_BUILD)/detail.hash: $(TOP_RESULTS)/5_1_grt.odb top-always
+	$(call top_hash,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
+
 $(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_route.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 	$(call top_stage,cts,do-cts)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.hash
-	$(call top_stage,route,do-route)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
+	$(call top_stage,global route,do-5_1_grt)
+
+# detailed routing peaks at about 27 GB on the top
+$(TOP_RESULTS)/5_route.odb: TOP_STAGE_CORES = $(TOP_DRT_CORES)
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
+	$(call top_stage,detailed route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
 	$(call top_stage,final,do-finish do-gds)

@@ -1,9 +1,14 @@
 source $::env(TOP_FUNC_SDC)
 
-# Hold on the core inputs is repaired against 25 ps less than their minimum delay. With the
-# flow's hold margin of 10 ps alone, the routed top still missed hold from ld0_idx into its
-# port registers by 15 ps at FF (run top-route-4).
-set_input_delay {*}$core -min -25 [concat $lookup_inputs $store_inputs $l2_inputs]
+# Hold on the lookup, L2 and scan inputs is repaired against 25 ps less than their minimum
+# delay. With the flow's hold margin alone, the routed top still missed hold from ld0_idx into
+# its port registers by 15 ps at FF (run top-route-4), and from scan_in[17] into its chain's
+# first flop by 15.8 ps (run top-route-5), where the port's reference register is clocked
+# 41 ps ahead of that flop. The store commit inputs keep their own minimum delay: their hold
+# buffers for the margin sat on the store queue's setup paths, the worst after global routing
+# (-74.5 ps at u_store.queue_set[3], run top-route-6).
+set_input_delay {*}$core -min -25 [concat $lookup_inputs $l2_inputs [get_ports $core_chain_inputs]]
+set_input_delay {*}$fabric -min -25 [get_ports "scan_in\[$fabric_chain\]"]
 
 # The flow leaves scan enable and scan mode free, so that placement, repair and hold fixing
 # also see the shift and reset bypass paths. Sign-off holds them in each mode's own constraints.

@@ -24,4 +24,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export L1D_WAY_CLOCK_LEAD = 230
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The routed top missed hold at FF by up to 11.4 ps on paths between its own registers
+# (u_writeback data_q to l2_wb_data, tw_en to u_miss.entry_line) after repair at 10 ps (run
+# top-route-5): the tree spread further once routed, so repair keeps 20 ps.
+export HOLD_SLACK_MARGIN = 20

@@ -5,6 +5,49 @@
 # input port missed setup at the gate by 37 ps (run top-route-4). Each copy keeps the gate's
 # clock, enable and test enable, and takes the loads nearest to it, so its branch is as
 # shallow as those of the 42-load entry gates.
+#
+# A gate also gets a copy for loads that lie far from the rest of its loads. The tree builder
+# clusters a gated branch by the buffers' load alone, so one of u_writeback.capture_clk's 42
+# flops, 190 um west of the other 41, hung on a leaf buffer beside them: 187 ps of clock slew at
+# TT on that leaf and the top's largest insertion, 597.0 ps at SS (run top-route-5).
+
+# loads more than far_um from their group's median point, in clusters of at most near_um
+proc gate_split_far {loads far_um near_um dbu} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set middle [expr {[llength $loads] / 2}]
+  set mx [lindex $xs $middle]
+  set my [lindex $ys $middle]
+  set near {}
+  set far {}
+  foreach load $loads {
+    set distance [expr {(abs([lindex $load 1] - $mx) + abs([lindex $load 2] - $my)) / double($dbu)}]
+    if {$distance > $far_um} {
+      lappend far $load
+    } else {
+      lappend near $load
+    }
+  }
+  set groups [list $near]
+  set clusters {}
+  foreach load [lsort -real -index 1 $far] {
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set first [lindex $clusters $index 0]
+      set distance [expr {(abs([lindex $load 1] - [lindex $first 1]) \
+        + abs([lindex $load 2] - [lindex $first 2])) / double($dbu)}]
+      if {$distance <= $near_um} {
+        lset clusters $index [concat [lindex $clusters $index] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $load]
+    }
+  }
+  return [concat $groups $clusters]
+}
 
 proc gate_split_groups {loads count} {
   if {$count <= 1} {
@@ -22,8 +65,9 @@ proc gate_split_groups {loads count} {
     [gate_split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
-proc gate_split {max_loads} {
+proc gate_split {max_loads far_um} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -42,10 +86,12 @@ proc gate_split {max_loads} {
         lappend loads [list $iterm $x $y]
       }
     }
-    if {[llength $loads] <= $max_loads} continue
-
     set count [expr {int(ceil([llength $loads] / double($max_loads)))}]
-    set groups [gate_split_groups $loads $count]
+    set groups {}
+    foreach group [gate_split_groups $loads $count] {
+      set groups [concat $groups [gate_split_far $group $far_um [expr {$far_um / 2.0}] $dbu]]
+    }
+    if {[llength $groups] <= 1} continue
     set master [$gate getMaster]
     set name [$gate getName]
     for {set index 1} {$index < [llength $groups]} {incr index} {
@@ -72,7 +118,8 @@ proc gate_split {max_loads} {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
-    puts "gate split: $name, [llength $loads] loads in $count gates"
+    puts "gate split: $name, [llength $loads] loads in [llength $groups] gates\
+      ([join [lmap group $groups {llength $group}] {, }])"
   }
   puts "gate split: $added gates added"
   detailed_placement
