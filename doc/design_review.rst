@@ -341,3 +341,15 @@ was placed on the new outline for the review.
      - minor
      - Brought in line with the specification's limits.
      - the sign-off size check
+   * - R39
+     - Found by reading the register block while the crossing entries were written anew. The fabric's
+       configuration word ``cfg_data`` loads on ``cfg_launch``, which the fabric reset does not gate, and
+       ``cfg_pending`` resets to 1. If ``hresetn`` falls within about one fabric cycle after a configuration push
+       has raised ``cfg_req``, the core can still see ``cfg_req_sync`` high with ``cfg_ack`` low for up to about
+       three core cycles while the word reloads, and capture a word that is changing. The next push rewrites it,
+       so a wrong configuration lasts a few cycles.
+     - minor
+     - Open. Not changed, since the RTL is frozen and the fix needs a failing test first: a bench case that asserts
+       the fabric reset in the first fabric cycle of a push. The untried fix is to load ``cfg_data`` only when the
+       fabric is out of reset.
+     - none yet; the crossings check tests the structure only

@@ -63,18 +63,24 @@ reason = "the offset in the line: a probe works on a whole line"
 # clock-domain crossings between core_clk and fabric_clk, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.u_config.cfg_ack", "u_ctrl.u_config.cfg_valid", "u_ctrl.u_config.core_ready", "u_ctrl.u_record.rec_req", "u_ctrl.u_regs.cfg_req", "u_ctrl.u_regs.rec_ack"]
-reason = "four-phase request and acknowledge of the configuration and error-record handshakes, each through a two-flop synchroniser (l1d_sync)"
+from = ["u_ctrl.cfg_req", "u_ctrl.cfg_ack", "u_ctrl.rec_req", "u_ctrl.rec_ack", "cfg_valid", "u_ctrl.core_ready"]
+reason = "four-phase request and acknowledge of the configuration and error-record handshakes, and the core's cfg_valid and core_ready levels, each through a two-flop synchroniser (l1d_sync)"
+
+# six flops of cfg_data and eight of rec_data are named after the receiver's slices (rx_*)
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.cfg_data", "u_ctrl.u_config.rx_data_arm", "u_ctrl.u_config.rx_tag_arm", "u_ctrl.u_config.rx_data_epoch", "u_ctrl.u_config.rx_tag_epoch", "u_ctrl.u_config.rx_tag_keep_load", "u_ctrl.u_config.rx_tag_keep_probe"]
+reason = "held by the fabric while cfg_req is high (it loads only while cfg_req and cfg_ack_sync are low), and taken by the core, epochs included, only when cfg_req_sync is high and cfg_ack low"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctrl.u_record.rec_data", "u_ctrl.u_regs.cfg_data"]
-reason = "held by the sender while its request is high, and taken when the synchronised request is high and the acknowledge low"
+from = ["u_ctrl.rec_data", "u_ctrl.u_regs.rx_valid", "u_ctrl.u_regs.rx_uncorrectable", "u_ctrl.u_regs.rx_multiple", "u_ctrl.u_regs.rx_data_used", "u_ctrl.u_regs.rx_data_epoch", "u_ctrl.u_regs.rx_tag_used", "u_ctrl.u_regs.rx_tag_epoch", "u_ctrl.u_regs.rx_victim_lost"]
+reason = "held by the core while rec_req is high (it loads only while rec_req and rec_ack_sync are low), and used by the fabric's log, counts, arm bits and read data only when rec_req_sync is high and rec_ack low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ctrl.u_core_reset.meta", "u_ctrl.u_core_reset.stable", "u_ctrl.u_sync_cfg_req.meta", "u_ctrl.u_sync_cfg_req.q", "u_ctrl.u_sync_rec_ack.meta", "u_ctrl.u_sync_rec_ack.q"]
+to = ["u_ctrl.u_core_reset.meta", "u_ctrl.u_core_reset.stable", "u_ctrl.u_sync_cfg_req.meta", "u_ctrl.cfg_req_sync", "u_ctrl.u_sync_rec_ack.meta", "u_ctrl.rec_ack_sync"]
 modes = ["func"]
 reason = "the core reset's synchroniser, and the core side's handshake synchronisers, which reset from the pin so that they show the fabric's state when the core leaves reset"
 
