@@ -80,8 +80,12 @@ foreach net [$block getNets] {
 # them from the routed database's guides, which don't reach every pin (RSZ-0074).
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
+
+# Only real misses are mended, so that few nets change: slew and capacitance at the limit,
+# setup to zero, hold to a small margin.
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # legalize new and resized cells only
 set_placement_padding -global \
@@ -146,16 +150,35 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt
 
-# A pin of an untouched net can be left without an access point once its neighbours have
-# changed (DRT-1231). That net loses its wires too, and the route runs again.
+# The stock schedule rips up every net in its first three passes, which on a routed block is a
+# full route three times over. The passes are run one by one instead: the first in the
+# router's incremental mode (3), the rest only around violations (0), with costs rising every
+# five passes. The first pass still visits the whole block, in the time and memory of a full one.
+proc eco_route {route_args} {
+  detailed_route -single_step_dr {*}$route_args
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  puts "eco route: pass 0, [drt::detailed_route_num_drvs] violations"
+  for {set pass 1} {$pass <= 30 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+    set scale [expr {1 << (($pass - 1) / 5)}]
+    drt::step_dr 7 [expr {-(($pass - 1) % 5)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] \
+      [expr {8 * $scale}] 0.95 0 true
+    puts "eco route: pass $pass, [drt::detailed_route_num_drvs] violations"
+  }
+  set ::eco_violations [drt::detailed_route_num_drvs]
+  drt::step_end
+}
+
+# A pin of an untouched net that the router rips up can lack an access point (DRT-1231), far
+# from any changed cell. That net loses its wires too, and the route runs again in this
+# session: the router keeps its state, redoes pin access and passes the pin. Each such stop
+# costs a pin access and a pass over the block, and one pass on the top met three of them.
 set route_log $::env(LOG_DIR)/6_1_eco_route.log
 set attempts 0
-while {[catch {tee -file $route_log [list detailed_route {*}$route_args]} error]} {
+while {[catch {tee -file $route_log [list eco_route $route_args]} error]} {
   incr attempts
-  if {![string match *DRT-1231* $error] || $attempts > 2} {
+  if {![string match *DRT-1231* $error] || $attempts > 6} {
     error $error
   }
   set stranded {}
@@ -181,6 +204,7 @@ while {[catch {tee -file $route_log [list detailed_route {*}$route_args]} error]
   }
   puts "eco: DRT-1231 on [llength $stranded] nets, [destroy_wires $block $stranded] wires destroyed: $stranded"
 }
+puts "eco: $::eco_violations violations left after detailed route"
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
