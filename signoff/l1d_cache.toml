@@ -2,10 +2,15 @@ include = "signoff/l1d_cache.limits.toml"
 design = "designs/l1d_cache.json"
 patience = 4
 
+# the top's build folder under build/flow: l1d_cache is the one that make builds, and a run kept
+# beside it is judged with -D top=FOLDER
+[vars]
+top = "l1d_cache"
+
 [files]
-synth = "build/flow/l1d_cache/results/asap7/l1d_cache/base/1_2_yosys.v"
-odb = "build/flow/l1d_cache/results/asap7/l1d_cache/base/6_final.odb"
-gds = "build/flow/l1d_cache/results/asap7/l1d_cache/base/6_final.gds"
+synth = "build/flow/$top/results/asap7/l1d_cache/base/1_2_yosys.v"
+odb = "build/flow/$top/results/asap7/l1d_cache/base/6_final.odb"
+gds = "build/flow/$top/results/asap7/l1d_cache/base/6_final.gds"
 
 [[macro]]
 name = "l1d_way"
