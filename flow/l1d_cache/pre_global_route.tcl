@@ -24,3 +24,14 @@ set_global_routing_layer_adjustment M4-M7 0.1
 # way 7's pc_ptag[19], 125 ps short of its setup (top-route-5 at global route). A limit over the
 # whole design, below the cells' 320 ps, brings those nets into the repair.
 set_max_transition 250 [current_design]
+
+# The long wires are buffered here on placement parasitics, before global routing. Left to the
+# repair after global routing, each repeater reroutes its net's neighbours through the router's
+# congestion iterations, and one large net kept that repair for over an hour at the same place
+# (run top-route-7, first global route, stopped); top-route-6's took 24 minutes.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
