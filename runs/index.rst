@@ -360,3 +360,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - n/a
      - n/a
      - :doc:`2026-12-21-top-route-5`
+   * - way-sramgate-2
+     - ``l1d_way``
+     - ``df66dcb`` (branch ``sram-clock-gates``)
+     - GDS, sign-off (all checks but record pass)
+     - +21.1 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 942
+     - :doc:`2026-12-21-way-sram-gates`
