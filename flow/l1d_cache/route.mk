@@ -9,4 +9,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # The kit has no antenna rules, and the repair's reroute dropped the congested global routes
 # that the parasitics are then estimated from (run top-route-3).
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+# Run top-route-6 ended its 20th iteration with two M2 shorts left (2 violations from the 8th on),
+# so the router may take up to 30.
+export DETAILED_ROUTE_END_ITERATION = 30
