@@ -371,3 +371,36 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - 0
      - 942
      - :doc:`2026-12-21-way-sram-gates`
+   * - top-route-6
+     - ``l1d_cache``
+     - ``02c4997``, sign-off at ``10247a0``
+     - GDS, sign-off
+     - -59.6 (sign-off)
+     - -3,947
+     - -14.1 (sign-off, FF)
+     - 0
+     - 2 shorts (router)
+     - see record
+     - :doc:`2026-12-21-top-route-6-7`
+   * - flat-final-3
+     - both levels, flat
+     - ``10247a0``
+     - flat timing and clocks on the routed databases of top-route-6 and way-route-10
+     - -59.6
+     - -10,696
+     - -13.5
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-21-top-route-6-7`
+   * - top-route-7
+     - ``l1d_cache``
+     - ``10247a0``
+     - global route (detailed routing running)
+     - -69.4 (global route)
+     - -5,670
+     - -15.1 (after repair)
+     - 0
+     - not reached
+     - see record
+     - :doc:`2026-12-21-top-route-6-7`

@@ -15,24 +15,24 @@ the AHB-Lite bridge.
 ## Status
 
 The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
-SIGNOFF PASS at `l1d_way` (28 checks passed), with its SRAM clocks on its flops' tree and its minimum input delays
-taken from the top's real arrival. The top is routed clean at the new outline within the specification's
-102,000 um² (441.07 x 231.12 um, run top-route-5, flow of commit `11daeae`), and its sign-off run at `32d20b2`
-gives SIGNOFF FAIL (23 checks passed, among them LVS, DRC as far as drawn, equivalence, the comparison of the
-netlist with the RTL, where every register now pairs, gate-level simulation, the bench, coverage, mutants and
-routing). It misses on setup (-85.3 ps at SS) and slew (318 pins), both on
-wires of about 300 um to the far ways that the repair left unbuffered because the ways' views give their pins no
-slew limit (fixed in the flow at `02c4997`, not yet routed), on hold at FF (-15.8 ps at the scan inputs), on clock
-slew and port-register skew, on static IR drop and on crossings, whose entries name the registers of the former
-hierarchical netlist. Its levels check failed because the way's GDS was replaced by an identical build with other
-timestamps after the way's own sign-off run; the way's run was repeated on that GDS (SIGNOFF PASS), and a run of
-levels, power and IR at the top then passed levels and read the same drop with the ways at 50.5 mW each. Flat timing across both levels misses badly on the same wires
-(-398.6 ps at SS), and insertion (597.0 ps) and skew (148.8 ps) miss because the top's own flops spread over 140 ps
-once routed. Every miss is in `signoff/pending` with its figure and reason, and the figures of the sign-off runs are
-in `runs/signoff.csv`.
+SIGNOFF PASS at `l1d_way` (28 checks passed). The top is routed at the new outline within the specification's
+102,000 um² (441.07 x 231.12 um). Its latest signed-off route, top-route-6 (top-route-5's placement and tree routed
+again with a slew limit over the design, flow of `02c4997`, sign-off at `10247a0`), gives SIGNOFF FAIL: it passes
+crossings (entries written anew for the flat netlist), equivalence, the RTL comparison, gate-level simulation, the
+bench, coverage, mutants and power, and misses on setup (-59.6 ps at SS, 208 endpoints), hold at FF (-14.1 ps at the
+scan inputs), slew (41 pins at SS, down from 318), clock slew at TT (188 ps on one gated leaf), static IR drop
+(2.13%, at a clock buffer in the channel) and two M2 shorts that detailed routing left after its 20 iterations
+(routing and LVS fail on them). Run top-route-7 (flow of `10247a0`: denser channel grid, the far clock-gate loads on
+gates of their own, long wires buffered before global routing, the store inputs' hold margin moved to the scan
+inputs, 30 routing iterations) was in detailed routing when these figures were written and is not judged here. Flat
+timing across both levels misses (see the table). The way with its SRAM clocks gated (branch `sram-clock-gates`,
+`df66dcb`) passes every way check but the record at 25.07 mW against 50.54, and is not merged until the top is run
+with its views. Every miss is in `signoff/pending` with its figure and reason, and the figures of the sign-off runs
+are in `runs/signoff.csv`.
 
-The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-5 (flow of `11daeae`, sign-off and own
-checks at `32d20b2`), unless a row names another run. **RTL freeze** is declared at commit `d5a0977`. The RTL changed
+The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-6 (flow of `02c4997`, sign-off and flat
+timing at `10247a0`), unless a row names another run; the project's own checks were last run on top-route-5 (at
+`32d20b2`). **RTL freeze** is declared at commit `d5a0977`. The RTL changed
 once since, at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an
 error and allocates nothing).
 
@@ -44,24 +44,24 @@ error and allocates nothing).
 | Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
 | Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +6.4 ps, +6.6 ps (way-route-10) | met |
-| Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -85.3 ps (126 endpoints, the tag broadcast over unbuffered wires to the far ways), hold -15.8 ps (131 endpoints, scan inputs) (top-route-5) | open |
-| Top slew and capacitance (sign-off) | within the Liberty limits | 318 pins over 320 ps at SS (worst 644 ps), 2 pins over their capacitance (top-route-5) | open |
-| Flat timing across both levels, SS and FF (extracted) | 0 or better | -398.6 ps at SS (820 endpoints), hold -12.9 ps at FF (147 endpoints) (top-route-5, way-route-10) | open |
-| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 597.0 ps at SS, 433.0 ps at FF (top-route-5, way-route-10) | missed |
-| Clock skew across both levels | within 100 ps | 148.8 ps at SS, 133.3 ps at FF; the top's flops alone spread 140 ps at SS, the ways' SRAMs now arrive with their flops (top-route-5, way-route-10) | missed |
+| Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -59.6 ps (208 endpoints; top-route-5: -85.3 ps), hold -14.1 ps (98 endpoints, scan inputs) (top-route-6) | open |
+| Top slew and capacitance (sign-off) | within the Liberty limits | 41 pins over 320 ps at SS (worst 462 ps), no capacitance miss, one scan input unbuffered (top-route-6; top-route-5: 318 pins) | open |
+| Flat timing across both levels, SS and FF (extracted) | 0 or better | -59.6 ps at SS (551 endpoints), hold -13.5 ps at FF (116 endpoints) (flat-final-3 on top-route-6 and way-route-10; flat-final-2: -398.6 ps) | open |
+| Clock insertion, block pin to any flop or SRAM | at most 590 ps | 596.5 ps at SS, 430.0 ps at FF (flat-final-3) | missed |
+| Clock skew across both levels | within 100 ps | 153.9 ps at SS, 135.2 ps at FF; the top's flops alone spread 141 ps at SS, the ways' SRAMs arrive with their flops (flat-final-3) | missed |
 | Way utilization | 54% | 54% at sizing, 58.2% routed (way-route-10) | met (core sized at 54%, band 54 to 60%) |
 | Plain channels between ways | at most 12 um | 5.40 to 5.83 um (top-route-5) | met |
 | Outline | about 2:1; die at most 102,000 um² (top) and 5,770 um² (way) | top 441.07 x 231.12 um, 101,940 um², 1.91:1 (top-route-5); way 5,707 um² (way-route-10) | met |
 | Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
 | SLVT share | at most 25% | 10.8% across both levels (way 13.5%, top 8.0%) (top-route-5, way-route-10) | met |
-| Static IR drop | 1.5% per level | way 0.63% (way-route-10); top 2.02% on VDD and 2.19% on VSS, fed over its 40 and 41 M9 straps with each way at 50.5 mW, the worst in the channel's logic (top-route-5; top-route-4 read 18.6%) | way met, top missed |
-| DRC, LVS | sign-off | LVS clean at both levels (way-route-10, top-route-5); DRC without a marker beyond the rules that stock blocks break, in the windows that the command draws: way 36 of 70 (way-route-10), top 216 of 1,080 (top-route-5) | met as far as drawn |
+| Static IR drop | 1.5% per level | way 0.63% (way-route-10); top 2.13% on VDD and 2.11% on VSS, fed over its M9 straps with each way at 50.5 mW, the worst at a clock buffer in the channel's logic (top-route-6; top-route-4 read 18.6%) | way met, top missed |
+| DRC, LVS | sign-off | way clean (way-route-10); top DRC passes but LVS and routing fail on two M2 shorts that detailed routing left (top-route-6; top-route-5 was clean) | way met, top open |
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core of about 792 flops, 1 fabric), shifted in 857 cycles on the routed databases (top-route-5, way-route-10) | met |
 | Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
 | Netlist against the RTL (sign-off rtl) | every register paired, no difference | 7 of 7 items (top-route-5) | met |
-| Clock-domain crossings (sign-off) | every crossing listed with its scheme | 1,196 unlisted: the entries name the hierarchical netlist's registers (top-route-5) | open |
+| Clock-domain crossings (sign-off) | every crossing listed with its scheme | 1,210 crossings under five entries (synchroniser, two qualified words, two resets) (top-route-6) | met |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
-| Mutants | sign-off draw | top 27 of 30 (top-route-5), way 27 of 30 (way-route-10; 85% needed) | met |
+| Mutants | sign-off draw | top 27 of 30 (top-route-6), way 27 of 30 (way-route-10; 85% needed) | met |
 
 What is open, with its figure and reason, is listed in `signoff/pending` and in the run records under `runs/`
 (`runs/index.rst` is the table of runs). The protocol models (`make model`, outside CI, about 50 minutes) pass, and
