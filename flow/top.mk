@@ -116,6 +116,43 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
 	$(call top_stage,final,do-finish do-gds)
 
+# ECO on the routed top, threshold-voltage swaps only (eco_vt.tcl): no cell moves and no wire
+# changes, so the base run's extraction stays valid. It runs in the variant eco, whose final
+# database, GDS and extraction are the top's results from here on (sign-off, flat timing, the
+# project's checks and the hand-off).
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/eco
+# setup margin (ps) of the swaps; slew (ps) above which a driver is made faster, against the
+# sign-off limit of 320 ps; the spread of clock arrivals (ps) at which the clock swaps stop,
+# against the limit of 100 ps; the slew (ps, slow corner) that a slower clock cell may leave at
+# its loads, against sign-off's 60 ps at the typical corner; and the way's clock tree paths in
+# the block over those of its view (ps): flat-final-3 read them 21 to 28 ps longer, with about
+# 53 ps of slew at the ways' clock pins.
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_SLEW_LIMIT ?= 300
+TOP_ECO_SKEW_GOAL ?= 90
+TOP_ECO_CLOCK_SLEW_LIMIT ?= 65
+TOP_ECO_WAY_PIN_DELAY ?= 24
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_BUILD)/eco.hash: $(TOP_RESULTS)/6_final.gds top-always
+	$(call top_hash,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl $(TOP_ROOT)/flow/top.mk)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco.hash
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	$(call top_stage,eco,FLOW_VARIANT=eco L1D_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  L1D_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) L1D_ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
+	  L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_vt)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(call top_stage,eco final,FLOW_VARIANT=eco do-6_report do-gds)
+	rm $(TOP_ECO_RESULTS)/6_eco_in.odb $(TOP_ECO_RESULTS)/6_eco_in.spef
+
 .PHONY: top-place-report top-check-floorplan
 top-place-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
@@ -137,6 +174,6 @@ $(TOP_PICTURE): $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/l1d_cache/picture.py
 
 # layout picture of the routed top
 .PHONY: top-picture-final
-top-picture-final: top-final
-	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture_routed.py $(TOP_RESULTS)/6_final.def \
+top-picture-final: top-eco
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture_routed.py $(TOP_ECO_RESULTS)/6_final.def \
 	  $(TOP_BUILD)/l1d_cache_final.png $(TOP_LEFS)

@@ -3,14 +3,16 @@ design = "designs/l1d_cache.json"
 patience = 4
 
 # the top's build folder under build/flow: l1d_cache is the one that make builds, and a run kept
-# beside it is judged with -D top=FOLDER
+# beside it is judged with -D top=FOLDER. The final database is the ECO stage's (variant eco,
+# make top-eco); the routed database before it is judged with -D stage=base.
 [vars]
 top = "l1d_cache"
+stage = "eco"
 
 [files]
 synth = "build/flow/$top/results/asap7/l1d_cache/base/1_2_yosys.v"
-odb = "build/flow/$top/results/asap7/l1d_cache/base/6_final.odb"
-gds = "build/flow/$top/results/asap7/l1d_cache/base/6_final.gds"
+odb = "build/flow/$top/results/asap7/l1d_cache/$stage/6_final.odb"
+gds = "build/flow/$top/results/asap7/l1d_cache/$stage/6_final.gds"
 
 [[macro]]
 name = "l1d_way"

@@ -1,0 +1,397 @@
+# ECO stage on the routed and filled top: threshold-voltage swaps only.
+#
+# ASAP7's R, L and SL flavours of a cell share one outline and one pin layout, so a swap
+# between them changes no placement and no wire: the routed database keeps every shape, the
+# extracted parasitics stay valid, and only the GDS is written again. The stage mends what a
+# swap can reach:
+#   - clock skew and insertion: a clock buffer or gate whose sinks are all late takes a faster
+#     flavour, one whose sinks are all early a slower one;
+#   - setup: the resizer's own swap move (repair_timing -sequence vt_swap), on the parasitics
+#     of the routed database;
+#   - slew: the driver of a pin over its limit takes a faster flavour;
+#   - hold: a cell on a path that misses hold takes a slower flavour, where its setup slack
+#     allows.
+# Any other change (a cell added, removed, moved or given another function) stops the stage.
+#
+# Inputs, in this variant's results folder: 6_eco_in.odb and 6_eco_in.sdc (the routed, filled
+# database of the base run and its SDC) and 6_eco_in.spef (that run's extraction).
+# Outputs: 6_1_fill.odb and 6_1_fill.sdc, from which the flow's final report and GDS follow.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set ::clock_tree_built 1
+# A cell swap notifies the global router, which crashes (in addDirtyNet) unless its incremental
+# mode is open. It is never closed: no wire changes, so nothing is routed again.
+global_route -start_incremental
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+}
+
+proc eco_report {label} {
+  puts [format "eco %s: setup %.1f ps (tns %.1f ps, %d endpoints), hold %.1f ps (tns %.1f ps, %d endpoints), slew violations %d, capacitance violations %d" \
+    $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report before
+
+set block [ord::get_db_block]
+# every instance's master, place and orientation before the stage
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# flavour names: NAME_ASAP7_75t_{R,L,SL}, from slow to fast
+set ::eco_flavours {R L SL}
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> stem flavour]} {
+    return [list $stem $flavour]
+  }
+  return {}
+}
+# the master one step faster (+1) or slower (-1), or "" if there is none
+proc flavour_step {master step} {
+  set parts [flavour_of $master]
+  if {$parts eq {}} {
+    return ""
+  }
+  lassign $parts stem flavour
+  set index [expr {[lsearch $::eco_flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::eco_flavours]} {
+    return ""
+  }
+  set name ${stem}_[lindex $::eco_flavours $index]
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+# an STA instance to the given master
+proc swap_to {sinst master} {
+  replace_cell $sinst [lindex [get_lib_cells */$master] 0]
+}
+proc db_master {sinst} {
+  return [[[sta::sta_to_db_inst $sinst] getMaster] getName]
+}
+# the worst setup slack through any pin of an instance, in ps
+proc inst_setup_slack {sinst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $sinst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc is_clock_inst {sinst} {
+  foreach iterm [[sta::sta_to_db_inst $sinst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+# pins whose slew is over a limit in ps, from the tool's own report
+proc slew_pins {limit} {
+  set file $::env(OBJECTS_DIR)/eco_vt_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit_of slew slack]} {
+      if {$slew > $limit} {
+        lappend pins $pin
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco_vt: slew report line not understood: $line"
+    }
+  }
+  return $pins
+}
+
+# 0. clock balance: a clock buffer or gate takes a faster flavour where every sink behind it is
+# late, or a slower one where every sink behind it is early, one cell at a time, and a swap is
+# kept only if the spread of the sinks shrinks. A sink is a register's clock pin at the top, or
+# a way's clock pin, which stands for the way's SRAMs and flops: its window is the pin's arrival
+# plus the way view's minimum and maximum clock tree paths. Arrivals are late ones at the slow
+# corner, as the insertion and skew across both levels are judged.
+proc liberty_tree_path {file kind} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    error "eco_vt: no ${kind}_clock_tree_path in $file"
+  }
+  return $value
+}
+# The view's paths are taken with an ideal edge at the way's clock pin; in the block the pin sees
+# about 50 ps of slew, and flat timing reads the way's paths longer by L1D_ECO_WAY_PIN_DELAY.
+set way_tree_min [expr {[liberty_tree_path $::env(WAY_LIB_SLOW) min] + $::env(L1D_ECO_WAY_PIN_DELAY)}]
+set way_tree_max [expr {[liberty_tree_path $::env(WAY_LIB_SLOW) max] + $::env(L1D_ECO_WAY_PIN_DELAY)}]
+puts [format "eco clock: way clock tree paths %.1f to %.1f ps (slow view and pin slew)" $way_tree_min $way_tree_max]
+
+# sinks: {pin low_offset high_offset}; each clock cell's parent in the tree, and the sinks behind it
+set clock_sinks {}
+set clock_cells [dict create]
+set parent [dict create]
+proc clock_input {sinst} {
+  set inputs [get_pins -quiet -of_objects $sinst -filter "direction==input"]
+  foreach input $inputs {
+    if {[get_property [$input port] name] eq "CLK"} {
+      return $input
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return $inputs
+  }
+  return ""
+}
+proc driver_cell {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [$driver instance]
+}
+set behind [dict create]
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set sinst [$pin instance]
+  set cell [get_property $sinst ref_name]
+  if {[string match ICG* $cell]} continue
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
+  if {$cell eq "l1d_way"} {
+    lappend clock_sinks [list $pin $way_tree_min $way_tree_max]
+  } else {
+    lappend clock_sinks [list $pin 0 0]
+  }
+  set index [expr {[llength $clock_sinks] - 1}]
+  set dinst [driver_cell $pin]
+  while {$dinst ne ""} {
+    set name [get_full_name $dinst]
+    dict lappend behind $name $index
+    if {[dict exists $clock_cells $name]} {
+      # the rest of the way up is known
+      set up [dict get $parent $name]
+      while {$up ne ""} {
+        dict lappend behind $up $index
+        set up [dict get $parent $up]
+      }
+      break
+    }
+    dict set clock_cells $name $dinst
+    set input [clock_input $dinst]
+    set next [expr {$input eq "" ? "" : [driver_cell $input]}]
+    dict set parent $name [expr {$next eq "" ? "" : [get_full_name $next]}]
+    set dinst $next
+  }
+}
+puts "eco clock: [llength $clock_sinks] core_clk sinks behind [dict size $clock_cells] clock cells"
+
+proc sink_window {} {
+  global clock_sinks
+  set lows {}
+  set highs {}
+  foreach sink $clock_sinks {
+    lassign $sink pin low high
+    set arrival [get_property $pin arrival_max_rise]
+    lappend lows [expr {$arrival + $low}]
+    lappend highs [expr {$arrival + $high}]
+  }
+  return [list $lows $highs]
+}
+proc window_of {lows highs indices} {
+  set low 1e9
+  set high -1e9
+  foreach index $indices {
+    set low [expr {min($low, [lindex $lows $index])}]
+    set high [expr {max($high, [lindex $highs $index])}]
+  }
+  return [list $low $high]
+}
+proc spread {} {
+  lassign [sink_window] lows highs
+  return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $lows $highs]
+}
+
+set skew_goal $::env(L1D_ECO_SKEW_GOAL)
+set clock_slew_limit $::env(L1D_ECO_CLOCK_SLEW_LIMIT)
+lassign [spread] low high lows highs
+puts [format "eco clock before: sinks %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+set tried [dict create]
+set clock_swaps 0
+for {set round 1} {$round <= 200 && $high - $low > $skew_goal} {incr round} {
+  # the side that leaves more room: speed up what is late, or slow down what is early
+  set best ""
+  set best_size 0
+  foreach {side step} {late 1 early -1} {
+    dict for {name indices} $behind {
+      if {[dict exists $tried "$name $step"]} continue
+      lassign [window_of $lows $highs $indices] sub_low sub_high
+      if {$side eq "late" && ($high - $sub_high > 2.0 || $sub_low - $low < 10.0)} continue
+      if {$side eq "early" && ($sub_low - $low > 2.0 || $high - $sub_high < 10.0)} continue
+      set sinst [dict get $clock_cells $name]
+      if {[flavour_step [db_master $sinst] $step] eq ""} continue
+      if {[llength $indices] > $best_size} {
+        set best [list $name $step]
+        set best_size [llength $indices]
+      }
+    }
+  }
+  if {$best eq ""} break
+  lassign $best name step
+  dict set tried "$name $step" 1
+  set sinst [dict get $clock_cells $name]
+  set old [db_master $sinst]
+  swap_to $sinst [flavour_step $old $step]
+  lassign [spread] new_low new_high new_lows new_highs
+  # kept if the spread does not grow and the sinks behind the cell moved the right way, since
+  # the latest (or earliest) sinks can sit behind several cells that must all be swapped
+  lassign [window_of $lows $highs [dict get $behind $name]] sub_low sub_high
+  lassign [window_of $new_lows $new_highs [dict get $behind $name]] new_sub_low new_sub_high
+  set moved [expr {$step > 0 ? $sub_high - $new_sub_high : $new_sub_low - $sub_low}]
+  set keep [expr {$new_high - $new_low <= $high - $low + 0.1 && $moved >= 1.0}]
+  if {$keep && $step < 0} {
+    # a slower cell must keep its clock pins' slew in bounds
+    foreach output [get_pins -of_objects $sinst -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        if {[get_property $load slew_max] > $clock_slew_limit} {
+          set keep 0
+        }
+      }
+    }
+  }
+  if {$keep} {
+    incr clock_swaps
+    puts [format "eco clock %d: %s %s to %s, sinks %.1f to %.1f ps" $round $name $old \
+      [db_master $sinst] $new_low $new_high]
+    lassign [list $new_low $new_high $new_lows $new_highs] low high lows highs
+  } else {
+    swap_to $sinst $old
+  }
+}
+puts [format "eco clock after: %d swaps, sinks %.1f to %.1f ps, spread %.1f ps" $clock_swaps $low $high \
+  [expr {$high - $low}]]
+eco_report "after clock swaps"
+
+# 1. slew: the driver of each pin over the limit, one flavour faster a round. This comes first,
+# since a stronger driver loads the path ahead of it, and setup is mended after.
+set slew_limit $::env(L1D_ECO_SLEW_LIMIT)
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_pins $slew_limit] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+      set sinst [$driver instance]
+      if {$sinst ne "NULL"} {
+        dict set drivers [get_full_name $sinst] $sinst
+      }
+    }
+  }
+  set swapped 0
+  dict for {name sinst} $drivers {
+    set new [flavour_step [db_master $sinst] 1]
+    if {$new eq ""} continue
+    swap_to $sinst $new
+    incr swapped
+  }
+  puts "eco slew round $round: [dict size $drivers] drivers of pins over $slew_limit ps, $swapped one flavour faster"
+  if {$swapped == 0} break
+}
+eco_report "after slew swaps"
+
+# 2. setup, by the resizer's swap move alone, to a margin
+repair_timing -setup -sequence vt_swap -setup_margin $::env(L1D_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_last_gasp -verbose
+eco_report "after setup swaps"
+
+# 3. hold: cells on the paths that miss hold (not the capturing register, not the clock tree),
+# one flavour slower, kept only where the worst setup slack through the cell stays at the margin.
+# The paths are read first, since a swap invalidates them.
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  set candidates [dict create]
+  foreach path_end $paths {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set sinst [$pin instance]
+      if {$sinst eq "NULL" || [sta::sta_to_db_inst $sinst] eq "NULL"} continue
+      dict set candidates [get_full_name $sinst] $sinst
+    }
+  }
+  set path_count [llength $paths]
+  unset paths
+  set kept 0
+  dict for {name sinst} $candidates {
+    if {[is_clock_inst $sinst]} continue
+    set old [db_master $sinst]
+    set new [flavour_step $old -1]
+    if {$new eq ""} continue
+    swap_to $sinst $new
+    if {[inst_setup_slack $sinst] < $::env(L1D_ECO_SETUP_MARGIN)} {
+      swap_to $sinst $old
+    } else {
+      incr kept
+    }
+  }
+  puts "eco hold round $round: $path_count paths, [dict size $candidates] cells on them, $kept one flavour slower"
+  if {$kept == 0} break
+}
+eco_report "after hold swaps"
+
+# nothing but flavours may have changed
+set swaps 0
+set faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend faults "added $name"
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend faults "moved $name"
+  }
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    if {[lindex [flavour_of $now] 0] ne [lindex [flavour_of $master] 0] || [flavour_of $now] eq {}} {
+      lappend faults "$name: $master became $now"
+    } else {
+      incr swaps
+    }
+  }
+}
+if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before]} {
+  lappend faults "instance count [llength [$block getInsts]] against [dict size $before]"
+}
+if {$faults ne {}} {
+  error "eco_vt: changes other than flavour swaps: [lrange $faults 0 19]"
+}
+puts "eco: $swaps cells changed flavour, no cell added, removed or moved"
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set parts [flavour_of [[$inst getMaster] getName]]
+  if {$parts eq {}} continue
+  incr cells
+  if {[lindex $parts 1] eq "SL"} {
+    incr slvt
+  }
+}
+puts [format "eco: %d of %d logic cells (no fill, tap or decap) in SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
