@@ -637,6 +637,17 @@ the root net in place of the port's driving cell, and with the clock gates clust
 within 60 um, whose leaf buffer otherwise drove four gates spread over up to 180 um. The primary threshold voltage
 is LVT, with RVT and SLVT allowed, and SLVT stays under 25% of cells.
 
+The routed top then goes through an ECO stage (``flow/l1d_cache/eco_vt.tcl``, ``make top-eco``) that only swaps
+cells between the R, L and SL flavours, which share one outline and one pin layout in the kit's LEF, so that no cell
+moves and no wire changes. Its first step balances the clock: a clock buffer or gate whose sinks are all late takes
+a faster flavour, one whose sinks are all early a slower one, one cell at a time, and a swap stays only if the
+spread of the sinks does not grow. A sink is a top register's clock pin or a way's clock pin, which stands for the
+way's SRAMs and flops through its view's minimum and maximum clock tree paths (167.5 and 223.5 ps at SS for
+way-route-10) plus 24 ps, since the view takes them with an ideal edge at the pin while flat timing of
+top-route-6 read them 21 to 28 ps longer with about 53 ps of slew there. It stops at a spread of 90 ps, and a
+slower cell must leave its loads' slew at 65 ps or less at SS. The later steps mend slew, setup and hold by swaps
+(see the section on sign-off).
+
 The way has six clock gates, which clock 580 of its 618 flops, and 38 ungated flops. The SRAM clock pins are taken
 off the clock net before the tree is built, since the tree builder would put them on a macro tree of their own.
 After the tree, each SRAM gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer of the
@@ -928,7 +939,11 @@ Sign-off
      - ``signoff/l1d_cache.limits.toml``
 
 The limits are the specification's and are not changed. The way is signed off first, and the top then uses its
-views. The project's own scripts cover scan shift through every chain, a four-state reset simulation, flat timing of
+views. The top's sign-off reads the database of the ECO stage, which swaps flavours only: after the clock balance
+(see the section on clocking) it gives the driver of each pin over 300 ps of slew a faster flavour (the limit is
+320 ps), runs the resizer's swap move for setup to a 10 ps margin, and gives cells on paths that miss hold a slower
+flavour where the setup slack through them stays at 10 ps. A swap of any other kind, or a moved cell, stops the
+stage. Hold misses that need a delay cell, and slew on long wires, are beyond it. The project's own scripts cover scan shift through every chain, a four-state reset simulation, flat timing of
 both levels at SS and FF with extracted parasitics, clock insertion and skew across both levels, the SLVT share,
 partition utilization, channel widths, pin sides, macro orientation and routing layers.
 

@@ -126,12 +126,14 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/eco
 # against the limit of 100 ps; the slew (ps, slow corner) that a slower clock cell may leave at
 # its loads, against sign-off's 60 ps at the typical corner; and the way's clock tree paths in
 # the block over those of its view (ps): flat-final-3 read them 21 to 28 ps longer, with about
-# 53 ps of slew at the ways' clock pins.
+# 53 ps of slew at the ways' clock pins; and how far (ps) the clock swaps may let the total
+# negative hold slack of the flow's view fall.
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_SLEW_LIMIT ?= 300
 TOP_ECO_SKEW_GOAL ?= 90
 TOP_ECO_CLOCK_SLEW_LIMIT ?= 65
 TOP_ECO_WAY_PIN_DELAY ?= 24
+TOP_ECO_CLOCK_HOLD_TNS ?= 200
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -147,7 +149,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco.hash
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
 	$(call top_stage,eco,FLOW_VARIANT=eco L1D_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  L1D_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) L1D_ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
-	  L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl \
+	  L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) \
+	  L1D_ECO_CLOCK_HOLD_TNS=$(TOP_ECO_CLOCK_HOLD_TNS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_vt)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(call top_stage,eco final,FLOW_VARIANT=eco do-6_report do-gds)

@@ -6,8 +6,8 @@
 # swap can reach:
 #   - clock skew and insertion: a clock buffer or gate whose sinks are all late takes a faster
 #     flavour, one whose sinks are all early a slower one;
-#   - setup: the resizer's own swap move (repair_timing -sequence vt_swap), on the parasitics
-#     of the routed database;
+#   - setup: a cell on a path that misses setup takes a faster flavour, on the parasitics of the
+#     routed database;
 #   - slew: the driver of a pin over its limit takes a faster flavour;
 #   - hold: a cell on a path that misses hold takes a slower flavour, where its setup slack
 #     allows.
@@ -44,6 +44,13 @@ proc eco_report {label} {
 eco_report before
 
 set block [ord::get_db_block]
+set unwired_before 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired_before
+  }
+}
 # every instance's master, place and orientation before the stage
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -93,14 +100,37 @@ proc inst_setup_slack {sinst} {
   }
   return $worst
 }
+# a cell of the clock tree: one that drives a clock net (a register only receives one)
 proc is_clock_inst {sinst} {
   foreach iterm [[sta::sta_to_db_inst $sinst] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }
   return 0
+}
+# the worst hold slack through any pin of an instance, in ps
+proc inst_hold_slack {sinst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $sinst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# nets with pins on two or more cells or ports but no wire
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
 }
 # pins whose slew is over a limit in ps, from the tool's own report
 proc slew_pins {limit} {
@@ -124,10 +154,12 @@ proc slew_pins {limit} {
 
 # 0. clock balance: a clock buffer or gate takes a faster flavour where every sink behind it is
 # late, or a slower one where every sink behind it is early, one cell at a time, and a swap is
-# kept only if the spread of the sinks shrinks. A sink is a register's clock pin at the top, or
-# a way's clock pin, which stands for the way's SRAMs and flops: its window is the pin's arrival
-# plus the way view's minimum and maximum clock tree paths. Arrivals are late ones at the slow
-# corner, as the insertion and skew across both levels are judged.
+# kept only if the larger of the two corners' spreads does not grow. A sink is a register's clock
+# pin at the top, or a way's clock pin, which stands for the way's SRAMs and flops: its window is
+# the pin's arrival plus the way view's minimum and maximum clock tree paths. At the slow corner
+# the arrivals are late ones, as insertion and skew across both levels are judged. At the fast
+# corner the session gives the early arrival, and the late one is that times 1.05 / 0.95, the
+# ratio of the SDC's late and early derates, which cover cell and net delays alike.
 proc liberty_tree_path {file kind} {
   set stream [open $file]
   set text [read $stream]
@@ -140,9 +172,15 @@ proc liberty_tree_path {file kind} {
 }
 # The view's paths are taken with an ideal edge at the way's clock pin; in the block the pin sees
 # about 50 ps of slew, and flat timing reads the way's paths longer by L1D_ECO_WAY_PIN_DELAY.
+# At the fast corner that delay is scaled by the views' ratio.
 set way_tree_min [expr {[liberty_tree_path $::env(WAY_LIB_SLOW) min] + $::env(L1D_ECO_WAY_PIN_DELAY)}]
 set way_tree_max [expr {[liberty_tree_path $::env(WAY_LIB_SLOW) max] + $::env(L1D_ECO_WAY_PIN_DELAY)}]
-puts [format "eco clock: way clock tree paths %.1f to %.1f ps (slow view and pin slew)" $way_tree_min $way_tree_max]
+set fast_scale [expr {[liberty_tree_path $::env(WAY_LIB_FAST) min] / [liberty_tree_path $::env(WAY_LIB_SLOW) min]}]
+set way_tree_min_fast [expr {[liberty_tree_path $::env(WAY_LIB_FAST) min] + $::env(L1D_ECO_WAY_PIN_DELAY) * $fast_scale}]
+set way_tree_max_fast [expr {[liberty_tree_path $::env(WAY_LIB_FAST) max] + $::env(L1D_ECO_WAY_PIN_DELAY) * $fast_scale}]
+set late_early [expr {1.05 / 0.95}]
+puts [format "eco clock: way clock tree paths %.1f to %.1f ps slow, %.1f to %.1f ps fast (views and pin slew)" \
+  $way_tree_min $way_tree_max $way_tree_min_fast $way_tree_max_fast]
 
 # sinks: {pin low_offset high_offset}; each clock cell's parent in the tree, and the sinks behind it
 set clock_sinks {}
@@ -174,9 +212,9 @@ foreach pin [get_pins [all_registers -clock_pins]] {
   if {[string match ICG* $cell]} continue
   if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
   if {$cell eq "l1d_way"} {
-    lappend clock_sinks [list $pin $way_tree_min $way_tree_max]
+    lappend clock_sinks [list $pin $way_tree_min $way_tree_max $way_tree_min_fast $way_tree_max_fast]
   } else {
-    lappend clock_sinks [list $pin 0 0]
+    lappend clock_sinks [list $pin 0 0 0 0]
   }
   set index [expr {[llength $clock_sinks] - 1}]
   set dinst [driver_cell $pin]
@@ -201,17 +239,23 @@ foreach pin [get_pins [all_registers -clock_pins]] {
 }
 puts "eco clock: [llength $clock_sinks] core_clk sinks behind [dict size $clock_cells] clock cells"
 
+# each sink's window at both corners: lows and highs, slow then fast (late arrivals)
 proc sink_window {} {
-  global clock_sinks
+  global clock_sinks late_early
   set lows {}
   set highs {}
+  set fast_lows {}
+  set fast_highs {}
   foreach sink $clock_sinks {
-    lassign $sink pin low high
-    set arrival [get_property $pin arrival_max_rise]
-    lappend lows [expr {$arrival + $low}]
-    lappend highs [expr {$arrival + $high}]
+    lassign $sink pin low high fast_low fast_high
+    set slow [get_property $pin arrival_max_rise]
+    set fast [expr {[get_property $pin arrival_min_rise] * $late_early}]
+    lappend lows [expr {$slow + $low}]
+    lappend highs [expr {$slow + $high}]
+    lappend fast_lows [expr {$fast + $fast_low}]
+    lappend fast_highs [expr {$fast + $fast_high}]
   }
-  return [list $lows $highs]
+  return [list $lows $highs $fast_lows $fast_highs]
 }
 proc window_of {lows highs indices} {
   set low 1e9
@@ -222,19 +266,44 @@ proc window_of {lows highs indices} {
   }
   return [list $low $high]
 }
+# {slow_low slow_high fast_low fast_high windows}
 proc spread {} {
-  lassign [sink_window] lows highs
-  return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $lows $highs]
+  set windows [sink_window]
+  lassign $windows lows highs fast_lows fast_highs
+  return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+    [tcl::mathfunc::min {*}$fast_lows] [tcl::mathfunc::max {*}$fast_highs] $windows]
+}
+proc cost_of {state} {
+  lassign $state low high fast_low fast_high
+  return [expr {max($high - $low, $fast_high - $fast_low)}]
 }
 
 set skew_goal $::env(L1D_ECO_SKEW_GOAL)
 set clock_slew_limit $::env(L1D_ECO_CLOCK_SLEW_LIMIT)
-lassign [spread] low high lows highs
-puts [format "eco clock before: sinks %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+set state [spread]
+puts [format "eco clock before: slow %.1f to %.1f ps, fast %.1f to %.1f ps" {*}[lrange $state 0 3]]
+# A clock swap moves a register's clock against the ports' reference register and against its
+# neighbours, so hold in the flow's view may not fall: the worst slack by more than 0.5 ps, and
+# the total by more than L1D_ECO_CLOCK_HOLD_TNS ps over the whole step.
+proc hold_figures {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+lassign [hold_figures] hold_wns_start hold_tns_start
+set hold_tns_floor [expr {$hold_tns_start - $::env(L1D_ECO_CLOCK_HOLD_TNS)}]
 set tried [dict create]
 set clock_swaps 0
-for {set round 1} {$round <= 200 && $high - $low > $skew_goal} {incr round} {
-  # the side that leaves more room: speed up what is late, or slow down what is early
+for {set round 1} {$round <= 300 && [cost_of $state] > $skew_goal} {incr round} {
+  lassign $state low high fast_low fast_high windows
+  # work on the corner with the larger spread: speed up what is late, or slow down what is early
+  if {$high - $low >= $fast_high - $fast_low} {
+    set corner slow
+    lassign $windows lows highs
+  } else {
+    set corner fast
+    lassign [lrange $windows 2 3] lows highs
+    set low $fast_low
+    set high $fast_high
+  }
   set best ""
   set best_size 0
   foreach {side step} {late 1 early -1} {
@@ -243,8 +312,7 @@ for {set round 1} {$round <= 200 && $high - $low > $skew_goal} {incr round} {
       lassign [window_of $lows $highs $indices] sub_low sub_high
       if {$side eq "late" && ($high - $sub_high > 2.0 || $sub_low - $low < 10.0)} continue
       if {$side eq "early" && ($sub_low - $low > 2.0 || $high - $sub_high < 10.0)} continue
-      set sinst [dict get $clock_cells $name]
-      if {[flavour_step [db_master $sinst] $step] eq ""} continue
+      if {[flavour_step [db_master [dict get $clock_cells $name]] $step] eq ""} continue
       if {[llength $indices] > $best_size} {
         set best [list $name $step]
         set best_size [llength $indices]
@@ -257,13 +325,22 @@ for {set round 1} {$round <= 200 && $high - $low > $skew_goal} {incr round} {
   set sinst [dict get $clock_cells $name]
   set old [db_master $sinst]
   swap_to $sinst [flavour_step $old $step]
-  lassign [spread] new_low new_high new_lows new_highs
-  # kept if the spread does not grow and the sinks behind the cell moved the right way, since
-  # the latest (or earliest) sinks can sit behind several cells that must all be swapped
-  lassign [window_of $lows $highs [dict get $behind $name]] sub_low sub_high
-  lassign [window_of $new_lows $new_highs [dict get $behind $name]] new_sub_low new_sub_high
+  set new_state [spread]
+  # kept if the larger spread does not grow and the sinks behind the cell moved the right way at
+  # the corner worked on, since the latest (or earliest) sinks can sit behind several cells that
+  # must all be swapped
+  set new_windows [lindex $new_state 4]
+  set pair [expr {$corner eq "slow" ? {0 1} : {2 3}}]
+  lassign [window_of {*}[lmap i $pair {lindex $windows $i}] [dict get $behind $name]] sub_low sub_high
+  lassign [window_of {*}[lmap i $pair {lindex $new_windows $i}] [dict get $behind $name]] new_sub_low new_sub_high
   set moved [expr {$step > 0 ? $sub_high - $new_sub_high : $new_sub_low - $sub_low}]
-  set keep [expr {$new_high - $new_low <= $high - $low + 0.1 && $moved >= 1.0}]
+  set keep [expr {[cost_of $new_state] <= [cost_of $state] + 0.1 && $moved >= 1.0}]
+  if {$keep} {
+    lassign [hold_figures] hold_wns hold_tns
+    if {$hold_wns < $hold_wns_start - 0.5 || $hold_tns < $hold_tns_floor} {
+      set keep 0
+    }
+  }
   if {$keep && $step < 0} {
     # a slower cell must keep its clock pins' slew in bounds
     foreach output [get_pins -of_objects $sinst -filter "direction==output"] {
@@ -276,15 +353,15 @@ for {set round 1} {$round <= 200 && $high - $low > $skew_goal} {incr round} {
   }
   if {$keep} {
     incr clock_swaps
-    puts [format "eco clock %d: %s %s to %s, sinks %.1f to %.1f ps" $round $name $old \
-      [db_master $sinst] $new_low $new_high]
-    lassign [list $new_low $new_high $new_lows $new_highs] low high lows highs
+    puts [format "eco clock %d (%s): %s %s to %s, slow %.1f to %.1f ps, fast %.1f to %.1f ps" $round $corner \
+      $name $old [db_master $sinst] {*}[lrange $new_state 0 3]]
+    set state $new_state
   } else {
     swap_to $sinst $old
   }
 }
-puts [format "eco clock after: %d swaps, sinks %.1f to %.1f ps, spread %.1f ps" $clock_swaps $low $high \
-  [expr {$high - $low}]]
+puts [format "eco clock after: %d swaps, slow %.1f to %.1f ps, fast %.1f to %.1f ps" $clock_swaps \
+  {*}[lrange $state 0 3]]
 eco_report "after clock swaps"
 
 # 1. slew: the driver of each pin over the limit, one flavour faster a round. This comes first,
@@ -312,9 +389,47 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 eco_report "after slew swaps"
 
-# 2. setup, by the resizer's swap move alone, to a margin
-repair_timing -setup -sequence vt_swap -setup_margin $::env(L1D_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_last_gasp -verbose
+# 2. setup: cells on the paths that miss the margin, one flavour faster, each kept only if its
+# endpoint's slack rises and hold through the cell does not fall below zero (or below what it
+# was). The resizer's own swap move (repair_timing -sequence vt_swap) is not used: on a routed
+# database it left 246 nets without their wires (a probe on top-route-6).
+set setup_margin $::env(L1D_ECO_SETUP_MARGIN)
+for {set round 1} {$round <= 3} {incr round} {
+  set work {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    set cells [dict create]
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set sinst [$pin instance]
+      if {$sinst eq "NULL" || [sta::sta_to_db_inst $sinst] eq "NULL"} continue
+      dict set cells [get_full_name $sinst] $sinst
+    }
+    lappend work [list [$path_end pin] $cells]
+  }
+  set kept 0
+  foreach item $work {
+    lassign $item endpoint cells
+    set slack [get_property $endpoint slack_max]
+    dict for {name sinst} $cells {
+      if {$slack >= $setup_margin} break
+      if {[is_clock_inst $sinst]} continue
+      set old [db_master $sinst]
+      set new [flavour_step $old 1]
+      if {$new eq ""} continue
+      set hold_before [inst_hold_slack $sinst]
+      swap_to $sinst $new
+      set now [get_property $endpoint slack_max]
+      if {$now < $slack + 0.1 || [inst_hold_slack $sinst] < min($hold_before, 0.0)} {
+        swap_to $sinst $old
+      } else {
+        set slack $now
+        incr kept
+      }
+    }
+  }
+  puts "eco setup round $round: [llength $work] endpoints under $setup_margin ps, $kept cells one flavour faster"
+  if {$kept == 0} break
+}
 eco_report "after setup swaps"
 
 # 3. hold: cells on the paths that miss hold (not the capturing register, not the clock tree),
@@ -379,6 +494,11 @@ if {$faults ne {}} {
   error "eco_vt: changes other than flavour swaps: [lrange $faults 0 19]"
 }
 puts "eco: $swaps cells changed flavour, no cell added, removed or moved"
+set unwired [unwired_nets]
+if {$unwired != $unwired_before} {
+  error "eco_vt: $unwired nets without wires, $unwired_before before the stage"
+}
+puts "eco: every net keeps its wires ($unwired unwired nets, as before)"
 
 set slvt 0
 set cells 0
