@@ -156,6 +156,21 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco.hash
 	$(call top_stage,eco final,FLOW_VARIANT=eco do-6_report do-gds)
 	rm $(TOP_ECO_RESULTS)/6_eco_in.odb $(TOP_ECO_RESULTS)/6_eco_in.spef
 
+# The ECO stage's guards must find a moved cell, a changed function and a lost wire, planted in
+# the routed top; nothing is written.
+.PHONY: top-eco-selftest
+TOP_ECO_SELFTEST_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/eco_selftest
+top-eco-selftest: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(TOP_ECO_SELFTEST_RESULTS) && mkdir -p $(TOP_ECO_SELFTEST_RESULTS)
+	ln -s $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SELFTEST_RESULTS)/6_eco_in.odb
+	ln -s $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SELFTEST_RESULTS)/6_eco_in.sdc
+	ln -s $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SELFTEST_RESULTS)/6_eco_in.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_selftest L1D_ECO_SELFTEST=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_selftest > $(TOP_BUILD)/eco_selftest.log 2>&1; \
+	  grep -E '^(eco selftest|ECO SELFTEST)' $(TOP_BUILD)/eco_selftest.log; \
+	  grep -q '^ECO SELFTEST PASS$$' $(TOP_BUILD)/eco_selftest.log
+	test ! -e $(TOP_ECO_SELFTEST_RESULTS)/6_1_fill.odb
+
 .PHONY: top-place-report top-check-floorplan
 top-place-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/place_report.tcl RUN_LOG_NAME_STEM=3_place_report

@@ -152,6 +152,75 @@ proc slew_pins {limit} {
   return $pins
 }
 
+# The stage's guards: every change other than a flavour swap, and every net that lost its wire.
+proc eco_faults {} {
+  global block before unwired_before
+  set ::eco_swaps 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend faults "added $name"
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend faults "moved $name"
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+      if {[lindex [flavour_of $now] 0] ne [lindex [flavour_of $master] 0] || [flavour_of $now] eq {}} {
+        lappend faults "$name: $master became $now"
+      } else {
+        incr ::eco_swaps
+      }
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    lappend faults "instance count [llength [$block getInsts]] against [dict size $before]"
+  }
+  set unwired [unwired_nets]
+  if {$unwired != $unwired_before} {
+    lappend faults "$unwired nets without wires, $unwired_before before the stage"
+  }
+  return $faults
+}
+
+# The guards' own test (make top-eco-selftest): a cell moved by one site, another given another
+# function, and a net's wire destroyed must each be found, and nothing is written.
+if {[env_var_exists_and_non_empty L1D_ECO_SELFTEST]} {
+  set moved ""
+  set changed ""
+  set unwired_net ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$moved eq "" && [string match BUFx2_ASAP7_75t_* $master]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 54}] $y
+      set moved [$inst getName]
+    } elseif {$changed eq "" && [regexp {^NAND2x2_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+      $inst swapMaster [[ord::get_db] findMaster NOR2x2_ASAP7_75t_$flavour]
+      set changed [$inst getName]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] > 1} {
+      odb::dbWire_destroy [$net getWire]
+      set unwired_net [$net getName]
+      break
+    }
+  }
+  set faults [eco_faults]
+  puts "eco selftest: moved $moved, changed $changed, unwired $unwired_net; found: $faults"
+  set found [expr {([lsearch -exact $faults "moved $moved"] >= 0)
+    + ([lsearch -glob $faults "$changed: *"] >= 0) + ([lsearch -glob $faults "* nets without wires*"] >= 0)}]
+  if {$moved eq "" || $changed eq "" || $unwired_net eq "" || $found != 3} {
+    error "eco selftest: the guards found $found of the 3 planted faults"
+  }
+  puts "ECO SELFTEST PASS"
+  exit
+}
+
 # 0. clock balance: a clock buffer or gate takes a faster flavour where every sink behind it is
 # late, or a slower one where every sink behind it is early, one cell at a time, and a swap is
 # kept only if the larger of the two corners' spreads does not grow. A sink is a register's clock
@@ -465,40 +534,12 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 eco_report "after hold swaps"
 
-# nothing but flavours may have changed
-set swaps 0
-set faults {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend faults "added $name"
-    continue
-  }
-  lassign [dict get $before $name] master location orient
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    lappend faults "moved $name"
-  }
-  set now [[$inst getMaster] getName]
-  if {$now ne $master} {
-    if {[lindex [flavour_of $now] 0] ne [lindex [flavour_of $master] 0] || [flavour_of $now] eq {}} {
-      lappend faults "$name: $master became $now"
-    } else {
-      incr swaps
-    }
-  }
-}
-if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before]} {
-  lappend faults "instance count [llength [$block getInsts]] against [dict size $before]"
-}
+# nothing but flavours may have changed, and every net keeps its wires
+set faults [eco_faults]
 if {$faults ne {}} {
   error "eco_vt: changes other than flavour swaps: [lrange $faults 0 19]"
 }
-puts "eco: $swaps cells changed flavour, no cell added, removed or moved"
-set unwired [unwired_nets]
-if {$unwired != $unwired_before} {
-  error "eco_vt: $unwired nets without wires, $unwired_before before the stage"
-}
-puts "eco: every net keeps its wires ($unwired unwired nets, as before)"
+puts "eco: $::eco_swaps cells changed flavour, no cell added, removed or moved, and every net keeps its wires"
 
 set slvt 0
 set cells 0
