@@ -122,17 +122,19 @@ columns of ways. A ``BUFx24_ASAP7_75t_L`` under the pin, in the north strip, dri
 south to a ``BUFx24`` in the middle of the channel, which drives one ``BUFx16f`` for each column of ways, placed
 between the clock pins of its two ways. The top's own register tree is built from the same root net. The ways'
 trunk runs ahead of the top's flops by the way's own insertion from its clock pin, so the flops and SRAMs of both
-levels arrive together.
+levels arrive together. After routing, the top's ECO stage balances the tree further by threshold-voltage flavour
+alone (faster buffers and gates where all their sinks are late, slower where all are early), with no cell moved.
 
 The fabric clock pin stands above the west column, beside the AHB-Lite pins. Its loads (the bridge, the fabric
 registers and the first stages of the synchronizers) sit together under those pins at the north end of the west
 column.
 
 The specification limits insertion from ``clk`` to any flop or SRAM, across both levels, to 590 ps and the skew
-between them to 100 ps, so that the load-store unit and L2 can be matched to the block. The insertion is
-597.0 ps at SS and 433.0 ps at FF, and the skew 148.8 ps at SS and 133.3 ps at FF (run flat-final-2, on the routed
-databases of top-route-5 and way-route-10), both over their limits. For the fabric clock they are 120.6 ps and a skew
-of 9.6 ps at SS.
+between them to 100 ps, so that the load-store unit and L2 can be matched to the block. On the final databases of
+the make flow (run flat-final-5, on top-route-7-eco and way-route-10) the insertion is 583.2 ps at SS and 445.4 ps
+at FF, within its limit, and the skew 112.2 ps at SS and 120.2 ps at FF, over its limit. On top-route-6 with the
+same ECO stage (run flat-final-4) the insertion was 548.5 ps and the skew 92.5 ps at SS, and 113.0 ps at FF. For the
+fabric clock the insertion is 116.2 ps and the skew 9.4 ps at SS (flat-final-5).
 
 Resets
 ------

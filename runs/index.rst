@@ -396,11 +396,55 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-7
      - ``l1d_cache``
      - ``10247a0``
-     - global route (detailed routing running)
-     - -69.4 (global route)
-     - -5,670
-     - -15.1 (after repair)
+     - GDS, sign-off timing (``-D stage=base``)
+     - -81.4 (sign-off)
+     - -4,631
+     - -27.8 (sign-off, FF)
      - 0
-     - not reached
+     - 12 (router, after 30 iterations)
      - see record
-     - :doc:`2026-12-21-top-route-6-7`
+     - :doc:`2026-12-21-top-route-6-7`, :doc:`2026-12-22-top-eco`
+   * - top-route-6-eco
+     - ``l1d_cache``
+     - ``e9958e3``
+     - ECO stage on top-route-6, GDS
+     - +3.3 (flow's final report)
+     - 0
+     - not read
+     - n/a
+     - 2 shorts (router, top-route-6)
+     - see record
+     - :doc:`2026-12-22-top-eco`
+   * - flat-final-4
+     - both levels, flat
+     - ``e9958e3``
+     - flat timing and clocks on top-route-6-eco and way-route-10
+     - -46.7
+     - -649
+     - -12.0
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-22-top-eco`
+   * - top-route-7-eco
+     - ``l1d_cache``
+     - ``e9958e3``
+     - ECO stage on top-route-7, GDS, sign-off
+     - -46.9 (sign-off)
+     - -233
+     - -7.1 (sign-off, FF)
+     - n/a
+     - 12 (router, top-route-7)
+     - see record
+     - :doc:`2026-12-22-top-eco`
+   * - flat-final-5
+     - both levels, flat
+     - ``e9958e3``
+     - flat timing and clocks on top-route-7-eco and way-route-10
+     - -105.1
+     - -12,737
+     - -13.0
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-22-top-eco`
