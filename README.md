@@ -94,7 +94,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
-with an early sign-off run. On a fresh clone of commit `e06e974` with an empty HOME, 11 steps passed and none failed.
+with an early sign-off run. On a fresh clone of commit `3c0e2a7` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
