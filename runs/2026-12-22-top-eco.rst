@@ -207,11 +207,25 @@ The project's own checks on top-route-7-eco (``make checks``): the four-state re
 across both levels, the top 8.2%), utilization and channels (5.40 to 5.83 um) and the scan shift (29 chains, 857
 cycles) pass. ``make flat-bus-figures`` wrote ``doc/bus_plan_figures.rst`` from flat-final-5.
 
+Routing probe on top-route-7
+----------------------------
+
+A probe (a script outside the repository, on a copy of top-route-7's ``5_route.odb`` in ``build/flow/l1d_cache_c``)
+destroyed the wires of the 11 signal nets named in the router's 12 violations and routed again with the stepwise
+schedule of ``eco.tcl`` (first pass in the router's incremental mode, then passes around the violations only, 6
+threads). The first pass swept the block in the time of a full pass and, unlike the earlier ECO attempts with
+repairs, met no DRT-1231 stop; it left 87 violations, then 34, 15, 13, 13 and 2 after the fifth pass, and 2 after
+the 30th (58 min in all; at least 19.8 GB of memory stayed free). Both shorts are gone. The two left are M3
+spacings between VDD and ``u_channel.east_carry[507]`` at (204.9, 99.6) um and ``_02136_`` at (167.1, 101.8) um,
+the VDD shapes of the power grid's via stacks named above. The database was written (``5_route_rerouted.odb``) but
+not taken further: the ECO stage, the final report and sign-off were not run on it, and the script is not in the
+flow.
+
 What was not checked
 --------------------
 
 - The stage's guards (moved cells, changed function, lost wires) have not yet been seen to fail on a bad input.
 - The top-route-6-eco database had no full sign-off run, only the timing checks above (on its first version) and flat
   timing.
-- The 12 routing violations of top-route-7 were not repaired: the scripted routing ECO (``eco.tcl``) is still
-  unproven, and no detailed route was started on the routed top in this run.
+- The 12 routing violations of top-route-7 are not repaired in any signed-off database: the probe above left 2 and
+  was not taken to sign-off, and the scripted routing ECO (``eco.tcl``) with repairs is still unproven.
