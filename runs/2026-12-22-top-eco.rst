@@ -215,7 +215,7 @@ destroyed the wires of the 11 signal nets named in the router's 12 violations an
 schedule of ``eco.tcl`` (first pass in the router's incremental mode, then passes around the violations only, 6
 threads). The first pass swept the block in the time of a full pass and, unlike the earlier ECO attempts with
 repairs, met no DRT-1231 stop; it left 87 violations, then 34, 15, 13, 13 and 2 after the fifth pass, and 2 after
-the 30th (58 min in all; at least 19.8 GB of memory stayed free). Both shorts are gone. The two left are M3
+the 30th (58 min in all; at least 18.2 GB of memory stayed free). Both shorts are gone. The two left are M3
 spacings between VDD and ``u_channel.east_carry[507]`` at (204.9, 99.6) um and ``_02136_`` at (167.1, 101.8) um,
 the VDD shapes of the power grid's via stacks named above. The database was written (``5_route_rerouted.odb``) but
 not taken further: the ECO stage, the final report and sign-off were not run on it, and the script is not in the
