@@ -6,8 +6,8 @@ CHECKS_PYTHON ?= python3
 # databases judged, the routed ones unless CHECKS_STAGE names another stage
 CHECKS_STAGE ?= 6_final
 CHECKS_WAY_ODB ?= $(CHECKS_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base/$(CHECKS_STAGE).odb
-# the top's final database is the ECO stage's (variant eco)
-CHECKS_TOP_VARIANT = $(if $(filter 6_final,$(CHECKS_STAGE)),eco,base)
+# the top's final database is the last ECO stage's (variant eco_final)
+CHECKS_TOP_VARIANT = $(if $(filter 6_final,$(CHECKS_STAGE)),eco_final,base)
 CHECKS_TOP_ODB ?= $(CHECKS_ROOT)/build/flow/l1d_cache/results/asap7/l1d_cache/$(CHECKS_TOP_VARIANT)/$(CHECKS_STAGE).odb
 CHECKS_ODBS = WAY_ODB=$(CHECKS_WAY_ODB) TOP_ODB=$(CHECKS_TOP_ODB)
 

@@ -19,8 +19,8 @@ endif
 FLAT_DIR = $(FLAT_ROOT)/build/flat/$(FLAT_STAGE)
 FLAT_RUN = $(FLAT_DIR)/$(FLAT_PARASITICS)
 FLAT_WAYS := $(shell sed -n 's/.*parameter int WAYS = \([0-9]*\).*/\1/p' $(FLAT_ROOT)/rtl/l1d_cache.sv)
-# the top's final databases are the ECO stage's (variant eco); the placed ones are the base run's
-FLAT_TOP_VARIANT = $(if $(filter final,$(FLAT_STAGE)),eco,base)
+# the top's final databases are the last ECO stage's (variant eco_final); the placed ones are the base run's
+FLAT_TOP_VARIANT = $(if $(filter final,$(FLAT_STAGE)),eco_final,base)
 FLAT_RESULTS_l1d_cache ?= $(FLAT_ROOT)/build/flow/l1d_cache/results/asap7/l1d_cache/$(FLAT_TOP_VARIANT)
 FLAT_RESULTS_l1d_way ?= $(FLAT_ROOT)/build/flow/l1d_way/results/asap7/l1d_way/base
 FLAT_ODB = $(FLAT_RESULTS_$(1))/$(FLAT_ODB_NAME).odb

@@ -4,9 +4,9 @@ HANDOFF_PYTHON ?= python3
 TOP_VIEWS = $(TOP_BUILD)/views
 
 .PHONY: top-views handoff handoff-runs handoff-manifest handoff-selftest
-top-views: top-eco
+top-views: top-eco-final
 	for corner in slow typ fast; do \
-	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl L1D_VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl L1D_VIEW_DIR=$(TOP_VIEWS) \
 	    L1D_SDC_FILE=$(TOP_ROOT)/flow/constraints/l1d_cache_func.sdc \
 	    CORNERS=$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -37,7 +37,7 @@ endef
 handoff: handoff-runs way-views top-views
 	rm -rf $(HANDOFF)/l1d_way $(HANDOFF)/l1d_cache $(HANDOFF)/MANIFEST.txt
 	$(call handoff_level,l1d_way,$(WAY_RESULTS),$(WAY_VIEWS),$(HANDOFF_COMMIT_WAY),$(HANDOFF))
-	$(call handoff_level,l1d_cache,$(TOP_ECO_RESULTS),$(TOP_VIEWS),$(HANDOFF_COMMIT_TOP),$(HANDOFF))
+	$(call handoff_level,l1d_cache,$(TOP_FINAL_RESULTS),$(TOP_VIEWS),$(HANDOFF_COMMIT_TOP),$(HANDOFF))
 	$(HANDOFF_PYTHON) $(WAY_ROOT)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LEVELS)
 
 # the manifest alone, of a hand-off folder already collected

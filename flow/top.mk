@@ -43,7 +43,7 @@ TOP_PLACE_SCRIPTS = $(TOP_ROOT)/flow/l1d_cache/place.mk $(wildcard $(TOP_ROOT)/f
 # rewritten only then, and the stage's database depends on that file's date alone.
 define top_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(TOP_DONT_USE)"; } > $@.new
+	@{ sha256sum $(1); echo "$(TOP_DONT_USE)"; $(if $(2),echo "$(2)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -82,7 +82,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
 TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl) $(TOP_ROOT)/flow/l1d_cache/cts.mk $(TOP_ROOT)/flow/l1d_cache/way_clock.tcl \
   $(TOP_ROOT)/flow/l1d_cache/gate_split.tcl $(TOP_ROOT)/flow/l1d_cache/clock_entry.tcl \
   $(TOP_ROOT)/flow/common/sram_clock.tcl
-TOP_ROUTE_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl) $(TOP_ROOT)/flow/l1d_cache/route.mk
+TOP_ROUTE_SCRIPTS = $(filter-out %/eco_route.tcl,$(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl)) $(TOP_ROOT)/flow/l1d_cache/route.mk
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -116,10 +116,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
 	$(call top_stage,final,do-finish do-gds)
 
-# ECO on the routed top, threshold-voltage swaps only (eco_vt.tcl): no cell moves and no wire
-# changes, so the base run's extraction stays valid. It runs in the variant eco, whose final
-# database, GDS and extraction are the top's results from here on (sign-off, flat timing, the
-# project's checks and the hand-off).
+# Threshold-voltage ECO on the routed top (eco_vt.tcl): swaps only, no cell moves and no wire
+# changes, so the input's extraction stays valid. It runs twice, before and after the routing
+# ECO (below).
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/eco
 # setup margin (ps) of the swaps; slew (ps) above which a driver is made faster, against the
 # sign-off limit of 320 ps; the spread of clock arrivals (ps) at which the clock swaps stop,
@@ -135,26 +134,71 @@ TOP_ECO_CLOCK_SLEW_LIMIT ?= 65
 TOP_ECO_WAY_PIN_DELAY ?= 24
 TOP_ECO_CLOCK_HOLD_TNS ?= 200
 
-.PHONY: top-eco
+# ECO stages on the routed top, their results in variants of their own:
+#   eco        threshold-voltage swaps on the base run's final database (eco_vt.tcl);
+#   eco_route  cells added and resized, the router's violations and the changed nets routed
+#              again (eco_route.tcl), on eco's database;
+#   eco_final  threshold-voltage swaps again (eco_vt.tcl), on eco_route's database.
+# eco_final's database, GDS and extraction are the top's results (sign-off, flat timing, the
+# project's checks and the hand-off).
+TOP_FINAL_VARIANT := eco_final
+TOP_FINAL_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/$(TOP_FINAL_VARIANT)
+TOP_ECO_ROUTE_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/eco_route
+TOP_ECO_VT_VARS = L1D_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  L1D_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) L1D_ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
+  L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) \
+  L1D_ECO_CLOCK_HOLD_TNS=$(TOP_ECO_CLOCK_HOLD_TNS)
+# the routing ECO's margins: slew (percent of the limit), setup and hold (ps)
+TOP_ECO_ROUTE_SLEW_MARGIN ?= 5
+TOP_ECO_ROUTE_SETUP_MARGIN ?= 15
+TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
+TOP_ECO_ROUTE_VARS = L1D_ECO_ROUTE_SLEW_MARGIN=$(TOP_ECO_ROUTE_SLEW_MARGIN) \
+  L1D_ECO_ROUTE_SETUP_MARGIN=$(TOP_ECO_ROUTE_SETUP_MARGIN) L1D_ECO_ROUTE_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN)
+
+# $(1) input results folder, $(2) variant, $(3) script, $(4) stage name, $(5) settings:
+# the input's final database, SDC and extraction become the variant's 6_eco_in.*, the script
+# writes 6_1_fill.odb and .sdc, and the flow's final report and GDS follow.
+define top_eco_stage
+	rm -rf $(TOP_BUILD)/results/asap7/l1d_cache/$(2) && mkdir -p $(TOP_BUILD)/results/asap7/l1d_cache/$(2)
+	cp $(1)/6_final.odb $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_eco_in.odb
+	cp $(1)/6_final.sdc $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_eco_in.sdc
+	cp $(1)/6_final.spef $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_eco_in.spef
+	$(call top_stage,$(4),FLOW_VARIANT=$(2) $(5) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/$(3) \
+	  RUN_LOG_NAME_STEM=6_1_$(basename $(3)))
+	cp $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_1_fill.sdc $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_final.sdc
+	$(call top_stage,$(4) final,FLOW_VARIANT=$(2) do-6_report do-gds)
+	rm $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_eco_in.odb $(TOP_BUILD)/results/asap7/l1d_cache/$(2)/6_eco_in.spef
+endef
+
+.PHONY: top-eco top-eco-route top-eco-final
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco-route: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds
+top-eco-final: $(TOP_FINAL_RESULTS)/6_final.gds
 
 $(TOP_BUILD)/eco.hash: $(TOP_RESULTS)/6_final.gds top-always
 	$(call top_hash,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl $(TOP_ROOT)/flow/top.mk)
+	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl,$(TOP_ECO_VT_VARS))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco.hash
-	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
-	$(call top_stage,eco,FLOW_VARIANT=eco L1D_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  L1D_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) L1D_ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
-	  L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) \
-	  L1D_ECO_CLOCK_HOLD_TNS=$(TOP_ECO_CLOCK_HOLD_TNS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl \
-	  RUN_LOG_NAME_STEM=6_1_eco_vt)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(call top_stage,eco final,FLOW_VARIANT=eco do-6_report do-gds)
-	rm $(TOP_ECO_RESULTS)/6_eco_in.odb $(TOP_ECO_RESULTS)/6_eco_in.spef
+	$(call top_eco_stage,$(TOP_RESULTS),eco,eco_vt.tcl,eco,$(TOP_ECO_VT_VARS))
+
+$(TOP_BUILD)/eco_route.hash: $(TOP_ECO_RESULTS)/6_final.gds top-always
+	$(call top_hash,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.spef \
+	  $(TOP_BUILD)/reports/asap7/l1d_cache/base/5_route_drc.rpt \
+	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_route.tcl,$(TOP_ECO_ROUTE_VARS))
+
+# the routing ECO's first pass of detailed routing visits the whole block (about 28 GB)
+$(TOP_ECO_ROUTE_RESULTS)/6_final.gds: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
+$(TOP_ECO_ROUTE_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_route.hash
+	$(call top_eco_stage,$(TOP_ECO_RESULTS),eco_route,eco_route.tcl,eco route,$(TOP_ECO_ROUTE_VARS) \
+	  CORNERS=slow L1D_ECO_ROUTE_DRC=$(TOP_BUILD)/reports/asap7/l1d_cache/base/5_route_drc.rpt)
+
+$(TOP_BUILD)/eco_final.hash: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds top-always
+	$(call top_hash,$(TOP_ECO_ROUTE_RESULTS)/6_final.odb $(TOP_ECO_ROUTE_RESULTS)/6_final.sdc \
+	  $(TOP_ECO_ROUTE_RESULTS)/6_final.spef $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl,$(TOP_ECO_VT_VARS))
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_final.hash
+	$(call top_eco_stage,$(TOP_ECO_ROUTE_RESULTS),$(TOP_FINAL_VARIANT),eco_vt.tcl,eco final,$(TOP_ECO_VT_VARS))
 
 # The ECO stage's guards must find a moved cell, a changed function and a lost wire, planted in
 # the routed top; nothing is written.
@@ -192,6 +236,6 @@ $(TOP_PICTURE): $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/l1d_cache/picture.py
 
 # layout picture of the routed top
 .PHONY: top-picture-final
-top-picture-final: top-eco
-	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture_routed.py $(TOP_ECO_RESULTS)/6_final.def \
+top-picture-final: top-eco-final
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/l1d_cache/picture_routed.py $(TOP_FINAL_RESULTS)/6_final.def \
 	  $(TOP_BUILD)/l1d_cache_final.png $(TOP_LEFS)

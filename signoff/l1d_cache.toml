@@ -3,11 +3,12 @@ design = "designs/l1d_cache.json"
 patience = 4
 
 # the top's build folder under build/flow: l1d_cache is the one that make builds, and a run kept
-# beside it is judged with -D top=FOLDER. The final database is the ECO stage's (variant eco,
-# make top-eco); the routed database before it is judged with -D stage=base.
+# beside it is judged with -D top=FOLDER. The final database is the last ECO stage's (variant
+# eco_final, make top-eco-final); an earlier one is judged with -D stage=eco or eco_route, the
+# routed database before them with -D stage=base.
 [vars]
 top = "l1d_cache"
-stage = "eco"
+stage = "eco_final"
 
 [files]
 synth = "build/flow/$top/results/asap7/l1d_cache/base/1_2_yosys.v"

@@ -1,0 +1,490 @@
+# ECO stage on the routed top that adds and resizes cells and routes again only what changed.
+#
+# It runs on the database of the first threshold-voltage ECO (eco_vt.tcl), whose wires are the
+# base run's, and mends what a flavour swap cannot reach:
+#   - the router's last violations: their signal nets lose their wires and are routed again,
+#     and a supply via stack (M2 rail to M5 strap) that such a violation touches on M3 or M4 is
+#     taken out, since its 90 nm M3 pad beside a cell pin left the router no legal access
+#     (top-route-7: the reroute probe cleared the shorts but not these spacings);
+#   - hold under its margin at the fast corner, with delay buffers (repair_timing -hold), in a
+#     session with only the fast corner loaded, and then slew and capacitance over the limits
+#     (repair_design) and setup under the margin (repair_timing), with new buffers and resized
+#     cells, in a session with only the slow corner, each as sign-off times one corner at a
+#     time. With both loaded, the way's views share one library name (STA-1140), and the fast
+#     corner's hold read -35.5 ps over 202 endpoints on top-route-7's first ECO where a session
+#     of the fast corner alone read -5.1 ps over 5 (sign-off: -7.1 ps over 11). No flavour
+#     swaps here (the resizer's swap left nets without wires on a routed database): those follow
+#     in the second run of eco_vt.tcl on this stage's result.
+# New and resized cells are legalised with every other cell locked; the nets whose pins changed
+# or whose cells moved lose their wires, and the router works on them and on what it must rip up
+# around them, in passes one at a time.
+#
+# Inputs, in this variant's results folder: 6_eco_in.odb, 6_eco_in.sdc and 6_eco_in.spef (the
+# first ECO's final database, its SDC and extraction), and L1D_ECO_ROUTE_DRC (the base run's
+# detailed-route violation report). Outputs: 6_1_fill.odb and 6_1_fill.sdc.
+# L1D_ECO_ROUTE_DRY_RUN=1 stops after the repairs and writes nothing.
+#
+# The repairs are judged in sign-off's functional mode, not in the flow's constraints: those
+# take 25 ps off the minimum delay of the lookup, L2 and scan inputs and leave scan enable and
+# scan mode free, and on top-route-7's first ECO they gave 1,815 hold endpoints (-42.7 ps) and
+# 498 slew pins where sign-off gave 11 and 30. The shift mode differs from it only in the scan
+# path's case analysis.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc read_lines {file} {
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  return $lines
+}
+
+# 0. Hold, in a session of its own at the fast corner (this script again, with L1D_ECO_ROUTE_HOLD
+# set): it writes 6_1_hold.odb, the nets whose pins it changed and the cells it added.
+if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_HOLD]} {
+  load_design 6_eco_in.odb 6_eco_in.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  estimate_parasitics -placement
+  read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in.spef
+  set block [ord::get_db_block]
+  set insts_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] 1
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  puts [format "eco route hold session before: hold %.1f ps (tns %.1f ps, %d endpoints) at the fast corner" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+  # a cell change notifies the global router, which must be open (as in eco_vt.tcl)
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(L1D_ECO_ROUTE_HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap -verbose
+  puts [format "eco route hold session after: hold %.1f ps (tns %.1f ps, %d endpoints) at the fast corner" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $insts_before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/6_1_hold_cells.txt w]
+  puts $stream [join $added "\n"]
+  close $stream
+  set stream [open $::env(RESULTS_DIR)/6_1_hold_nets.txt w]
+  puts $stream [join $changed "\n"]
+  close $stream
+  puts "eco route hold session: [llength $added] cells added, [llength $changed] nets changed"
+  write_db $::env(RESULTS_DIR)/6_1_hold.odb
+  exit
+}
+set hold_env [list env CORNERS=fast L1D_ECO_ROUTE_HOLD=1]
+exec {*}$hold_env $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] \
+  >$::env(LOG_DIR)/6_1_eco_route_hold.log 2>@1
+foreach line [read_lines $::env(LOG_DIR)/6_1_eco_route_hold.log] {
+  if {[string match "eco route hold*" $line]} {
+    puts $line
+  }
+}
+set hold_cells [lsearch -all -inline -not [read_lines $::env(RESULTS_DIR)/6_1_hold_cells.txt] {}]
+set hold_nets [lsearch -all -inline -not [read_lines $::env(RESULTS_DIR)/6_1_hold_nets.txt] {}]
+
+# the main session: the slow corner alone (the stage passes CORNERS=slow), on the hold
+# session's database
+if {$::env(CORNERS) ne "slow"} {
+  error "eco route: the main session times the slow corner alone, not '$::env(CORNERS)'"
+}
+load_design 6_1_hold.odb 6_eco_in.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+# Nets that the repairs change or add lose their extracted values; with an estimate made first
+# and the extraction read over it, those nets are estimated from placement as the resizer edits
+# them, and every other net keeps its extracted values (without the estimate, new nets were
+# timed with no wire at all: EST-0027).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+}
+# the hold session's buffers stay: the setup repair may not take them out (cleared before the
+# database is written)
+set block [ord::get_db_block]
+set hold_cell_set [dict create]
+foreach name $hold_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco route: the hold session's cell $name is not in its database"
+  }
+  $inst setDoNotTouch 1
+  dict set hold_cell_set $name 1
+}
+
+proc eco_report {label} {
+  puts [format "eco route %s: setup %.1f ps (tns %.1f ps, %d endpoints), hold %.1f ps (tns %.1f ps, %d endpoints), slew violations %d, capacitance violations %d" \
+    $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report before
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc wire_data {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+set master_before [dict create]
+set location_before [dict create]
+foreach inst [$block getInsts] {
+  dict set master_before [$inst getName] [[$inst getMaster] getName]
+  dict set location_before [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+  dict set wires_before [$net getName] [wire_data $net]
+}
+
+# 1. The router's violations: every signal net named in the report is routed again, and a
+# supply via stack whose M3 or M4 shape a violation touches is removed. A stack is the vias from
+# the M2 rail up to the M5 strap (V2 to V4) and the M3 and M4 pads between them, at one place.
+set touched [dict create]
+foreach name $hold_nets {
+  dict set touched $name 1
+}
+set stacks {}
+set stream [open $::env(L1D_ECO_ROUTE_DRC)]
+set report [split [read $stream] "\n"]
+close $stream
+set violations 0
+for {set index 0} {$index < [llength $report]} {incr index} {
+  set line [lindex $report $index]
+  if {[string match "violation type:*" $line]} {
+    incr violations
+    continue
+  }
+  if {![regexp {srcs: (.*)$} $line -> srcs]} continue
+  set box_line [lindex $report [expr {$index + 1}]]
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $box_line -> x0 y0 x1 y1 layer]} {
+    error "eco route: violation box not understood: $box_line"
+  }
+  set supplies {}
+  foreach src [regexp -all -inline {\S+} $srcs] {
+    if {![regexp {^net:(.*)$} $src -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco route: the report names a net that the database lacks: $name"
+    }
+    if {[$net isSpecial]} {
+      lappend supplies $net
+    } else {
+      dict set touched [$net getName] 1
+    }
+  }
+  if {$layer ni {M3 M4}} continue
+  foreach net $supplies {
+    lappend stacks [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+}
+puts "eco route: $violations router violations in the base run, [dict size $touched] signal nets, [llength $stacks] against a supply via stack"
+if {$violations > 0 && [dict size $touched] == 0} {
+  error "eco route: the violation report names no signal net"
+}
+
+proc box_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [[$box getBlockVia] getTechVia]
+    }
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+      return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  set name [[$box getTechLayer] getName]
+  return [list $name $name]
+}
+set removed_stacks 0
+set removed_boxes 0
+set margin [expr {round(0.05 * $dbu)}]
+foreach stack $stacks {
+  lassign $stack net x0 y0 x1 y1
+  # the stack's shapes on M3 and M4 that the violation touches give its place
+  set centre ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lassign [box_layers $box] bottom top
+      if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
+      if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin
+          || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
+    }
+    if {$centre ne ""} break
+  }
+  if {$centre eq ""} {
+    error "eco route: no via stack of [$net getName] at the violation ($x0 $y0 $x1 $y1)"
+  }
+  lassign $centre cx cy
+  set doomed {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lassign [box_layers $box] bottom top
+      if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
+      if {$bottom eq "M2" && $top eq "M2"} continue
+      set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set by [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($bx - $cx) > $margin || abs($by - $cy) > $margin} continue
+      lappend doomed $box
+    }
+  }
+  set names [lmap box $doomed {join [box_layers $box] -}]
+  puts [format "eco route: %s via stack at (%.3f, %.3f) um removed: %s" [$net getName] \
+    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $names]
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed_boxes
+  }
+  incr removed_stacks
+}
+
+# 2. Repairs. The incremental route is opened ahead of them, so that it sees every net they
+# change. Changed nets lose their SPEF values and are timed from the resizer's estimate until
+# the extraction at the end.
+remove_fillers
+global_route -start_incremental
+
+set slew_margin $::env(L1D_ECO_ROUTE_SLEW_MARGIN)
+set setup_margin $::env(L1D_ECO_ROUTE_SETUP_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
+eco_report "after repair_design"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -verbose
+eco_report "after setup repair"
+
+set added 0
+set resized 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $master_before $name]} {
+    incr added
+  } elseif {[dict get $master_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set gone 0
+dict for {name master} $master_before {
+  if {![dict exists $present $name] && $master ni $::env(FILL_CELLS)} {
+    incr gone
+  }
+}
+puts "eco route: repairs added $added cells, resized $resized and removed $gone (fill aside)"
+
+if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_DRY_RUN]} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  puts "eco route: dry run, nothing written"
+  exit
+}
+
+# 3. Legalise new and resized cells only.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $master_before $name] && [dict get $master_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $hold_cell_set $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, or whose cells moved or were resized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $master_before $name] && [dict get $master_before $name] eq [[$inst getMaster] getName]
+      && [dict get $location_before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+proc destroy_wires {block names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+set destroyed [destroy_wires $block [dict keys $touched]]
+puts "eco route: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+
+# 4. Detailed route, with the flow's options.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt
+
+# The stock schedule rips up every net in its first three passes, which on a routed block is a
+# full route three times over. The passes are run one by one instead: the first in the
+# router's incremental mode (3), the rest only around violations (0), with costs rising every
+# five passes. The first pass still visits the whole block, in the time and memory of a full one.
+proc eco_route {route_args} {
+  detailed_route -single_step_dr {*}$route_args
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  puts "eco route: pass 0, [drt::detailed_route_num_drvs] violations"
+  for {set pass 1} {$pass <= 30 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+    set scale [expr {1 << (($pass - 1) / 5)}]
+    drt::step_dr 7 [expr {-(($pass - 1) % 5)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] \
+      [expr {8 * $scale}] 0.95 0 true
+    puts "eco route: pass $pass, [drt::detailed_route_num_drvs] violations"
+  }
+  set ::eco_violations [drt::detailed_route_num_drvs]
+  drt::step_end
+}
+
+# A pin of an untouched net that the router rips up can lack an access point (DRT-1231), far
+# from any changed cell. That net loses its wires too, and the route runs again in this
+# session: the router keeps its state, redoes pin access and passes the pin.
+set route_log $::env(LOG_DIR)/6_1_eco_route_drt.log
+set attempts 0
+while {[catch {tee -file $route_log [list eco_route $route_args]} error]} {
+  incr attempts
+  if {![string match *DRT-1231* $error] || $attempts > 6} {
+    error $error
+  }
+  set stranded {}
+  set log [open $route_log]
+  foreach line [split [read $log] "\n"] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [regexp -all -inline {[^\s(),]+} $line] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stranded [[$iterm getNet] getName]
+      } elseif {[$block findNet $word] ne "NULL"} {
+        lappend stranded $word
+      }
+    }
+  }
+  close $log
+  set stranded [lsort -unique $stranded]
+  if {$stranded eq {}} {
+    error $error
+  }
+  foreach name $stranded {
+    dict set touched $name 1
+  }
+  puts "eco route: DRT-1231 on [llength $stranded] nets, [destroy_wires $block $stranded] wires destroyed: $stranded"
+}
+puts "eco route: $::eco_violations violations left after detailed route"
+if {![design_is_routed]} {
+  error "eco route: nets left unrouted"
+}
+
+# untouched nets keep their wires
+set kept 0
+set rerouted {}
+dict for {name data} $wires_before {
+  if {[dict exists $touched $name]} continue
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [wire_data $net] eq $data} {
+    incr kept
+  } else {
+    lappend rerouted $name
+  }
+}
+puts "eco route: [dict size $touched] nets touched; of the others $kept kept their wires and [llength $rerouted] were routed again"
+if {[llength $rerouted] > 0} {
+  puts "eco route: routed again: [lrange $rerouted 0 49]"
+}
+puts "eco route: $removed_stacks supply via stacks removed ($removed_boxes shapes)"
+
+foreach name $hold_cells {
+  [$block findInst $name] setDoNotTouch 0
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
