@@ -185,13 +185,15 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco.hash
 $(TOP_BUILD)/eco_route.hash: $(TOP_ECO_RESULTS)/6_final.gds top-always
 	$(call top_hash,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.spef \
 	  $(TOP_BUILD)/reports/asap7/l1d_cache/base/5_route_drc.rpt \
-	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_route.tcl,$(TOP_ECO_ROUTE_VARS))
+	  $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_route.tcl \
+	  $(TOP_ROOT)/flow/l1d_cache/way_straps.tcl,$(TOP_ECO_ROUTE_VARS))
 
 # the routing ECO's first pass of detailed routing visits the whole block (about 28 GB)
 $(TOP_ECO_ROUTE_RESULTS)/6_final.gds: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
 $(TOP_ECO_ROUTE_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_route.hash
 	$(call top_eco_stage,$(TOP_ECO_RESULTS),eco_route,eco_route.tcl,eco route,$(TOP_ECO_ROUTE_VARS) \
-	  CORNERS=slow L1D_ECO_ROUTE_DRC=$(TOP_BUILD)/reports/asap7/l1d_cache/base/5_route_drc.rpt)
+	  CORNERS=slow L1D_ECO_ROUTE_DRC=$(TOP_BUILD)/reports/asap7/l1d_cache/base/5_route_drc.rpt \
+	  L1D_ECO_ROUTE_WAY_STRAPS=$(TOP_ROOT)/flow/l1d_cache/way_straps.tcl)
 
 $(TOP_BUILD)/eco_final.hash: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds top-always
 	$(call top_hash,$(TOP_ECO_ROUTE_RESULTS)/6_final.odb $(TOP_ECO_ROUTE_RESULTS)/6_final.sdc \
@@ -214,6 +216,16 @@ top-eco-selftest: $(TOP_RESULTS)/6_final.gds
 	  grep -E '^(eco selftest|ECO SELFTEST)' $(TOP_BUILD)/eco_selftest.log; \
 	  grep -q '^ECO SELFTEST PASS$$' $(TOP_BUILD)/eco_selftest.log
 	test ! -e $(TOP_ECO_SELFTEST_RESULTS)/6_1_fill.odb
+
+# The move of the ways' centre M6 straps (way_straps.tcl) must refuse a pair that would crowd
+# another strap: one is planted beside the pair over the first way, in the routed top; nothing
+# is written.
+.PHONY: top-way-straps-selftest
+top-way-straps-selftest: $(TOP_RESULTS)/6_final.gds
+	L1D_STRAPS_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit \
+	  $(TOP_ROOT)/flow/l1d_cache/way_straps_selftest.tcl > $(TOP_BUILD)/way_straps_selftest.log 2>&1; \
+	  grep -E '^(way straps selftest|WAY STRAPS SELFTEST)' $(TOP_BUILD)/way_straps_selftest.log; \
+	  grep -q '^WAY STRAPS SELFTEST PASS$$' $(TOP_BUILD)/way_straps_selftest.log
 
 .PHONY: top-place-report top-check-floorplan
 top-place-report: $(TOP_RESULTS)/3_place.odb

@@ -15,6 +15,9 @@
 #     of the fast corner alone read -5.1 ps over 5 (sign-off: -7.1 ps over 11). No flavour
 #     swaps here (the resizer's swap left nets without wires on a routed database): those follow
 #     in the second run of eco_vt.tcl on this stage's result.
+#   - static drop: the M6 supply pair nearest each way's centre row is moved 0.348 um, so that
+#     sign-off's drop analysis, which feeds a way's current in at its centre, finds a via of
+#     each net 0.192 um away (way_straps.tcl); VSS read 14.1 mV there on top-route-7.
 # New and resized cells are legalised with every other cell locked; the nets whose pins changed
 # or whose cells moved lose their wires, and the router works on them and on what it must rip up
 # around them, in passes one at a time.
@@ -298,6 +301,14 @@ foreach stack $stacks {
   }
   incr removed_stacks
 }
+
+# 1b. The M6 supply pair over each way's centre row is moved so that a via of each net lies
+# 0.192 um from the point where sign-off's drop analysis feeds the way's current in
+# (way_straps.tcl). Signal wires that the moved straps now cross are violations for the router,
+# whose first pass checks the whole block, and are routed again in its later passes.
+source $::env(L1D_ECO_ROUTE_WAY_STRAPS)
+set moved_straps [way_straps_move $block]
+puts "eco route: [llength $moved_straps] M6 supply straps over the ways moved"
 
 # 2. Repairs. The incremental route is opened ahead of them, so that it sees every net they
 # change. Changed nets lose their SPEF values and are timed from the resizer's estimate until
