@@ -148,12 +148,19 @@ TOP_ECO_VT_VARS = L1D_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   L1D_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) L1D_ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
   L1D_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) L1D_ECO_WAY_PIN_DELAY=$(TOP_ECO_WAY_PIN_DELAY) \
   L1D_ECO_CLOCK_HOLD_TNS=$(TOP_ECO_CLOCK_HOLD_TNS)
+# the last ECO also brings the core clock's port registers to within this spread (ps) of their
+# mean at the fast corner, against sign-off's 58.8 ps
+TOP_ECO_PORT_SKEW_GOAL ?= 50
+TOP_ECO_FINAL_VARS = $(TOP_ECO_VT_VARS) L1D_ECO_PORT_SKEW_GOAL=$(TOP_ECO_PORT_SKEW_GOAL)
 # the routing ECO's margins: slew (percent of the limit), setup and hold (ps)
 TOP_ECO_ROUTE_SLEW_MARGIN ?= 5
 TOP_ECO_ROUTE_SETUP_MARGIN ?= 15
 TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
+# and the clock gates that it gives the next drive strength (a pattern of instance names)
+TOP_ECO_ROUTE_GATES ?= u_writeback.u_send_gate.u_icg*
 TOP_ECO_ROUTE_VARS = L1D_ECO_ROUTE_SLEW_MARGIN=$(TOP_ECO_ROUTE_SLEW_MARGIN) \
-  L1D_ECO_ROUTE_SETUP_MARGIN=$(TOP_ECO_ROUTE_SETUP_MARGIN) L1D_ECO_ROUTE_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN)
+  L1D_ECO_ROUTE_SETUP_MARGIN=$(TOP_ECO_ROUTE_SETUP_MARGIN) L1D_ECO_ROUTE_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
+  L1D_ECO_ROUTE_GATES='$(TOP_ECO_ROUTE_GATES)'
 
 # $(1) input results folder, $(2) variant, $(3) script, $(4) stage name, $(5) settings:
 # the input's final database, SDC and extraction become the variant's 6_eco_in.*, the script
@@ -197,10 +204,10 @@ $(TOP_ECO_ROUTE_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_route.hash
 
 $(TOP_BUILD)/eco_final.hash: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds top-always
 	$(call top_hash,$(TOP_ECO_ROUTE_RESULTS)/6_final.odb $(TOP_ECO_ROUTE_RESULTS)/6_final.sdc \
-	  $(TOP_ECO_ROUTE_RESULTS)/6_final.spef $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl,$(TOP_ECO_VT_VARS))
+	  $(TOP_ECO_ROUTE_RESULTS)/6_final.spef $(TOP_SETTINGS) $(TOP_WAY_GDS) $(TOP_ROOT)/flow/l1d_cache/eco_vt.tcl,$(TOP_ECO_FINAL_VARS))
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_final.hash
-	$(call top_eco_stage,$(TOP_ECO_ROUTE_RESULTS),$(TOP_FINAL_VARIANT),eco_vt.tcl,eco final,$(TOP_ECO_VT_VARS))
+	$(call top_eco_stage,$(TOP_ECO_ROUTE_RESULTS),$(TOP_FINAL_VARIANT),eco_vt.tcl,eco final,$(TOP_ECO_FINAL_VARS))
 
 # The ECO stage's guards must find a moved cell, a changed function and a lost wire, planted in
 # the routed top; nothing is written.

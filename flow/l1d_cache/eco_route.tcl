@@ -62,12 +62,27 @@ if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_HOLD]} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  estimate_parasitics -placement
   read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in.spef
+  # Nets that the session changes or adds are estimated from placement as the resizer edits
+  # them; every other net keeps its extracted values. (An estimate of every net with the
+  # extraction read over it stopped the resizer: EST-0104, inconsistent parasitics state.)
+  est::set_parasitics_src placement
   set block [ord::get_db_block]
   set insts_before [dict create]
   foreach inst [$block getInsts] {
-    dict set insts_before [$inst getName] 1
+    dict set insts_before [$inst getName] [[$inst getMaster] getName]
+  }
+  # The writeback send clock's gates (ICGx1) each drive a BUFx24 leaf tree of the L2 writeback
+  # output registers, which sign-off read 63.0 ps after the mean of the core clock's port
+  # registers at FF (limit 58.8, top-route-7's first ECO), 36 ps of it in the gate. They take
+  # the next drive strength of their flavour, ahead of the hold repair, which then sees their
+  # earlier clock.
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $::env(L1D_ECO_ROUTE_GATES) [$inst getName]]} continue
+    if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */ICGx2_ASAP7_75t_$flavour] 0]
+    puts "eco route hold session: [$inst getName] $master to [[$inst getMaster] getName]"
   }
   set pins_before [dict create]
   foreach net [$block getNets] {
@@ -84,27 +99,38 @@ if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_HOLD]} {
   puts [format "eco route hold session after: hold %.1f ps (tns %.1f ps, %d endpoints) at the fast corner" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
     [sta::endpoint_violation_count min]]
+  # cells added or given another master: they are placed again in the main session
   set added {}
   foreach inst [$block getInsts] {
-    if {![dict exists $insts_before [$inst getName]]} {
-      lappend added [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [[$inst getMaster] getName]} {
+      lappend added $name
     }
   }
-  set changed {}
+  set changed [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      lappend changed $name
+      dict set changed $name 1
     }
   }
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  set changed [dict keys $changed]
   set stream [open $::env(RESULTS_DIR)/6_1_hold_cells.txt w]
   puts $stream [join $added "\n"]
   close $stream
   set stream [open $::env(RESULTS_DIR)/6_1_hold_nets.txt w]
   puts $stream [join $changed "\n"]
   close $stream
-  puts "eco route hold session: [llength $added] cells added, [llength $changed] nets changed"
+  puts "eco route hold session: [llength $added] cells added or resized, [llength $changed] nets changed"
   write_db $::env(RESULTS_DIR)/6_1_hold.odb
   exit
 }
@@ -131,16 +157,16 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Nets that the repairs change or add lose their extracted values; with an estimate made first
-# and the extraction read over it, those nets are estimated from placement as the resizer edits
-# them, and every other net keeps its extracted values (without the estimate, new nets were
-# timed with no wire at all: EST-0027).
-estimate_parasitics -placement
+# Nets that the repairs change or add are estimated from placement as the resizer edits them,
+# and every other net keeps its extracted values (with no source set, new nets were timed with
+# no wire at all: EST-0027). Nets that the hold session changed keep the extraction's values
+# of the net they split.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
-# the hold session's buffers stay: the setup repair may not take them out (cleared before the
-# database is written)
+est::set_parasitics_src placement
+# the hold session's buffers and gates stay: the setup repair may not take them out or resize
+# them (cleared before the database is written)
 set block [ord::get_db_block]
 set hold_cell_set [dict create]
 foreach name $hold_cells {

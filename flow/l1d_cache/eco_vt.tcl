@@ -431,6 +431,133 @@ for {set round 1} {$round <= 300 && [cost_of $state] > $skew_goal} {incr round} 
 }
 puts [format "eco clock after: %d swaps, slow %.1f to %.1f ps, fast %.1f to %.1f ps" $clock_swaps \
   {*}[lrange $state 0 3]]
+
+# 0b. port registers (when L1D_ECO_PORT_SKEW_GOAL is set): the core clock's registers on the
+# ports' nets, directly or through buffers and inverters, should be clocked near their mean, as
+# sign-off's clock check asks (5% of the period, 58.8 ps; top-route-7's first ECO read 63.0 ps
+# at FF, on the writeback data registers behind the send clock's gates). The register furthest
+# from the mean at the fast corner (its late arrival, as in step 0) has the cells of its clock
+# path tried one flavour faster (late) or slower (early), from the leaf up; a swap is kept if it
+# moves that register towards the mean by 0.5 ps or more without widening the ports' spread
+# (its neighbours on other leaves may still hold the spread, and come next), the spread of
+# step 0 does not grow past its goal, and hold keeps step 0's bounds. Scan enable, scan mode and the resets are left out: sign-off holds the first two
+# by case analysis, and the resets enter synchronisers.
+if {[env_var_exists_and_non_empty L1D_ECO_PORT_SKEW_GOAL]} {
+  set port_goal $::env(L1D_ECO_PORT_SKEW_GOAL)
+  set registers [dict create]
+  foreach sinst [all_registers -cells] {
+    dict set registers [get_full_name $sinst] 1
+  }
+  set port_pins [dict create]
+  set seen [dict create]
+  set work {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_full_name $port] in {scan_en scan_mode rst_n hresetn}} continue
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net ne ""} {
+      lappend work $net
+    }
+  }
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set key [get_full_name $net]
+    if {[dict exists $seen $key]} continue
+    dict set seen $key 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set sinst [$pin instance]
+      set name [get_full_name $sinst]
+      if {[dict exists $registers $name]} {
+        set clock_pin [clock_input $sinst]
+        if {$clock_pin ne "" && "core_clk" in [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]} {
+          dict set port_pins [get_full_name $clock_pin] $clock_pin
+        }
+        continue
+      }
+      set cell [get_property $sinst ref_name]
+      if {![regexp {^(BUF|INV|HB)} $cell]} continue
+      foreach other [get_pins -quiet -of_objects $sinst] {
+        set other_net [get_nets -quiet -of_objects $other]
+        if {$other_net ne ""} {
+          lappend work $other_net
+        }
+      }
+    }
+  }
+  proc port_spread {} {
+    global port_pins late_early
+    set arrivals {}
+    dict for {name pin} $port_pins {
+      lappend arrivals [list $pin [expr {[get_property $pin arrival_min_rise] * $late_early}]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+    set worst ""
+    set deviation -1
+    foreach item $arrivals {
+      set off [expr {[lindex $item 1] - $mean}]
+      if {abs($off) > $deviation} {
+        set deviation [expr {abs($off)}]
+        set worst [list [lindex $item 0] $off]
+      }
+    }
+    return [list $deviation $mean {*}$worst]
+  }
+  lassign [port_spread] deviation mean worst_pin offset
+  puts [format "eco ports before: %d core clock port registers, mean %.1f ps at the fast corner, furthest %s at %+.1f ps" \
+    [dict size $port_pins] $mean [get_full_name $worst_pin] $offset]
+  set port_swaps 0
+  set stuck [dict create]
+  for {set round 1} {$round <= 80 && $deviation > $port_goal} {incr round} {
+    set key [get_full_name $worst_pin]
+    if {[dict exists $stuck $key]} break
+    set step [expr {$offset > 0 ? 1 : -1}]
+    set arrival [expr {[get_property $worst_pin arrival_min_rise] * $late_early}]
+    set kept 0
+    set dinst [driver_cell $worst_pin]
+    while {$dinst ne "" && !$kept} {
+      set name [get_full_name $dinst]
+      set old [db_master $dinst]
+      set new [flavour_step $old $step]
+      if {$new ne "" && ![dict exists $tried "$name $step port"]} {
+        dict set tried "$name $step port" 1
+        swap_to $dinst $new
+        set new_deviation [lindex [port_spread] 0]
+        set moved [expr {$step * ($arrival - [get_property $worst_pin arrival_min_rise] * $late_early)}]
+        set new_state [spread]
+        lassign [hold_figures] hold_wns hold_tns
+        set keep [expr {$new_deviation <= $deviation + 0.1 && $moved >= 0.5
+          && [cost_of $new_state] <= max([cost_of $state], $skew_goal) + 0.1
+          && $hold_wns >= $hold_wns_start - 0.5 && $hold_tns >= $hold_tns_floor}]
+        if {$keep && $step < 0} {
+          foreach output [get_pins -of_objects $dinst -filter "direction==output"] {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+              if {[get_property $load slew_max] > $clock_slew_limit} {
+                set keep 0
+              }
+            }
+          }
+        }
+        if {$keep} {
+          set kept 1
+          incr port_swaps
+          set state $new_state
+          puts [format "eco ports %d: %s %s to %s, port spread %.1f to %.1f ps" $round $name $old $new \
+            $deviation $new_deviation]
+        } else {
+          swap_to $dinst $old
+        }
+      }
+      set input [clock_input $dinst]
+      set dinst [expr {$input eq "" ? "" : [driver_cell $input]}]
+    }
+    if {!$kept} {
+      dict set stuck $key 1
+    }
+    lassign [port_spread] deviation mean worst_pin offset
+  }
+  puts [format "eco ports after: %d swaps, mean %.1f ps, furthest %s at %+.1f ps (goal %.1f)" $port_swaps $mean \
+    [get_full_name $worst_pin] $offset $port_goal]
+}
 eco_report "after clock swaps"
 
 # 1. slew: the driver of each pin over the limit, one flavour faster a round. This comes first,
