@@ -157,14 +157,14 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Nets that the repairs change or add are estimated from placement as the resizer edits them,
-# and every other net keeps its extracted values (with no source set, new nets were timed with
-# no wire at all: EST-0027). Nets that the hold session changed keep the extraction's values
-# of the net they split.
+# Every net that the extraction knows keeps its values; nets that the repairs change or add are
+# timed without wire (EST-0027) until the stage's extraction, so the setup margin stands for
+# their wires. With the resizer's parasitics source set to placement here, the setup repair
+# stopped in the global router (GRT-0703, a pin without a routed segment) on a dry run. Nets
+# that the hold session changed keep the extraction's values of the net they split.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
-est::set_parasitics_src placement
 # the hold session's buffers and gates stay: the setup repair may not take them out or resize
 # them (cleared before the database is written)
 set block [ord::get_db_block]
