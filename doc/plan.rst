@@ -637,8 +637,8 @@ the root net in place of the port's driving cell, and with the clock gates clust
 within 60 um, whose leaf buffer otherwise drove four gates spread over up to 180 um. The primary threshold voltage
 is LVT, with RVT and SLVT allowed, and SLVT stays under 25% of cells.
 
-The routed top then goes through an ECO stage (``flow/l1d_cache/eco_vt.tcl``, ``make top-eco``) that only swaps
-cells between the R, L and SL flavours, which share one outline and one pin layout in the kit's LEF, so that no cell
+The routed top then goes through ECO stages (see the section on sign-off); the first
+(``flow/l1d_cache/eco_vt.tcl``, ``make top-eco``) only swaps cells between the R, L and SL flavours, which share one outline and one pin layout in the kit's LEF, so that no cell
 moves and no wire changes. Its first step balances the clock: a clock buffer or gate whose sinks are all late takes
 a faster flavour, one whose sinks are all early a slower one, one cell at a time, and a swap stays only if the
 spread of the sinks does not grow. A sink is a top register's clock pin or a way's clock pin, which stands for the
@@ -914,7 +914,17 @@ nothing, while M6 and M7 over the ways did most. The grid is therefore set by th
      - the logic's straps over its M1 and M2 rails
 
 The probe read 8.4 mV for this grid against the 10.5 mV allowed. The ways' M6 and M7 straps come from a grid of
-their own over each way, so the channel and the columns keep their tracks for the buses. Over the ways the straps
+their own over each way, so the channel and the columns keep their tracks for the buses.
+
+Sign-off's drop analysis feeds a hardened block's whole current in at one node of each supply net, the point of the
+block's pins nearest its centre. With the ways' grid as set above (M6 pairs every 2.7 um from 1.35 um above a way's
+lower edge), that point lay 0.54 um along the way's 0.12 um M5 VSS pin from the nearest VSS via, and 0.156 um from
+the nearest VDD via: the routed top-route-7 read 14.1 mV (2.02%) on VSS and 8.3 mV on VDD, both at a way's centre.
+Moving the M6 pair nearest each way's centre row up by 0.348 um, with its vias, so that the centre lies midway
+between a VSS and a VDD strap, 0.192 um from a via of each (``flow/l1d_cache/way_straps.tcl``), made sign-off's drop
+check alone read 8.24 mV (1.18%) on VSS and 8.22 mV on VDD on top-route-7's first ECO database. The ways' grid
+therefore starts its M6 pairs 1.698 um above a way's lower edge (``flow/l1d_cache/pdn.tcl``, runs top-route-8 on),
+and the routing ECO runs the same move as a check: it finds the pairs centred and leaves them. Over the ways the straps
 take about a quarter of M6's tracks and over 40% of M7's, where the top's buses run mostly on M6 and few wires run
 north and south. The kit defines no current-density rule and sign-off does not judge one.
 
@@ -939,11 +949,26 @@ Sign-off
      - ``signoff/l1d_cache.limits.toml``
 
 The limits are the specification's and are not changed. The way is signed off first, and the top then uses its
-views. The top's sign-off reads the database of the ECO stage, which swaps flavours only: after the clock balance
-(see the section on clocking) it gives the driver of each pin over 300 ps of slew a faster flavour (the limit is
-320 ps), runs the resizer's swap move for setup to a 10 ps margin, and gives cells on paths that miss hold a slower
-flavour where the setup slack through them stays at 10 ps. A swap of any other kind, or a moved cell, stops the
-stage. Hold misses that need a delay cell, and slew on long wires, are beyond it. The project's own scripts cover scan shift through every chain, a four-state reset simulation, flat timing of
+views. The routed top goes through three ECO stages (``make top-eco-final``), and sign-off reads the last:
+
+- ``eco`` (``flow/l1d_cache/eco_vt.tcl``) swaps flavours only: after the clock balance (see the section on
+  clocking) it gives the driver of each pin over 300 ps of slew a faster flavour (the limit is 320 ps), gives cells
+  on paths under a 10 ps setup margin a faster flavour one at a time, and cells on paths that miss hold a slower
+  flavour where the setup slack through them stays at 10 ps. A swap of any other kind, a moved cell or a lost wire
+  stops the stage.
+- ``eco_route`` (``flow/l1d_cache/eco_route.tcl``) adds and resizes cells and routes again only what changed: it
+  takes out the supply via stacks that the base run's router violations touch on M3, checks that the ways' centre
+  M6 pairs are centred (above) and moves one that is not, gives the writeback send clock's gates the next drive strength, repairs hold at FF to a 10 ps
+  margin with delay buffers in a session of the fast corner alone, then slew (to 95% of the flow's limit) and setup
+  (to a 15 ps margin) in a session of the slow corner alone, legalises only new and resized cells, and routes their
+  nets and those of the violations again, one router pass at a time.
+- ``eco_final`` runs ``eco_vt.tcl`` again on that result, with one more step: the core clock's registers on the
+  ports' nets are brought to within 50 ps of their mean arrival at FF (sign-off allows 58.8).
+
+The routing ECO's repairs are judged one corner to a session, as sign-off times them: on top-route-7's first ECO,
+with both corners loaded, the fast corner's hold read -35.5 ps over 202 endpoints, where a session of the fast
+corner alone read -5.1 ps over 5 (sign-off: -7.1 ps over 11). The way's two views share one library name (the timer
+warns STA-1140 when the second is read), which is the suspected cause; it was not proven. The project's own scripts cover scan shift through every chain, a four-state reset simulation, flat timing of
 both levels at SS and FF with extracted parasitics, clock insertion and skew across both levels, the SLVT share,
 partition utilization, channel widths, pin sides, macro orientation and routing layers.
 

@@ -5,10 +5,11 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/base
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-# Threads are pinned, so that a stage repeats exactly: four for every stage but detailed
-# routing, which runs at ten (runs top-route-5 on).
-TOP_NUM_CORES ?= 4
-TOP_DRT_CORES ?= 10
+# Threads are pinned, so that a stage repeats exactly: twelve for every stage, detailed routing
+# too (runs top-route-8 on; before, four for every stage but detailed routing at ten, and the
+# stages that make built as prerequisites of detailed routing took its ten as well).
+TOP_NUM_CORES ?= 12
+TOP_DRT_CORES ?= 12
 
 # the way's views: those of the routed way, or of the placed way for early runs
 TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/views
@@ -109,7 +110,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage,global route,do-5_1_grt)
 
 # detailed routing peaks at about 27 GB on the top
-$(TOP_RESULTS)/5_route.odb: TOP_STAGE_CORES = $(TOP_DRT_CORES)
+$(TOP_RESULTS)/5_route.odb: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
 	$(call top_stage,detailed route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 

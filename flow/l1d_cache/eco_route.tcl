@@ -10,14 +10,17 @@
 #     session with only the fast corner loaded, and then slew and capacitance over the limits
 #     (repair_design) and setup under the margin (repair_timing), with new buffers and resized
 #     cells, in a session with only the slow corner, each as sign-off times one corner at a
-#     time. With both loaded, the way's views share one library name (STA-1140), and the fast
-#     corner's hold read -35.5 ps over 202 endpoints on top-route-7's first ECO where a session
-#     of the fast corner alone read -5.1 ps over 5 (sign-off: -7.1 ps over 11). No flavour
+#     time. With both loaded, the fast corner's hold read -35.5 ps over 202 endpoints on
+#     top-route-7's first ECO where a session of the fast corner alone read -5.1 ps over 5
+#     (sign-off: -7.1 ps over 11); the way's two views share one library name (STA-1140), the
+#     suspected cause, not proven. No flavour
 #     swaps here (the resizer's swap left nets without wires on a routed database): those follow
 #     in the second run of eco_vt.tcl on this stage's result.
-#   - static drop: the M6 supply pair nearest each way's centre row is moved 0.348 um, so that
-#     sign-off's drop analysis, which feeds a way's current in at its centre, finds a via of
-#     each net 0.192 um away (way_straps.tcl); VSS read 14.1 mV there on top-route-7.
+#   - static drop: the M6 supply pair nearest each way's centre row is moved, where it is not
+#     centred on the row, so that sign-off's drop analysis, which feeds a way's current in at its
+#     centre, finds a via of each net 0.192 um away (way_straps.tcl); VSS read 14.1 mV there on
+#     top-route-7. The top's grid (pdn.tcl) centres the pairs since then, and the move only
+#     checks it.
 # New and resized cells are legalised with every other cell locked; the nets whose pins changed
 # or whose cells moved lose their wires, and the router works on them and on what it must rip up
 # around them, in passes one at a time.
@@ -166,7 +169,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
 # the hold session's buffers and gates stay: the setup repair may not take them out or resize
-# them (cleared before the database is written)
+# them (cleared after the repairs)
 set block [ord::get_db_block]
 set hold_cell_set [dict create]
 foreach name $hold_cells {
@@ -376,6 +379,11 @@ if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_DRY_RUN]} {
   exit
 }
 
+# the repairs are done: the hold session's cells may move and have their pins reconnected
+foreach name $hold_cells {
+  [$block findInst $name] setDoNotTouch 0
+}
+
 # 3. Legalise new and resized cells only.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -426,7 +434,22 @@ proc destroy_wires {block names} {
   return $destroyed
 }
 set destroyed [destroy_wires $block [dict keys $touched]]
-puts "eco route: [dict size $touched] nets touched, $destroyed wires destroyed"
+# A touched net without a wire (one that the hold session made, or one whose wire it left) is
+# unknown to this session's incremental global route, which reroutes only nets changed while it
+# is open: one pin of each is taken off the net and put back, which marks the net changed, so
+# that it gets guides. (On the first run, 700 of 1,203 touched nets were rerouted without this.)
+set remarked 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr remarked
+}
+puts "eco route: [dict size $touched] nets touched, $destroyed wires destroyed, $remarked nets without a wire marked for the global route"
 
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
@@ -513,10 +536,6 @@ if {[llength $rerouted] > 0} {
   puts "eco route: routed again: [lrange $rerouted 0 49]"
 }
 puts "eco route: $removed_stacks supply via stacks removed ($removed_boxes shapes)"
-
-foreach name $hold_cells {
-  [$block findInst $name] setDoNotTouch 0
-}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -4,13 +4,15 @@
 #
 # Sign-off's static drop analysis feeds a hardened block's whole current in at one node of each
 # supply net: the point of the block's pins nearest its centre. With the ways' macro grid (M6
-# pairs every 2.7 um from 1.35 um above a way's lower edge) the centre row of every way lies
-# 0.54 um along the way's 0.12 um M5 VSS pin from the nearest VSS via, and 0.156 um from the
-# nearest VDD via: VSS read 14.1 mV and VDD 8.3 mV (limit 10.5) on top-route-7. With the pair
-# moved, each net has a via 0.192 um from the centre.
+# pairs every 2.7 um from 1.35 um above a way's lower edge, as top-route-7 was built) the centre
+# row of every way lies 0.54 um along the way's 0.12 um M5 VSS pin from the nearest VSS via, and
+# 0.156 um from the nearest VDD via: VSS read 14.1 mV and VDD 8.3 mV (limit 10.5) on
+# top-route-7. With the pair moved, each net has a via 0.192 um from the centre. The grid now
+# starts the pairs at 1.698 um (pdn.tcl), which centres them: the move then finds a shift of
+# zero (within 2 database units), leaves the pair and says so, which checks the grid.
 #
 # way_straps_move: returns the list of {net layer x0 y0 x1 y1} rectangles (database units) of
-# the moved M6 straps. It stops on a pair that is not a VSS and VDD strap side by side, and on a
+# the moved M6 straps (empty where every pair is centred already). It stops on a pair that is not a VSS and VDD strap side by side, and on a
 # move that would bring the pair nearer another strap than the pair's own gap: make
 # top-way-straps-selftest plants such a strap and must see the move refused.
 
@@ -92,6 +94,13 @@ proc way_straps_move {block} {
           }
         }
       }
+    }
+    if {abs($shift) <= 2} {
+      puts [format "way straps: %s, centre row at %.3f um: the M6 pair at %.3f and %.3f um is centred already" \
+        [$inst getName] [expr {double($cy) / $dbu}] \
+        [expr {double([lindex [dict get $nearest VSS] 1]) / $dbu}] \
+        [expr {double([lindex [dict get $nearest VDD] 1]) / $dbu}]]
+      continue
     }
     # each strap and the vias that land on it (V5 below, V6 above), moved by the shift
     set count 0
