@@ -448,3 +448,25 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - n/a
      - n/a
      - :doc:`2026-12-22-top-eco`
+   * - way-route-11
+     - ``l1d_way``
+     - ``03e0dfb``
+     - GDS, views, sign-off (SIGNOFF PASS), a repeat of way-route-10 on another machine
+     - +6.4 (sign-off)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0
+     - clean
+     - see record
+     - :doc:`2026-12-22-top-route-8`
+   * - top-route-8
+     - ``l1d_cache``
+     - ``03e0dfb``
+     - global route and its repairs; detailed routing not ended
+     - -74.5 (global route)
+     - -32,807
+     - -85.3 (after hold repair, global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-22-top-route-8`

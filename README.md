@@ -15,7 +15,12 @@ the AHB-Lite bridge.
 ## Status
 
 The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
-SIGNOFF PASS at `l1d_way` (28 checks passed). The top is routed at the new outline within the specification's
+SIGNOFF PASS at `l1d_way` (28 checks passed), and way-route-11 (commit `03e0dfb`, rebuilt from an empty build folder
+on another machine) repeats it with the same figures. The top's latest run, top-route-8 (commit `03e0dfb`, the ways'
+M6 supply pairs centred for the static drop on VSS), has reached detailed routing only: at its global route setup
+was -74.5 ps and hold -85.3 ps on scan shift inputs (`runs/2026-12-22-top-route-8.rst`); it is not judged yet, and
+the routing ECO stage (`eco_route.tcl`) that the make flow now runs after the routed top has not yet completed on
+any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
 both levels and mends setup, slew and hold where a swap can (`make top-eco`; `runs/2026-12-22-top-eco.rst`). The
@@ -94,7 +99,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
-with an early sign-off run. On a fresh clone of commit `3c0e2a7` with an empty HOME, 11 steps passed and none failed.
+with an early sign-off run. On a fresh clone of commit `03e0dfb` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
