@@ -32,9 +32,23 @@ Stage times: synthesis 86 s, floorplan 98 s, placement 467 s, tree 342 s, global
   ``u_refill.g_slot[2].u_gate.u_icg_split4/ENA``, the refill slots' clock-gate enables named in the closure issue.
 - Hold repair at the global route found 1,973 endpoints from -125.8 ps and stopped at -85.3 ps (TNS -2,879 ps) with
   RSZ-0064, on ``lk1_ptag[10]$_DFF_P_/SI``, a scan shift input; the step took 4,802 s of the stage's 6,952
-  (top-route-7 ended this step at -15.1 ps on ``l2_wb_addr[35]``). The cause has not been read yet: the path's
-  launch (a way's scan output or a top register) and why the buffers inserted did not move its slack. The routing
-  ECO's fast-corner hold repair is the next place where this miss would be mended, and it is not proven on it.
+  (top-route-7 ended this step at -15.1 ps on ``l2_wb_addr[35]``).
+
+Hold path at the global route
+-----------------------------
+
+A probe session (a script outside the repository, 2 threads, on a copy of ``5_1_grt.odb`` with the functional
+SDC and global-route parasitics) read the worst hold path at FF, -84.6 ps: a scan shift hop from
+``u_dir.entry_line[134]`` (the MSHR directory) into ``lk1_ptag[10]`` through three hold buffers. The data path is
+short (80 ps); the miss is clock skew inside the core clock, 153 ps: the launch register's clock arrives at 307.6 ps
+through the gated directory branch, the capture register's at 461.2 ps through the ``clk_regs`` tree, whose root
+``clkbuf_0_clk_regs`` drives 62.1 fF and reaches ``clkbuf_1_0_0_clk_regs`` with 248.5 ps of slew and 82.6 ps of wire,
+and whose fourth level reaches ``clkbuf_leaf_218_clk_regs`` with 186.7 ps of slew and 62.1 ps of wire. The tree
+step had met hold on every endpoint with placement estimates; on the global routes, these two clock wires of the
+register tree are long and weakly driven, and delay insertion on the data side cannot make up 150 ps. The fix
+belongs to the tree (repeaters or a stronger drive on the register tree's upper levels, or a non-default rule on
+their routes), not to hold buffers; it is not made here. The routing ECO's fast-corner hold session would read
+the same skew on the routed database.
 
 Detailed routing began at 16:26 UTC (12 threads). It had not ended when this record was written, so nothing after
 the global route is judged here: no detailed routing result, ECO stage, sign-off, flat timing, drop figure or

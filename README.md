@@ -18,7 +18,8 @@ The design is **not signed off**. The way partition is signed off: run way-route
 SIGNOFF PASS at `l1d_way` (28 checks passed), and way-route-11 (commit `03e0dfb`, rebuilt from an empty build folder
 on another machine) repeats it with the same figures. The top's latest run, top-route-8 (commit `03e0dfb`, the ways'
 M6 supply pairs centred for the static drop on VSS), has reached detailed routing only: at its global route setup
-was -74.5 ps and hold -85.3 ps on scan shift inputs (`runs/2026-12-22-top-route-8.rst`); it is not judged yet, and
+was -74.5 ps and hold -85.3 ps on scan shift inputs, caused by 153 ps of skew from two long, weakly driven clock
+wires of the register tree (`runs/2026-12-22-top-route-8.rst`); it is not judged yet, and
 the routing ECO stage (`eco_route.tcl`) that the make flow now runs after the routed top has not yet completed on
 any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
