@@ -35,3 +35,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
+
+# the clock nets are routed alone first and keep those routes (route_clock_first.tcl)
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] route_clock_first.tcl]

@@ -16,12 +16,14 @@ the AHB-Lite bridge.
 
 The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
 SIGNOFF PASS at `l1d_way` (28 checks passed), and way-route-11 (commit `03e0dfb`, rebuilt from an empty build folder
-on another machine) repeats it with the same figures. The top's latest run, top-route-8 (commit `03e0dfb`, the ways'
-M6 supply pairs centred for the static drop on VSS), has reached detailed routing only: at its global route setup
-was -74.5 ps and hold -85.3 ps on scan shift inputs, caused by 153 ps of skew from two long, weakly driven clock
-wires of the register tree (`runs/2026-12-22-top-route-8.rst`); it is not judged yet, and
-the routing ECO stage (`eco_route.tcl`) that the make flow now runs after the routed top has not yet completed on
-any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
+on another machine) repeats it with the same figures. The top's latest runs have not reached sign-off. top-route-8 (commit `03e0dfb`, the
+ways' M6 supply pairs centred for the static drop on VSS) reached detailed routing only: at its global route setup
+was -74.5 ps and hold -85.3 ps on scan shift inputs, from 153 ps of skew inside the core clock
+(`runs/2026-12-22-top-route-8.rst`). top-route-9 found the cause: the global router detoured a few upper-level
+clock nets of the register tree around the channel (the tree's root net, 70 um between its loads, over about
+350 um), and the flow now routes the clock nets alone first and keeps those routes (`route_clock_first.tcl`); its
+figures so far are those of its global route (`runs/2026-12-22-top-route-9.rst`). The routing ECO stage
+(`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
 both levels and mends setup, slew and hold where a swap can (`make top-eco`; `runs/2026-12-22-top-eco.rst`). The
