@@ -50,8 +50,8 @@ Attempts
 Result of attempt 3
 -------------------
 
-top-route-9 is the top built with attempt 3 (12 threads), from the tree above. Global route stage, before its
-repairs:
+top-route-9 is the top built with attempt 3 at commit ``9354acf`` (12 threads), from the tree above. Its global
+route stage:
 
 - The clock nets alone: 25,974 um of clock routes, no clock net over twice its pins' half perimeter and 40 um
   (lengths from the guides). The full route after it: no overflow, 16.48% of the resources, 1,100,908 um
@@ -66,8 +66,19 @@ repairs:
   writes the full route out, puts in each clock net's routes and reads the merged set back.
 - The repair after it: 411 slew violations, 635 buffers in 390 nets, 38 cells resized (165 s; top-route-8: 429, 679
   in 412, 41); the incremental route after it 21 s.
+- Setup repair: 110 endpoints from -282.0 ps (way 7's ``lk0_ptag`` inputs) to -6.9 ps over 18 endpoints (worst
+  ``u_store.queue_tag[32]``); top-route-8 ended this step at -74.5 ps over 159.
+- Hold repair: 654 endpoints from -20.9 ps (``u_dir.entry_line[305]`` SI), all repaired to the 10 ps margin with 501
+  hold buffers, 563 s for both repairs together; top-route-8 found 1,973 endpoints from -125.8 ps and stopped at
+  -85.3 ps after 4,802 s.
+- The stage took 3,475 s (top-route-8: 6,952 s). Its final report, after the detailed placement and incremental
+  routes that follow the repairs: setup -120.57 ps over 22 endpoints (TNS -545.67 ps), the worst ``lk0_ptag[32]``
+  into way 7, where two wires of the repeater chain now take 96.5 and 160.8 ps with 293.7 and 483.6 ps of slew;
+  hold -4.88 ps on one endpoint; 20 pins over the flow's 250 ps slew limit (worst 488.8 ps at ``place13762/A``, the
+  same chain), no capacitance miss. The lookup tag chain into way 7 is the setup residual of the earlier runs; which
+  of the steps after the repairs lengthened its wires was not read.
 
-REPAIR_PLACEHOLDER
+Detailed routing began at 23:20 UTC (12 threads).
 
 The way's two timing views in one session
 ------------------------------------------

@@ -470,3 +470,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-22-top-route-8`
+   * - top-route-9
+     - ``l1d_cache``
+     - ``9354acf``
+     - global route and its repairs; detailed routing not ended
+     - -120.6 (global route, final report)
+     - -546
+     - -4.9 (after hold repair, global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-22-top-route-9`

@@ -21,8 +21,11 @@ ways' M6 supply pairs centred for the static drop on VSS) reached detailed routi
 was -74.5 ps and hold -85.3 ps on scan shift inputs, from 153 ps of skew inside the core clock
 (`runs/2026-12-22-top-route-8.rst`). top-route-9 found the cause: the global router detoured a few upper-level
 clock nets of the register tree around the channel (the tree's root net, 70 um between its loads, over about
-350 um), and the flow now routes the clock nets alone first and keeps those routes (`route_clock_first.tcl`); its
-figures so far are those of its global route (`runs/2026-12-22-top-route-9.rst`). The routing ECO stage
+350 um), and the flow now routes the clock nets alone first and keeps those routes (`route_clock_first.tcl`); at its
+global route (commit `9354acf`) the hold repair met every endpoint (654, from -20.9 ps, with 501 buffers, against
+top-route-8's 1,973 from -125.8 ps ending at -85.3 ps) and the setup repair ended at -6.9 ps, though the stage's final
+report reads setup -120.6 ps on the lookup tag chain into way 7 after the incremental routes that follow the repairs
+(`runs/2026-12-22-top-route-9.rst`); its detailed routing had not ended when this was written. The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
@@ -102,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
-with an early sign-off run. On a fresh clone of commit `03e0dfb` with an empty HOME, 11 steps passed and none failed.
+with an early sign-off run. On a fresh clone of commit `9354acf` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
