@@ -75,8 +75,12 @@ route stage:
   routes that follow the repairs: setup -120.57 ps over 22 endpoints (TNS -545.67 ps), the worst ``lk0_ptag[32]``
   into way 7, where two wires of the repeater chain now take 96.5 and 160.8 ps with 293.7 and 483.6 ps of slew;
   hold -4.88 ps on one endpoint; 20 pins over the flow's 250 ps slew limit (worst 488.8 ps at ``place13762/A``, the
-  same chain), no capacitance miss. The lookup tag chain into way 7 is the setup residual of the earlier runs; which
-  of the steps after the repairs lengthened its wires was not read.
+  same chain), no capacitance miss. The lookup tag chain into way 7 is the setup residual of the earlier runs. A probe on the
+  stage's database read its wires: the repeater ``wire26395`` stands at (81.3, 9.3) um, west of way 0's bottom
+  edge, between ``rebuffer26873`` at (123.8, 96.0) um in the channel (129 um of route, 86 um on M3 and 42 on M2)
+  and ``place13762`` at (222.1, 97.3) um in the channel (227 um of route, 139 um on M2 and 87 on M3): a repeater put
+  about 90 um off the chain's straight line, and both wires on the two most resistive routing layers. Which step
+  put the repeater there, and why the router kept those wires below M4, was not read.
 
 Detailed routing began at 23:20 UTC (12 threads).
 
