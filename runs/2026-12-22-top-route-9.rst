@@ -82,7 +82,9 @@ route stage:
   about 90 um off the chain's straight line, and both wires on the two most resistive routing layers. Which step
   put the repeater there, and why the router kept those wires below M4, was not read.
 
-Detailed routing began at 23:20 UTC (12 threads).
+Detailed routing began at 23:20 UTC (12 threads). Its first iteration ended with 73,243 violations at 00:21 UTC, against
+42,324 in top-route-6 and 36,837 in top-route-5 after theirs; whether the clock routes put into full bands add to
+them was not read. It had not ended when this record was last written.
 
 The way's two timing views in one session
 ------------------------------------------
