@@ -82,9 +82,45 @@ route stage:
   about 90 um off the chain's straight line, and both wires on the two most resistive routing layers. Which step
   put the repeater there, and why the router kept those wires below M4, was not read.
 
-Detailed routing began at 23:20 UTC (12 threads). Its first iteration ended with 73,243 violations at 00:21 UTC, against
-42,324 in top-route-6 and 36,837 in top-route-5 after theirs; whether the clock routes put into full bands add to
-them was not read. It had not ended when this record was last written.
+Detailed routing
+----------------
+
+The first detailed route (23:20 UTC on 2026-12-22) ended with the session. The make flow ran it again from the same
+global route (content unchanged) at 00:57 UTC on 2026-12-23, at 12 threads, with the same first iteration, and it
+was stopped after its seventh iteration at 04:43 UTC as not converging:
+
+=========  ==========  ===========
+Iteration  Violations  Elapsed
+=========  ==========  ===========
+0          73,243      40 min
+1          41,188      43 min
+2          38,618      26 min
+3          24,041      31 min
+4          20,156      23 min
+5          18,392      27 min
+6          17,133      21 min
+=========  ==========  ===========
+
+top-route-6 had 42,324 after its first iteration and 2 from its 14th on (2 h 16 min in all). After iteration 3,
+violations lay on M2 to M4 (shorts 3,884, 1,429 and 2,001; end-of-line keep-outs 3,498, 2,105 and 3,240).
+
+Cause, read from the global route's segment files (a script outside the repository): the full route had no
+overflow, but the clock routes read back over it took tracks that it had filled. Taking the busiest use of any
+gcell edge of each layer in the full route as that layer's capacity (M4: 10 routes), the merged set puts 1,266
+routes over it on 1,019 M4 edges (55 on M3, 11 on M2), mostly in the channel between x = 160 and 270 um and
+y = 100 and 120 um, and 2,447 routes onto M4 edges that the full route had within one of that figure. The clock
+route, with no other net in the way, ran clock nets along M4 in the channel. Replacing only the 13 clock nets whose
+full route was over 1.3 times their clock route and 10 um longer would still have put 578 routes over it, and only
+the two worst 54.
+
+The fix (commit ``835e47d``, run top-route-10): only the clock tree's trunk nets (no register, latch, clock gate or
+macro among their loads: about 300 nets and 5,700 um of the clock route's 25,974 um, against 711 leaf nets with
+20,298 um) keep their clock routes, and the full route runs around each of their clock routes as a thin routing
+obstruction, one track high on its layer (M3 and above), which the full route takes out of the gcells' capacity. A
+first try that obstructed every clock net's route (8,378 obstructions) was still in its full route's congestion
+iterations after 21 of 30 (at 3 threads) and was stopped for this one. On the way's tree database, the obstructions
+of 298 trunk segments took about four fifths of a track per gcell edge that they cross out of the router's
+resources (a probe comparing its resource tables with and without them).
 
 The way's two timing views in one session
 ------------------------------------------
@@ -106,5 +142,7 @@ after the tree (-35.5 against -5.1 ps in an earlier session); that difference is
 What was not checked
 --------------------
 
-- Nothing after the global route of top-route-9 is judged here: no detailed route, ECO stage, sign-off, flat timing,
-  drop figure or picture.
+- Nothing after the global route of top-route-9 is judged here: its detailed route was stopped, and there is no ECO
+  stage, sign-off, flat timing, drop figure or picture of it.
+- The capacity figure used for the merged routes is the busiest edge of each layer in the full route, not the
+  router's own capacity of each edge, which was not read.

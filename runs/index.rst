@@ -473,7 +473,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-9
      - ``l1d_cache``
      - ``9354acf``
-     - global route and its repairs; detailed routing not ended
+     - global route and its repairs; detailed routing stopped after 7 iterations (17,133 violations), not converging
      - -120.6 (global route, final report)
      - -546
      - -4.9 (after hold repair, global route)
