@@ -481,3 +481,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-22-top-route-9`
+   * - top-route-10
+     - ``l1d_cache``
+     - ``835e47d``
+     - global route and its repairs; detailed routing started
+     - -5.5 (global route, final report)
+     - -9
+     - -20.8 (before hold repair; no violation after it, global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-23-top-route-10`

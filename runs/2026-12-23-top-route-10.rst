@@ -1,0 +1,52 @@
+The trunk nets' clock routes, reserved in the full route (top-route-10)
+======================================================================
+
+top-route-10 is the top at commit ``835e47d``, built by ``make top-eco-final`` in the build folder of top-route-9:
+synthesis, floorplan, placement and the tree are top-route-9's (their inputs' content is unchanged), and the make
+flow ran again from the global route, whose script changed (12 threads). The change and its cause are in the record
+of top-route-9 (section "Detailed routing"): there every clock net's clock route was read back over a full route that
+had not reserved it, and detailed routing stood at 17,133 violations after seven iterations.
+
+What changed
+------------
+
+``route_clock_first.tcl`` now keeps the clock route's routes for the tree's trunk nets only (clock nets with no
+register, latch, clock gate or macro among their loads), and the full route runs around each trunk route as a thin
+routing obstruction, one track high on its layer (M3 and above), taken out again once the full route is done. Leaf
+nets keep the full route's routes.
+
+Global route (``5_1_grt``)
+--------------------------
+
+From the stage's log and final report (``5_global_route.rpt``):
+
+- Clock route of the clock nets alone as in top-route-9 (25,974 um). 288 trunk nets have a clock route of their own;
+  their obstructions: 1,629 shapes, 4,067 um on M4 and 2,558 um on M5, none on M3 (the rest of the trunk routes is
+  on M2, which is not obstructed).
+- Full route: no overflow after 20 extra congestion iterations (top-route-9: 19), 16.53% of the resources, 1,101,134
+  um (top-route-9: 16.48%, 1,100,908 um); the route took 2,266 s with the clock route. The full route again detoured
+  ``clknet_0_clk_regs`` (351.1 um for a half perimeter of 70.2 um), whose clock route replaced it: 13.5 fF of wire, as
+  in top-route-9.
+- The merged routes against the full route's busiest edge of each layer (the measure of top-route-9's record, same
+  script): 275 routes over it on 209 M4 edges, none on other layers (top-route-9: 1,266 on 1,019 M4 edges, 55 on M3,
+  11 on M2), the rest mostly at x = 240 to 280 um, y = 100 to 120 um.
+- Before the repairs: hold -20.8 ps, setup -131.3 ps (top-route-9: -20.9 and -245.5 ps).
+- repair_design: 433 slew violations, 668 buffers in 416 nets, 41 cells resized (152 s).
+- Setup repair: 108 endpoints from -288.9 ps (way 7's ``lk0_ptag`` inputs) to -1.0 ps on one endpoint
+  (``u_store.queue_mask[7]``); hold repair: 733 endpoints from -20.8 ps, all to the 10 ps margin with 789 buffers
+  (505 s for both; top-route-9: 654 endpoints, 501 buffers).
+- The stage's final report, after the detailed placement and incremental routes that follow the repairs: setup
+  -5.53 ps over 6 endpoints (TNS -9.27 ps), the worst ``lk0_ptag[2]`` into way 6; no hold violation; 16 pins over
+  the flow's 250 ps slew limit, the worst way 2's ``sr_idx[1]`` at 332.1 ps, no capacitance miss. top-route-9's
+  final report read -120.57 ps over 22 endpoints, hold -4.88 ps and 20 slew pins (worst 488.8 ps).
+- Stage time 3,555 s (top-route-9: 3,475 s).
+
+Detailed routing began at 05:44 UTC on 2026-12-23 (12 threads).
+
+What was not checked
+--------------------
+
+- Whether the merged routes' 275 crossings over M4's busiest edge are real overflow: the router's own capacity of
+  each edge was not read.
+- Nothing after the global route: no detailed route, ECO stage, sign-off, flat timing, drop figure or picture of
+  top-route-10.

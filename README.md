@@ -19,13 +19,14 @@ SIGNOFF PASS at `l1d_way` (28 checks passed), and way-route-11 (commit `03e0dfb`
 on another machine) repeats it with the same figures. The top's latest runs have not reached sign-off. top-route-8 (commit `03e0dfb`, the
 ways' M6 supply pairs centred for the static drop on VSS) reached detailed routing only: at its global route setup
 was -74.5 ps and hold -85.3 ps on scan shift inputs, from 153 ps of skew inside the core clock
-(`runs/2026-12-22-top-route-8.rst`). top-route-9 found the cause: the global router detoured a few upper-level
-clock nets of the register tree around the channel (the tree's root net, 70 um between its loads, over about
-350 um), and the flow now routes the clock nets alone first and keeps those routes (`route_clock_first.tcl`); at its
-global route (commit `9354acf`) the hold repair met every endpoint (654, from -20.9 ps, with 501 buffers, against
-top-route-8's 1,973 from -125.8 ps ending at -85.3 ps) and the setup repair ended at -6.9 ps, though the stage's final
-report reads setup -120.6 ps on the lookup tag chain into way 7 after the incremental routes that follow the repairs
-(`runs/2026-12-22-top-route-9.rst`); its detailed routing had not ended when this was written. The routing ECO stage
+(`runs/2026-12-22-top-route-8.rst`). top-route-9 (commit `9354acf`) found the cause, the global router detouring a
+few upper-level clock nets of the register tree around the channel, and routed the clock nets alone first, keeping
+those routes: its hold repair met every endpoint, but those clock routes were read back over a full route that had
+not reserved them, and its detailed routing stood at 17,133 violations after seven iterations and was stopped
+(`runs/2026-12-22-top-route-9.rst`). top-route-10 (commit `835e47d`) keeps the clock routes of the tree's trunk nets
+only, and the full route runs around them as obstructions: at the end of its global route stage setup is -5.5 ps
+over 6 endpoints (top-route-9: -120.6 ps over 22), no hold violation and 16 pins over the flow's 250 ps slew limit
+(`runs/2026-12-23-top-route-10.rst`); its detailed routing had not ended when this was written. The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
