@@ -113,7 +113,9 @@ route, with no other net in the way, ran clock nets along M4 in the channel. Rep
 full route was over 1.3 times their clock route and 10 um longer would still have put 578 routes over it, and only
 the two worst 54.
 
-The fix (commit ``835e47d``, run top-route-10): only the clock tree's trunk nets (no register, latch, clock gate or
+That the read-back clock routes slowed the convergence is inferred, not proven: top-route-10, with the fix below,
+began its detailed routing with 76,143 violations, and the ways' M6 supply pairs centred since ``03e0dfb`` are the
+other change since top-route-7 (see top-route-10's record). The fix (commit ``835e47d``, run top-route-10): only the clock tree's trunk nets (no register, latch, clock gate or
 macro among their loads: about 300 nets and 5,700 um of the clock route's 25,974 um, against 711 leaf nets with
 20,298 um) keep their clock routes, and the full route runs around each of their clock routes as a thin routing
 obstruction, one track high on its layer (M3 and above), which the full route takes out of the gcells' capacity. A

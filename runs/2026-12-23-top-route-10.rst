@@ -41,12 +41,20 @@ From the stage's log and final report (``5_global_route.rpt``):
   final report read -120.57 ps over 22 endpoints, hold -4.88 ps and 20 slew pins (worst 488.8 ps).
 - Stage time 3,555 s (top-route-9: 3,475 s).
 
-Detailed routing began at 05:44 UTC on 2026-12-23 (12 threads).
+Detailed routing began at 05:44 UTC on 2026-12-23 (12 threads). Its first iteration ended at 06:26 UTC with 76,143
+violations (top-route-9: 73,243; top-route-7: 56,021; top-route-6: 42,324), most on M2 to M4 (shorts 12,531, 2,983
+and 5,606; end-of-line keep-outs 14,589, 5,232 and 6,121). The fix did not lower the first iteration's count, so
+the record of top-route-9 does not prove that the read-back clock routes slowed its convergence: the other change
+since top-route-7 is the ways' M6 supply pairs centred by the top's grid (``03e0dfb``), whose via stacks stand in the
+channel's M2 to M4 too (top-route-7's twelve last violations lay beside such stacks), and top-route-8, the first
+run with it, never reached the later iterations. Whether top-route-10 converges (top-route-7: 4,123 after the
+fifth iteration; top-route-9: 20,156) was not known when this record was written; the run stops with this session.
 
 What was not checked
 --------------------
 
 - Whether the merged routes' 275 crossings over M4's busiest edge are real overflow: the router's own capacity of
   each edge was not read.
-- Nothing after the global route: no detailed route, ECO stage, sign-off, flat timing, drop figure or picture of
-  top-route-10.
+- Nothing after the first iteration of detailed routing: no detailed route, ECO stage, sign-off, flat timing, drop
+  figure or picture of top-route-10.
+- Where the first iteration's violations lie was not read (the router writes its report at the end).

@@ -26,7 +26,9 @@ not reserved them, and its detailed routing stood at 17,133 violations after sev
 (`runs/2026-12-22-top-route-9.rst`). top-route-10 (commit `835e47d`) keeps the clock routes of the tree's trunk nets
 only, and the full route runs around them as obstructions: at the end of its global route stage setup is -5.5 ps
 over 6 endpoints (top-route-9: -120.6 ps over 22), no hold violation and 16 pins over the flow's 250 ps slew limit
-(`runs/2026-12-23-top-route-10.rst`); its detailed routing had not ended when this was written. The routing ECO stage
+(`runs/2026-12-23-top-route-10.rst`); its detailed routing began with 76,143 violations after its first iteration
+(top-route-9: 73,243; top-route-7: 56,021), so the slow convergence of top-route-9 is not yet proven to come from the
+clock routes, and it had not ended when this was written. The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
