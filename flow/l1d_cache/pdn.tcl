@@ -39,13 +39,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name ways -macro -cells [lsort -unique $way_masters] -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-# The M6 pairs start 1.698 um above a way's lower edge, so that a way's centre lies midway
-# between a VSS and a VDD strap: sign-off's drop analysis feeds a way's whole current in at the
-# point of its pins nearest its centre, and with an offset of 1.35 um that point lay 0.54 um along
-# the way's M5 VSS pin from the nearest VSS via (VSS 14.1 mV against 10.5 on top-route-7; with
-# the pair moved by 0.348 um on that database, 8.24 mV). way_straps.tcl checks this in the
-# routing ECO and moves the pair where it is not so.
-add_pdn_stripe -grid ways -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.698
+# The M6 pairs start 1.35 um above a way's lower edge. Sign-off's drop analysis feeds a way's
+# whole current in at the point of its pins nearest its centre, and with this offset that point
+# lies 0.54 um along the way's M5 VSS pin from the nearest VSS via (VSS 14.1 mV against 10.5 on
+# top-route-7; with the pair moved by 0.348 um on that database, 8.24 mV). way_straps.tcl moves
+# each way's centre pair in the routing ECO, on the routed database. An offset of 1.698 um in
+# the grid itself (runs top-route-8 to -10) changed the M6 resources over the ways, the global
+# routes of the whole block with them, and detailed routing no longer converged (top-route-9:
+# 17,133 violations after seven iterations; top-route-7: 4,123 after five and 12 after thirty),
+# with its violations in the first rows of cells before the ways' pin edges.
+add_pdn_stripe -grid ways -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid ways -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid ways -layers {M5 M6}
 add_pdn_connect -grid ways -layers {M7 M8}

@@ -36,5 +36,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
-# the clock nets are routed alone first and keep those routes (route_clock_first.tcl)
-source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] route_clock_first.tcl]
+# The clock nets may be routed alone first and keep those routes (route_clock_first.tcl,
+# L1D_CLOCK_FIRST=1 in route.mk). Runs top-route-9 and -10 did so, and their detailed routing
+# did not converge; the flow routes every net in one global route, as in top-route-7.
+if {[env_var_equals L1D_CLOCK_FIRST 1]} {
+  source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] route_clock_first.tcl]
+}

@@ -12,3 +12,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # Run top-route-6 ended its 20th iteration with two M2 shorts left (2 violations from the 8th on),
 # so the router may take up to 30.
 export DETAILED_ROUTE_END_ITERATION = 30
+# The clock nets' own global route before the full one (route_clock_first.tcl): off, see
+# pre_global_route.tcl.
+export L1D_CLOCK_FIRST ?= 0
