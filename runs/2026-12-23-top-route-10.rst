@@ -1,5 +1,5 @@
 The trunk nets' clock routes, reserved in the full route (top-route-10)
-======================================================================
+=======================================================================
 
 top-route-10 is the top at commit ``835e47d``, built by ``make top-eco-final`` in the build folder of top-route-9:
 synthesis, floorplan, placement and the tree are top-route-9's (their inputs' content is unchanged), and the make
@@ -43,18 +43,55 @@ From the stage's log and final report (``5_global_route.rpt``):
 
 Detailed routing began at 05:44 UTC on 2026-12-23 (12 threads). Its first iteration ended at 06:26 UTC with 76,143
 violations (top-route-9: 73,243; top-route-7: 56,021; top-route-6: 42,324), most on M2 to M4 (shorts 12,531, 2,983
-and 5,606; end-of-line keep-outs 14,589, 5,232 and 6,121). The fix did not lower the first iteration's count, so
-the record of top-route-9 does not prove that the read-back clock routes slowed its convergence: the other change
-since top-route-7 is the ways' M6 supply pairs centred by the top's grid (``03e0dfb``), whose via stacks stand in the
-channel's M2 to M4 too (top-route-7's twelve last violations lay beside such stacks), and top-route-8, the first
-run with it, never reached the later iterations. Whether top-route-10 converges (top-route-7: 4,123 after the
-fifth iteration; top-route-9: 20,156) was not known when this record was written; the run stops with this session.
+and 5,606; end-of-line keep-outs 14,589, 5,232 and 6,121). That run stopped with the session. make resumed it from
+the same global route at 06:46 UTC, again at 12 threads, with the same first iteration; it was stopped at 09:15 UTC
+after its third iteration as not converging:
+
+=========  ============  ===========
+Iteration  top-route-10  top-route-9
+=========  ============  ===========
+1          76,143        73,243
+2          45,255        41,188
+3          43,296        38,618
+=========  ============  ===========
+
+The fix of this run did not help: with only the trunk nets' clock routes kept, detailed routing converged no
+faster than in top-route-9 (a little slower), so the read-back clock routes are not shown to be the cause.
+
+Where the violations lie
+------------------------
+
+Read from top-route-9's report of its fifth iteration (18,392 violations; the router writes one every fifth
+iteration, and top-route-10 did not reach one) and from top-route-10's databases, by scripts outside the
+repository:
+
+- 90% of the violations lie in the first rows of cells before the ways' pin edges: 11,685 at y = 95.5 to 104 um
+  (the lower row's pin edge is at 92.3 um and its rows begin 3.24 um above it), 5,247 at y = 124 to 133.4 um (the
+  upper row's edge), 1,396 in the 20 um between them and 64 in the halo gaps. Most are under ways 1 and 2 of the
+  lower row (x = 116 to 208 um) and ways 5 to 7 of the upper row. By layer: M2 6,892, M4 4,740, M3 3,913.
+- In x = 120 to 260 um, the cell area of the 2 um bands at y = 96 to 100 um is 41 to 45% after the tree and 59 to 74%
+  after the global route stage (45% in the middle of the channel): 1,054 of the 2,185 repeaters that the repair
+  before global routing inserts lie in those strips, mostly BUFx16f, on the lookup buses that run from way to
+  way along the pin edges (``lk0_ptag``, ``lk1_ptag``, ``lk0_idx``).
+- The global route's use of each layer's gcell edges is even across the channel's height (M4 about 9 routes an
+  edge against a busiest edge of 13, M2 7 of 11, M6 6.5 of 8): the global router does not see the strips as
+  fuller than the middle of the channel.
+- The repair before global routing found the same 817 slew violations and inserted the same 1,933 buffers in 804
+  nets as in top-route-6 and -7, and the tree's figures equal top-route-7's (record of top-route-8): the placement
+  and tree are top-route-7's. What differs from top-route-7 is the global route: the ways' M6 offset in the grid
+  (``03e0dfb``) changes the M6 resources over the ways and with them the routes of the whole block, and the clock
+  routes of ``9354acf`` and ``835e47d`` change them again.
+
+top-route-7's twelve last violations lay in the same strips (x = 167 and 205 um, y = 100 to 110 um): the strips
+are close to what the router can resolve in both, and top-route-7's global route left it enough. Which of the two
+changes took that margin away was not tested. Run top-route-11 takes both back, to repeat top-route-7's global
+route and routing with the flow of today.
 
 What was not checked
 --------------------
 
 - Whether the merged routes' 275 crossings over M4's busiest edge are real overflow: the router's own capacity of
   each edge was not read.
-- Nothing after the first iteration of detailed routing: no detailed route, ECO stage, sign-off, flat timing, drop
+- Nothing after the third iteration of detailed routing: no detailed route, ECO stage, sign-off, flat timing, drop
   figure or picture of top-route-10.
-- Where the first iteration's violations lie was not read (the router writes its report at the end).
+- Where top-route-10's own violations lie was not read (it reached no report); the map above is top-route-9's.

@@ -484,7 +484,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-10
      - ``l1d_cache``
      - ``835e47d``
-     - global route and its repairs; detailed routing: 76,143 violations after its first iteration, not ended
+     - global route and its repairs; detailed routing stopped after 3 iterations (43,296 violations), not converging
      - -5.5 (global route, final report)
      - -9
      - -20.8 (before hold repair; no violation after it, global route)
