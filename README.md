@@ -21,14 +21,15 @@ ways' M6 supply pairs centred for the static drop on VSS) reached detailed routi
 was -74.5 ps and hold -85.3 ps on scan shift inputs, from 153 ps of skew inside the core clock
 (`runs/2026-12-22-top-route-8.rst`). top-route-9 (commit `9354acf`) found the cause, the global router detouring a
 few upper-level clock nets of the register tree around the channel, and routed the clock nets alone first, keeping
-those routes: its hold repair met every endpoint, but those clock routes were read back over a full route that had
-not reserved them, and its detailed routing stood at 17,133 violations after seven iterations and was stopped
-(`runs/2026-12-22-top-route-9.rst`). top-route-10 (commit `835e47d`) keeps the clock routes of the tree's trunk nets
-only, and the full route runs around them as obstructions: at the end of its global route stage setup is -5.5 ps
-over 6 endpoints (top-route-9: -120.6 ps over 22), no hold violation and 16 pins over the flow's 250 ps slew limit
-(`runs/2026-12-23-top-route-10.rst`); its detailed routing began with 76,143 violations after its first iteration
-(top-route-9: 73,243; top-route-7: 56,021), so the slow convergence of top-route-9 is not yet proven to come from the
-clock routes, and it had not ended when this was written. The routing ECO stage
+those routes: its hold repair met every endpoint, but its detailed routing stood at 17,133 violations after seven
+iterations and was stopped
+(`runs/2026-12-22-top-route-9.rst`). top-route-10 (commit `835e47d`) kept the clock routes of the tree's trunk nets
+only, and its detailed routing converged no faster (43,296 violations after three iterations, stopped;
+`runs/2026-12-23-top-route-10.rst`). With the same placement and tree as top-route-7 in both, 90% of top-route-9's
+violations lay in the first rows of cells before the ways' pin edges, and the difference from top-route-7 lay in the
+global route: the ways' M6 offset in the top's grid and the clock routes. top-route-11 (commit `0b4bfbc`) takes
+both back (the routing ECO stage centres each way's pair instead); its global route repeats top-route-7's figures
+exactly, and its detailed routing had not ended when this was written (`runs/2026-12-23-top-route-11.rst`). The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
