@@ -23,14 +23,26 @@ Every figure read so far equals top-route-7's, so the flow repeats it at another
 - Global route: no overflow after 21 extra congestion iterations, 16.61% of the resources.
 - Repair after it: 447 slew violations, 718 buffers in 434 nets; setup repair to -69.436 ps over 124 endpoints
   (``u_store.queue_data[5]``), as in top-route-7.
-- Hold repair: 1,840 endpoints from -79.4 ps.
+- Hold repair: 1,840 endpoints from -79.4 ps to -15.138 ps (``l2_wb_addr[35]``), as in top-route-7.
+- The stage's final report: setup -84.19 ps (TNS -5,815 ps). Stage time 8,997 s at 3 threads.
 
 Detailed routing
 ----------------
 
-Not ended when this record was written.
+The build folder was then put in the place of the main one (the top-route-10 folder kept beside it) and ``make
+top-eco-final`` resumed at detailed routing at 10:10 UTC, 12 threads. Its first iteration ended with 56,021
+violations, top-route-7's figure (top-route-10: 76,143), so detailed routing repeats top-route-7's too, at 12
+threads against its 10. The first iteration ended at 12:29 UTC; the router's own elapsed times (pin access 4 min,
+track assignment 1 min, the iteration about 25 min) account for about half an hour of the 2 h 19 min, and the
+rest is unexplained by its log (a stall of the machine is likely, not proven).
+
+The run had not ended when this record was written, and the session's end stops it; make resumes it from the
+global route (content unchanged) in a build folder that survives.
 
 What was not checked
 --------------------
 
-- Nothing after the global route.
+- Nothing after the first iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
+  still not completed on any top), sign-off, flat timing, drop figure or picture of top-route-11.
+- That the M6 offset, and not the clock routes, took top-route-9's and -10's margin away was not tested: both were
+  taken back together.

@@ -492,3 +492,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-23-top-route-10`
+   * - top-route-11
+     - ``l1d_cache``
+     - ``0b4bfbc``
+     - global route and its repairs (equal to top-route-7's); detailed routing: 56,021 violations after its first iteration (top-route-7's figure), not ended
+     - -84.2 (global route, final report)
+     - -5,815
+     - -15.1 (after hold repair, global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-23-top-route-11`

@@ -29,7 +29,8 @@ only, and its detailed routing converged no faster (43,296 violations after thre
 violations lay in the first rows of cells before the ways' pin edges, and the difference from top-route-7 lay in the
 global route: the ways' M6 offset in the top's grid and the clock routes. top-route-11 (commit `0b4bfbc`) takes
 both back (the routing ECO stage centres each way's pair instead); its global route repeats top-route-7's figures
-exactly, and its detailed routing had not ended when this was written (`runs/2026-12-23-top-route-11.rst`). The routing ECO stage
+exactly, its detailed routing's first iteration too (56,021 violations), and the routing had not ended when this
+was written (`runs/2026-12-23-top-route-11.rst`). The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
@@ -109,7 +110,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan check and an early sign-off run, and the top's synthesis
-with an early sign-off run. On a fresh clone of commit `9354acf` with an empty HOME, 11 steps passed and none failed.
+with an early sign-off run. On a fresh clone of commit `591cbe5` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
