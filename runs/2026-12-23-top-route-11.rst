@@ -34,7 +34,8 @@ top-eco-final`` resumed at detailed routing at 10:10 UTC, 12 threads. Its first 
 violations, top-route-7's figure (top-route-10: 76,143), so detailed routing repeats top-route-7's too, at 12
 threads against its 10. The first iteration ended at 12:29 UTC; the router's own elapsed times (pin access 4 min,
 track assignment 1 min, the iteration about 25 min) account for about half an hour of the 2 h 19 min, and the
-rest is unexplained by its log (a stall of the machine is likely, not proven).
+rest is unexplained by its log (a stall of the machine is likely, not proven). The second iteration ended at
+about 13:25 UTC with 21,211 violations (top-route-10: 45,255; top-route-9: 41,188).
 
 The run had not ended when this record was written, and the session's end stops it; make resumes it from the
 global route (content unchanged) in a build folder that survives.
