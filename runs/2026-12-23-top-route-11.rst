@@ -34,16 +34,100 @@ top-eco-final`` resumed at detailed routing at 10:10 UTC, 12 threads. Its first 
 violations, top-route-7's figure (top-route-10: 76,143), so detailed routing repeats top-route-7's too, at 12
 threads against its 10. The first iteration ended at 12:29 UTC; the router's own elapsed times (pin access 4 min,
 track assignment 1 min, the iteration about 25 min) account for about half an hour of the 2 h 19 min, and the
-rest is unexplained by its log (a stall of the machine is likely, not proven). The second iteration ended at
-about 13:25 UTC with 21,211 violations (top-route-10: 45,255; top-route-9: 41,188).
+rest is unexplained by its log (a stall of the machine is likely, not proven). The router numbers its
+iterations from 0: the next two ended with 23,070 and 21,211 violations, the second of them at about 13:25 UTC
+(top-route-10: 45,255 and 43,296; top-route-9: 41,188 and 38,618). An earlier version of this record took 21,211
+for the figure after iteration 1.
 
-The run had not ended when this record was written, and the session's end stops it; make resumes it from the
-global route (content unchanged) in a build folder that survives.
+The run was stopped with that session, and ``make top-eco-final`` resumed it from its global route (content
+unchanged) at 15:15 UTC the same day, in the next session, 12 threads. It repeats top-route-7's figures again, iteration by iteration so
+far (top-route-7: 4,123 after the fifth, 331 after the 14th, 12 after the 30th):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations after it
+     - 56,021
+     - 23,070
+     - 21,211
+     - 7,631
+     - 4,123
+     - 3,209
+     - 2,251
+     - 1,891
+     - 1,488
+     - 1,286
+     - 873
+     - 701
+   * - Elapsed (min)
+     - 29
+     - 42
+     - 23
+     - 17
+     - 10
+     - 7
+     - 6
+     - 9
+     - 9
+     - 12
+     - 15
+     - 18
+
+From the seventh iteration on, the router's processor time is two to five times its elapsed time at 12 threads, and
+``vmstat`` read one core busy: the iterations wait on a few workers. The router's report after the tenth iteration
+(``5_route_drc.rpt-10.rpt``) puts 778 of its 873 violations in three spots of about 10 x 15 um before the pin edges
+of ways 1 and 5: around (164, 100), (172, 124) and (204, 100) um, on M2 (327 in all), M3 (191) and M4 (241);
+end-of-line keep-outs (387), shorts (232), spacings (97) and cut spacings (45). top-route-7's last 12 violations lay
+in the first and third spot. A probe on the global-route database (a script outside the repository) read the cells
+in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spot (um)
+     - Cells
+     - Cell area
+     - Nets with a pin there
+     - Most frequent cells
+   * - (160, 96) to (176, 112)
+     - 1,022
+     - 64%
+     - 1,652
+     - BUFx16f 116, BUFx2 109, OR3x1 106, SDFHx1 105, OA211x2 90, NAND2x1 77
+   * - (166, 116) to (180, 132)
+     - 747
+     - 48%
+     - 1,306
+     - OR3x1 151, BUFx16f 90, OA211x2 87, NAND2x1 81, SDFHx1 52
+   * - (198, 92) to (210, 108)
+     - 591
+     - 50%
+     - 1,202
+     - OR3x1 119, BUFx16f 115, NAND2x1 54, OA211x2 53, AO21x1 49
+
+The nets with most pins in them are select nets of 31 to 53 loads (placement buffers driving NAND2 and OA211 pairs,
+a wide select), beside the lookup buses' BUFx16f repeaters; about 6 nets a square micron. The flow sets no cell
+padding (the kit's default, 0 sites). At this pace the remaining 18 iterations would take about five hours more, past
+the end of the session; the run goes on while a change at the cause is tried beside it (top-route-12, one site of
+padding).
 
 What was not checked
 --------------------
 
-- Nothing after the first iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
+- Nothing after the twelfth iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
   still not completed on any top), sign-off, flat timing, drop figure or picture of top-route-11.
 - That the M6 offset, and not the clock routes, took top-route-9's and -10's margin away was not tested: both were
   taken back together.
