@@ -59,6 +59,12 @@ far (top-route-7: 4,123 after the fifth, 331 after the 14th, 12 after the 30th):
      - 9
      - 10
      - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
    * - Violations after it
      - 56,021
      - 23,070
@@ -72,6 +78,12 @@ far (top-route-7: 4,123 after the fifth, 331 after the 14th, 12 after the 30th):
      - 1,286
      - 873
      - 701
+     - 477
+     - 331
+     - 274
+     - 233
+     - 163
+     - 163
    * - Elapsed (min)
      - 29
      - 42
@@ -85,6 +97,12 @@ far (top-route-7: 4,123 after the fifth, 331 after the 14th, 12 after the 30th):
      - 12
      - 15
      - 18
+     - 17
+     - 19
+     - 20
+     - 26
+     - 17
+     - 16
 
 From the seventh iteration on, the router's processor time is two to five times its elapsed time at 12 threads, and
 ``vmstat`` read one core busy: the iterations wait on a few workers. The router's report after the tenth iteration
@@ -120,14 +138,15 @@ in them:
 
 The nets with most pins in them are select nets of 31 to 53 loads (placement buffers driving NAND2 and OA211 pairs,
 a wide select), beside the lookup buses' BUFx16f repeaters; about 6 nets a square micron. The flow sets no cell
-padding (the kit's default, 0 sites). At this pace the remaining 18 iterations would take about five hours more, past
-the end of the session; the run goes on while a change at the cause is tried beside it (top-route-12, one site of
-padding).
+padding (the kit's default, 0 sites). At this pace the twelve iterations left after the 17th would take about 3.5 hours more, past the
+end of the session, which stops the run; a change at the cause was tried beside it (top-route-12, one site of cell
+padding, record of top-route-12). The router writes nothing to the database before its last iteration, so the next
+session begins detailed routing again from the global route.
 
 What was not checked
 --------------------
 
-- Nothing after the twelfth iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
+- Nothing after the 17th iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
   still not completed on any top), sign-off, flat timing, drop figure or picture of top-route-11.
 - That the M6 offset, and not the clock routes, took top-route-9's and -10's margin away was not tested: both were
   taken back together.

@@ -495,7 +495,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-11
      - ``l1d_cache``
      - ``0b4bfbc``
-     - global route and its repairs (equal to top-route-7's); detailed routing repeats top-route-7's figures (56,021 violations after iteration 0, 701 after iteration 11), its late iterations slow (12 to 18 min) on three spots before the pin edges of ways 1 and 5; not ended
+     - global route and its repairs (equal to top-route-7's); detailed routing repeats top-route-7's figures (56,021 violations after iteration 0, 163 after iteration 17), its late iterations slow (12 to 26 min) on three spots before the pin edges of ways 1 and 5; stopped by the session's end
      - -84.2 (global route, final report)
      - -5,815
      - -15.1 (after hold repair, global route)
@@ -503,3 +503,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-23-top-route-11`
+   * - top-route-12
+     - ``l1d_cache``
+     - ``d45e605`` (branch ``top-pad``)
+     - one site of cell padding in placement; synthesis to the tree, global route running
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - see record
+     - :doc:`2026-12-23-top-route-12`
