@@ -52,13 +52,37 @@ The spot figures are from a probe script outside the repository on each run's ``
 ahead of global routing, which adds the lookup buses' repeaters). The hold repair after the tree inserted 2.6
 times the buffers of top-route-11 for the same area; why was not read.
 
-The global route was running when this record was written (its congestion iterations slower than top-route-11's:
-at least 19 extra iterations, against 21 in all there). Nothing after it is judged: not the global route's
-figures, not detailed routing, which is the test of the change.
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-11
+     - top-route-12
+   * - Overflow after the congestion iterations
+     - none
+     - none
+   * - Resources used (M2 / M3 / M4 / M5 / M6 / M7)
+     - 16.61% (22.9 / 17.1 / 24.4 / 13.6 / 15.5 / 7.0)
+     - 20.69% (27.1 / 22.3 / 26.0 / 18.5 / 16.8 / 13.7)
+   * - Wire length
+     - 1,109,833 um
+     - 1,374,683 um (+23.9%)
+   * - Global router's time
+     - 48 min
+     - 1 h 46 min
+
+With 5% more wire length at placement, the global route came out 24% longer and needed twice the time, every layer
+fuller; why the route grew five times more than the placement's wire length was not read. Judged at the
+global route the change is worse, and the run was stopped in the repair after it. Meanwhile top-route-11's late
+iterations became short again (9 and 7 minutes for iterations 18 and 19, 22 violations after iteration 22), so the
+change is not needed to finish that run. It stays on branch ``top-pad``, not merged.
 
 What was not checked
 --------------------
 
-- Whether the padding shortens detailed routing, the reason for the run: not yet routed.
+- Whether the padding shortens detailed routing, the reason for the run: not routed (stopped at the global route).
 - The spots' density after the repair before global routing, which adds the repeaters that crowd them.
-- Why the hold repair after the tree needed 5,381 buffers.
+- Why the hold repair after the tree needed 5,381 buffers, and why the global route grew by 24%.

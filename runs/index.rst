@@ -506,7 +506,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-12
      - ``l1d_cache``
      - ``d45e605`` (branch ``top-pad``)
-     - one site of cell padding in placement; synthesis to the tree, global route running
+     - one site of cell padding in placement; global route 20.69% and 1,374,683 um of wire against top-route-11's 16.61% and 1,109,833 um: worse, stopped, not merged
      - not run
      - not run
      - not run
