@@ -138,15 +138,41 @@ in them:
 
 The nets with most pins in them are select nets of 31 to 53 loads (placement buffers driving NAND2 and OA211 pairs,
 a wide select), beside the lookup buses' BUFx16f repeaters; about 6 nets a square micron. The flow sets no cell
-padding (the kit's default, 0 sites). At this pace the twelve iterations left after the 17th would take about 3.5 hours more, past the
-end of the session, which stops the run; a change at the cause was tried beside it (top-route-12, one site of cell
-padding, record of top-route-12). The router writes nothing to the database before its last iteration, so the next
-session begins detailed routing again from the global route.
+padding (the kit's default, 0 sites). A change at the cause was tried beside the run (top-route-12, one site of cell padding; its
+global route came out 24% longer, and it was not taken further; record of top-route-12).
+
+The late iterations then shortened again (9 and 7 minutes for iterations 18 and 19, under 5 minutes from the 24th
+on): 106, 79, 54, 54, 22, 22, 22, 22, 18, 17, 16 and 12 violations after iterations 18 to 29, top-route-7's
+figures. Detailed routing ended at 22:01 UTC with 12 violations, the stage 24,404 s (6 h 47 min from the resumption,
+peak 31.0 GB). The 12 lie where top-route-7's did: on M3 at (204.9, 99.6), (205.4, 100.3), (167.1, 101.8) and
+(167.1, 105.6) um, on M2 at (167.0 to 167.2, 110.0) and (168.2, 102.4), and on M4 at (167.5, 106.4); six end-of-line
+keep-outs, one end-of-line spacing, three spacings and two shorts.
+
+Final stage and ECO stages
+--------------------------
+
+The final stage took 833 s; its report reads setup -81.44 ps at SS (TNS -8,206.7 ps), top-route-7's -81.4 ps.
+
+Sign-off's timing checks on the routed database before the ECO stages (``signoff run signoff/l1d_cache.toml -D
+stage=base --only corners,parasitics,slack,clocks,electrical``, 3 jobs, ``build/signoff/tr11_base``) give
+top-route-7's figures (record of the ECO stage, column "top-route-7 (before the ECO stage)"): corners and
+parasitics pass; setup -81.4 ps at SS over 200 endpoints (``lk0_ptag[25]`` to way 7's pin), hold -27.8 ps at FF over
+106 endpoints in both modes (``l2_wb_addr[35]``), 68 pins over the slew limit at SS (worst 604.4 ps at
+``place13656/A``), 25 at TT and 19 at FF. The clock check had not ended when this record was written.
+
+The first threshold-voltage ECO stage (``eco_vt.tcl``) then took 764 s, and every figure that it printed equals
+top-route-7-eco's: 36 clock swaps, setup -46.9 ps over 7 endpoints and hold -29.7 ps over 865 endpoints in the
+flow's view after its last step, 498 slew pins over 250 ps. The routing ECO stage (``eco_route.tcl``) began at
+about 22:35 UTC; the session's end stops it, and make resumes there by content hash.
+
+The layout picture of the routed top-route-11 is ``runs/l1d_cache_top_route_11.png`` (M4 pale blue, M6 orange, M7
+red); it shows the same routes as top-route-7's picture.
 
 What was not checked
 --------------------
 
-- Nothing after the 17th iteration of detailed routing: no routed database, ECO stage (the routing ECO stage has
-  still not completed on any top), sign-off, flat timing, drop figure or picture of top-route-11.
+- Nothing after the first ECO stage: the routing ECO stage has still not completed on any top; no full sign-off
+  run, flat timing or drop figure of top-route-11. Of sign-off, only the timing checks of the routed database
+  before the ECO stages were run, and its clock check had not ended.
 - That the M6 offset, and not the clock routes, took top-route-9's and -10's margin away was not tested: both were
   taken back together.

@@ -495,12 +495,12 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-11
      - ``l1d_cache``
      - ``0b4bfbc``
-     - global route and its repairs (equal to top-route-7's); detailed routing repeats top-route-7's figures (56,021 violations after iteration 0, 163 after iteration 17), its late iterations slow (12 to 26 min) on three spots before the pin edges of ways 1 and 5; stopped by the session's end
-     - -84.2 (global route, final report)
-     - -5,815
-     - -15.1 (after hold repair, global route)
+     - global route and its repairs (equal to top-route-7's); routed with top-route-7's figures (12 violations after 30 iterations, 6 h 47 min on this machine); sign-off's timing checks of the routed database and the first ECO stage equal top-route-7's; routing ECO stage begun
+     - -81.4 (sign-off, routed, before the ECO stages)
+     - -4,631 (sign-off)
+     - -27.8 at FF (sign-off)
      - 0
-     - not run
+     - 12 router violations
      - see record
      - :doc:`2026-12-23-top-route-11`
    * - top-route-12

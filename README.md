@@ -29,9 +29,11 @@ only, and its detailed routing converged no faster (43,296 violations after thre
 violations lay in the first rows of cells before the ways' pin edges, and the difference from top-route-7 lay in the
 global route: the ways' M6 offset in the top's grid and the clock routes. top-route-11 (commit `0b4bfbc`) takes
 both back (the routing ECO stage centres each way's pair instead); its global route repeats top-route-7's figures
-exactly, and so does its detailed routing, iteration by iteration (56,021 violations after the first, 22 after the
-23rd), though on this machine some late iterations took 12 to 26 minutes each, spent on three spots of about 10 x 15
-um before the pin edges of ways 1 and 5 where select logic and lookup-bus repeaters crowd (`runs/2026-12-23-top-route-11.rst`). top-route-12 (commit `d45e605`, branch `top-pad`) tries one
+exactly, and so does its detailed routing, iteration by iteration, to top-route-7's 12 violations after 30
+iterations (6 h 47 min on this machine, whose late iterations took up to 26 minutes on three spots of about 10 x 15
+um before the pin edges of ways 1 and 5, where select logic and lookup-bus repeaters crowd). Sign-off's timing checks
+of its routed database and the first ECO stage give top-route-7's figures again; the routing ECO stage had begun
+when this was written (`runs/2026-12-23-top-route-11.rst`, layout picture `runs/l1d_cache_top_route_11.png`). top-route-12 (commit `d45e605`, branch `top-pad`) tries one
 site of cell padding in placement against those spots; its global route came out 24% longer
 (20.69% of the resources against 16.61%), and it was stopped there, not merged (`runs/2026-12-23-top-route-12.rst`). The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
