@@ -163,7 +163,19 @@ parasitics pass; setup -81.4 ps at SS over 200 endpoints (``lk0_ptag[25]`` to wa
 The first threshold-voltage ECO stage (``eco_vt.tcl``) then took 764 s, and every figure that it printed equals
 top-route-7-eco's: 36 clock swaps, setup -46.9 ps over 7 endpoints and hold -29.7 ps over 865 endpoints in the
 flow's view after its last step, 498 slew pins over 250 ps. The routing ECO stage (``eco_route.tcl``) began at
-about 22:35 UTC; the session's end stops it, and make resumes there by content hash.
+22:40 UTC, after the first stage's final report (702 s). What it printed before this record was written (the flow's
+view, timed by its own parasitics, not by sign-off):
+
+- Hold session at the fast corner alone: the writeback send clock's gates to ICGx2, then hold from -5.1 ps (4
+  endpoints) to +10.0 ps (none) with 159 hold buffers; 407 cells added or resized, 813 nets changed.
+- Main session at the slow corner: before its repairs, setup -46.9 ps over 17 endpoints and hold -4.0 ps over 4
+  endpoints (the slow corner's hold, which this stage does not repair), 498 slew pins over its limit.
+- The 12 router violations name 824 signal nets; three VDD via stacks (M2 to M5) at (204.85, 99.63), (167.05,
+  101.79) and (167.05, 105.57) um were removed, and 16 M6 supply straps over the ways moved.
+- After repair_design and the setup repair: setup -21.0 ps over 5 endpoints, 124 slew pins; 133 cells added and 58
+  resized. 1,203 nets touched, 273 wires destroyed, and its detailed routing began.
+
+The session's end stops it in detailed routing; make resumes the stage from its start by content hash.
 
 The layout picture of the routed top-route-11 is ``runs/l1d_cache_top_route_11.png`` (M4 pale blue, M6 orange, M7
 red); it shows the same routes as top-route-7's picture.
