@@ -83,7 +83,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.hash
 TOP_CTS_SCRIPTS = $(wildcard $(TOP_ROOT)/flow/l1d_cache/*cts*.tcl) $(TOP_ROOT)/flow/l1d_cache/cts.mk $(TOP_ROOT)/flow/l1d_cache/way_clock.tcl \
   $(TOP_ROOT)/flow/l1d_cache/gate_split.tcl $(TOP_ROOT)/flow/l1d_cache/clock_entry.tcl \
   $(TOP_ROOT)/flow/common/sram_clock.tcl
-TOP_ROUTE_SCRIPTS = $(filter-out %/eco_route.tcl,$(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl)) $(TOP_ROOT)/flow/l1d_cache/route.mk
+TOP_ROUTE_SCRIPTS = $(filter-out %/eco_route.tcl %/detail_route.tcl,$(wildcard $(TOP_ROOT)/flow/l1d_cache/*route*.tcl)) \
+  $(TOP_ROOT)/flow/l1d_cache/route.mk
+TOP_DETAIL_SCRIPTS = $(TOP_ROUTE_SCRIPTS) $(TOP_ROOT)/flow/l1d_cache/detail_route.tcl
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -98,7 +100,7 @@ $(TOP_BUILD)/route.hash: $(TOP_RESULTS)/4_cts.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
 
 $(TOP_BUILD)/detail.hash: $(TOP_RESULTS)/5_1_grt.odb top-always
-	$(call top_hash,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
+	$(call top_hash,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_DETAIL_SCRIPTS),$(TOP_DRT_VARS))
 
 $(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_route.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS))
@@ -109,10 +111,40 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage,global route,do-5_1_grt)
 
-# detailed routing peaks at about 27 GB on the top
+# Detailed routing in segments (detail_route.tcl), each of which writes its database, so that a
+# stop of the machine loses one segment at most: the router's own schedule for the first
+# TOP_DRT_FIRST_ITERS iterations, then segments of TOP_DRT_PASSES iterations each, up to
+# TOP_DRT_SEGMENTS segments in all (30 iterations, the uncut stage's limit of route.mk) or until no
+# violation is left. A segment runs again when its stamp, the hash of the stage's inputs and of
+# the segment before, differs from the one its database was written with. Detailed routing
+# peaks at about 31 GB on the top.
+TOP_DRT_FIRST_ITERS ?= 10
+TOP_DRT_PASSES ?= 10
+TOP_DRT_SEGMENTS ?= 3
+TOP_DRT_VARS = L1D_DRT_FIRST_ITERS=$(TOP_DRT_FIRST_ITERS) L1D_DRT_PASSES=$(TOP_DRT_PASSES) \
+  TOP_DRT_SEGMENTS=$(TOP_DRT_SEGMENTS) TOP_DRT_CORES=$(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
-	$(call top_stage,detailed route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@stamp=$$(sha256sum < $(TOP_BUILD)/detail.hash | cut -d' ' -f1); rerun=0; \
+	for seg in $$(seq 0 $$(( $(TOP_DRT_SEGMENTS) - 1 ))); do \
+	  stamp=$$(echo "$$stamp $$seg" | sha256sum | cut -d' ' -f1); \
+	  odb=$(TOP_RESULTS)/5_2_route_seg$$seg.odb; \
+	  if [ $$rerun = 0 ] && [ -f $$odb ] && [ "$$stamp" = "$$(cat $$odb.stamp 2>/dev/null)" ]; then \
+	    echo "l1d_cache detailed route segment $$seg: up to date"; \
+	  else \
+	    rm -f $$odb $$odb.stamp; start=$$(date +%s); rerun=1; \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/l1d_cache/detail_route.tcl \
+	      RUN_LOG_NAME_STEM=5_2_route_seg$$seg L1D_DRT_SEGMENT=$$seg $(TOP_DRT_VARS) || exit 1; \
+	    test -f $$odb || exit 1; \
+	    echo $$stamp > $$odb.stamp; \
+	    echo "l1d_cache detailed route segment $$seg: $$(( $$(date +%s) - start )) s, $$(date -u +%FT%TZ)" \
+	      | tee -a $(TOP_BUILD)/stage_times.txt; \
+	  fi; \
+	  cat $(TOP_RESULTS)/5_2_route_seg$$seg.txt; \
+	  grep -q '^violations 0 ' $(TOP_RESULTS)/5_2_route_seg$$seg.txt && break; \
+	done; \
+	cp $$odb $(TOP_RESULTS)/5_2_route.odb
+	$(call top_stage,fill after detailed route,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.hash
 	$(call top_stage,final,do-finish do-gds)
