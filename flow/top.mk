@@ -119,8 +119,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
 # the segment before, differs from the one its database was written with. Detailed routing
 # peaks at about 31 GB on the top.
 TOP_DRT_FIRST_ITERS ?= 10
-TOP_DRT_PASSES ?= 10
-TOP_DRT_SEGMENTS ?= 3
+TOP_DRT_PASSES ?= 5
+TOP_DRT_SEGMENTS ?= 5
 TOP_DRT_VARS = L1D_DRT_FIRST_ITERS=$(TOP_DRT_FIRST_ITERS) L1D_DRT_PASSES=$(TOP_DRT_PASSES) \
   TOP_DRT_SEGMENTS=$(TOP_DRT_SEGMENTS) TOP_DRT_CORES=$(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
