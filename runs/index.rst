@@ -514,3 +514,25 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-23-top-route-12`
+   * - way-route-12
+     - ``l1d_way``
+     - ``54fe877``
+     - GDS, views, sign-off (SIGNOFF PASS), way-route-10's figures again from an empty build folder
+     - +6.4 (sign-off)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0
+     - clean
+     - 889
+     - :doc:`2026-12-24-top-route-13`
+   * - top-route-13
+     - ``l1d_cache``
+     - ``f1923a6``
+     - top-route-11's flow from an empty build folder, equal to it up to global routing (-84.19 ps in the stage's final report); detailed routing in segments that each write their database, begun
+     - -84.2 (global route, final report)
+     - not read
+     - not read
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-24-top-route-13`

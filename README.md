@@ -35,7 +35,14 @@ um before the pin edges of ways 1 and 5, where select logic and lookup-bus repea
 of its routed database and the first ECO stage give top-route-7's figures again; the routing ECO stage had begun
 when this was written (`runs/2026-12-23-top-route-11.rst`, layout picture `runs/l1d_cache_top_route_11.png`). top-route-12 (commit `d45e605`, branch `top-pad`) tries one
 site of cell padding in placement against those spots; its global route came out 24% longer
-(20.69% of the resources against 16.61%), and it was stopped there, not merged (`runs/2026-12-23-top-route-12.rst`). The routing ECO stage
+(20.69% of the resources against 16.61%), and it was stopped there, not merged (`runs/2026-12-23-top-route-12.rst`). The commits of the branches `top-pad` and
+`sram-clock-gates` did not land: only their records are in this repository. top-route-11's build folder was then
+lost, and top-route-13 (commit `f1923a6`) built both levels again from the committed files: the way (way-route-12)
+gives SIGNOFF PASS with way-route-10's figures, and the top equals top-route-11 through its global route. Its
+detailed routing now runs in segments that each write their database (`flow/l1d_cache/detail_route.tcl`), so that a
+stop of the machine loses one segment at most; it had begun when this was written, and the record reads where the
+routing hot spots come from: the victim select's per-set state and read multiplexers, column 1's station and the
+lookup buses' repeater banks, together in the channel between ways 1 and 5 (`runs/2026-12-24-top-route-13.rst`). The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
 102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
 threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
@@ -118,7 +125,8 @@ levels, the way's flow through placement with its floorplan check and an early s
 with an early sign-off run. On a fresh clone of commit `591cbe5` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
-its ECO stage, several hours on 8 to 10 cores), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
+its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 7 h on 12 threads and
+runs in segments that make resumes after the last one written), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
 (four-state reset simulation in Icarus, SLVT share, utilization and channel widths, scan shift through every chain)
 and `make flat` (flat timing of both levels in OpenSTA at SS and FF with each way copy's SPEF, and clock insertion
 and skew across both levels). `make checks-selftest` and `make flat-selftest` show each own check failing on its
