@@ -111,16 +111,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage,global route,do-5_1_grt)
 
-# Detailed routing in segments (detail_route.tcl), each of which writes its database, so that a
-# stop of the machine loses one segment at most: the router's own schedule for the first
-# TOP_DRT_FIRST_ITERS iterations, then segments of TOP_DRT_PASSES iterations each, up to
-# TOP_DRT_SEGMENTS segments in all (30 iterations, the uncut stage's limit of route.mk) or until no
-# violation is left. A segment runs again when its stamp, the hash of the stage's inputs and of
-# the segment before, differs from the one its database was written with. Detailed routing
-# peaks at about 31 GB on the top.
-TOP_DRT_FIRST_ITERS ?= 10
+# Detailed routing in segments (detail_route.tcl), each of which writes its database: the router's
+# own schedule for TOP_DRT_FIRST_ITERS iterations, then segments of TOP_DRT_PASSES iterations each
+# in single steps, up to TOP_DRT_SEGMENTS segments in all or until no violation is left. A segment
+# runs again when its stamp, the hash of the stage's inputs and of the segment before, differs
+# from the one its database was written with. On top-route-13 the later segments' own schedule
+# took the violations from 1,286 to 1,049 in four iterations where the router's own took them to
+# 331 (top-route-11), so the router's schedule runs the whole stage in one segment, as before:
+# -droute_end_iter 30, the limit of route.mk, iterations 0 to 30. On a machine without other work the stage
+# took about 1.5 h for its first ten iterations (top-route-13). It peaks at about 33 GB.
+TOP_DRT_FIRST_ITERS ?= 31
 TOP_DRT_PASSES ?= 5
-TOP_DRT_SEGMENTS ?= 5
+TOP_DRT_SEGMENTS ?= 1
 TOP_DRT_VARS = L1D_DRT_FIRST_ITERS=$(TOP_DRT_FIRST_ITERS) L1D_DRT_PASSES=$(TOP_DRT_PASSES) \
   TOP_DRT_SEGMENTS=$(TOP_DRT_SEGMENTS) TOP_DRT_CORES=$(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: private TOP_STAGE_CORES = $(TOP_DRT_CORES)

@@ -16,7 +16,10 @@
 #
 # The stock schedule's table is compiled into the router and not printed, so the later
 # segments' costs are this script's own: the passes after a restart are not those of an uncut
-# run, and the result differs from one.
+# run, and the result differs from one. On top-route-13 they converged far more slowly than the
+# router's own (1,286 violations to 1,049 in four iterations, against 331 in top-route-11), so the
+# flow (top.mk) runs the router's own schedule for the whole stage in segment 0, and the later
+# segments stay for a route that needs them.
 #
 # Inputs, in the results folder: 5_1_grt.odb and 5_1_grt.sdc (segment 0), or
 # 5_2_route_seg<k-1>.odb (segment k). Outputs: 5_2_route_seg<k>.odb and 5_2_route_seg<k>.txt,
