@@ -1,5 +1,5 @@
 Both levels again from an empty build folder, and the top's detailed routing in segments (way-route-12, top-route-13)
-====================================================================================================================
+=====================================================================================================================
 
 The build folder of top-route-11, with its routed database and its first ECO stage, was gone at the start of this
 work, so both levels were built again from the committed files with ``make way-views`` and ``make top-eco-final``.
@@ -77,7 +77,88 @@ its three iterations left 34, 1 and 1; segment 2's pass found the 1 and its seco
 segment wrote the violation report (``5_route_drc.rpt``) that the routing ECO stage reads; the way's incremental
 pass took 1 min 21 s against 3 min 12 s for its first full iteration.
 
-Segment 0 began at 01:45 UTC (pin access at 01:46, the first iteration at 01:50).
+Segment 0 began at 01:45 UTC and wrote its database at 03:11 UTC (5,193 s, peak 31.1 GB at 12 threads), with
+top-route-11's figures after every iteration, but in about half the time: top-route-11's detailed routing shared
+the machine with top-route-12's placement, tree and global route (8 threads), and its iterations took 1.6 to 2.5
+times as long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations after it
+     - 56,021
+     - 23,070
+     - 21,211
+     - 7,631
+     - 4,123
+     - 3,209
+     - 2,251
+     - 1,891
+     - 1,488
+     - 1,286
+   * - Elapsed (min), top-route-13
+     - 18.1
+     - 20.8
+     - 10.6
+     - 8.2
+     - 4.3
+     - 4.3
+     - 4.4
+     - 3.8
+     - 3.9
+     - 4.9
+   * - Elapsed (min), top-route-11
+     - 29
+     - 42
+     - 23
+     - 17
+     - 10
+     - 7
+     - 6
+     - 9
+     - 9
+     - 12
+
+Segment 1 started at 03:12 UTC from segment 0's database; its incremental pass (9.7 min) found the same 1,286
+violations. Its own schedule then converged far more slowly than the router's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration (counted from 0 over both segments)
+     - 10
+     - 11
+     - 12
+   * - Violations after it, top-route-13 (segment 1's own schedule)
+     - 1,219
+     - 1,112
+     - 1,049
+   * - Elapsed (min), top-route-13
+     - 13.2
+     - 2.8
+     - 3.4
+   * - Violations after it, top-route-11 (the router's schedule, uncut)
+     - 873
+     - 701
+     - 477
+
+Whether the restart (which drops the router's history of where violations were) or the script's costs make the
+difference was not read. Segment 1 was stopped at 03:47 UTC, and the flow now runs the router's own schedule for
+the whole stage in one segment (``-droute_end_iter 30``, iterations 0 to 30, commit ``860717e``); the later
+segments stay in the script, off. make started that segment at 03:48 UTC from the global route. On this machine
+without other work its first ten iterations took 1.5 h, against 2.9 h in top-route-11, so the stage is expected to
+take a few hours, within a session but not with the ECO stages after it.
 
 Where the hot spots come from
 -----------------------------
@@ -123,7 +204,6 @@ iterations.
 What was not checked
 --------------------
 
-- Whether the segmented routing converges as the uncut stage did from iteration 10 on (top-route-11: 12 violations
-  after 30 iterations).
+- Why the later segments converged slowly (the restart or the costs).
 - The probe's spot figures are from the repair run on the tree database outside the flow, not from the run's own
   global-route database; the repair's figures (817, 1,933, 804) equal the run's.

@@ -39,8 +39,10 @@ site of cell padding in placement against those spots; its global route came out
 `sram-clock-gates` did not land: only their records are in this repository. top-route-11's build folder was then
 lost, and top-route-13 (commit `f1923a6`) built both levels again from the committed files: the way (way-route-12)
 gives SIGNOFF PASS with way-route-10's figures, and the top equals top-route-11 through its global route. Its
-detailed routing now runs in segments that each write their database (`flow/l1d_cache/detail_route.tcl`), so that a
-stop of the machine loses one segment at most; it had begun when this was written, and the record reads where the
+detailed routing was tried in segments that each write their database (`flow/l1d_cache/detail_route.tcl`); after
+the router's own first ten iterations (1,286 violations, top-route-11's figure, in half of top-route-11's time on a
+machine without other work) the script's own schedule converged far more slowly, so the stage runs the router's
+schedule in one segment again. That run had begun when this was written, and the record reads where the
 routing hot spots come from: the victim select's per-set state and read multiplexers, column 1's station and the
 lookup buses' repeater banks, together in the channel between ways 1 and 5 (`runs/2026-12-24-top-route-13.rst`). The routing ECO stage
 (`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
@@ -125,8 +127,8 @@ levels, the way's flow through placement with its floorplan check and an early s
 with an early sign-off run. On a fresh clone of commit `591cbe5` with an empty HOME, 11 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
-its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 7 h on 12 threads and
-runs in segments that make resumes after the last one written), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
+its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 3 to 7 h on 12 threads,
+the longer with other work on the machine), runs `signoff run` at each level with `--record`, and then the project's own checks: `make checks`
 (four-state reset simulation in Icarus, SLVT share, utilization and channel widths, scan shift through every chain)
 and `make flat` (flat timing of both levels in OpenSTA at SS and FF with each way copy's SPEF, and clock insertion
 and skew across both levels). `make checks-selftest` and `make flat-selftest` show each own check failing on its
