@@ -161,8 +161,9 @@ without other work its first ten iterations took 1.5 h, against 2.9 h in top-rou
 take a few hours, within a session but not with the ECO stages after it.
 
 The restarted stage repeats top-route-11's figures again: 56,021 violations after iteration 0 (at 04:11 UTC), 1,286
-after iteration 9 and 873 after iteration 10 (05:23 UTC, 8.5 min for that iteration against 15 in top-route-11). It
-was still running when this record was last written.
+after iteration 9 and 873 after iteration 10 (05:23 UTC, 8.5 min for that iteration against 15 in top-route-11),
+then 701, 477, 331, 274, 233, 163, 163, 106, 79, 54, 54 and 22 after iterations 11 to 22 (06:56 UTC), every one
+top-route-11's figure. It was still running when this record was last written.
 
 Where the hot spots come from
 -----------------------------
