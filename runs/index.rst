@@ -528,7 +528,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-13
      - ``l1d_cache``
      - ``f1923a6``
-     - top-route-11's flow from an empty build folder, equal to it up to global routing (-84.19 ps in the stage's final report); detailed routing in segments: the router's first ten iterations equal top-route-11's (1,286 violations) in half its time; the script's own schedule after them converged slowly (1,049 after 13 iterations) and was stopped; the router's schedule for all 31 iterations begun again (22 violations after iteration 22, top-route-11's figures throughout)
+     - top-route-11's flow from an empty build folder, equal to it up to global routing (-84.19 ps in the stage's final report); detailed routing in segments: the router's first ten iterations equal top-route-11's (1,286 violations) in half its time; the script's own schedule after them converged slowly (1,049 after 13 iterations) and was stopped; the router's schedule for all 31 iterations begun again (12 violations after 31 iterations, top-route-11's figures throughout, 3.5 h)
      - -84.2 (global route, final report)
      - not read
      - not read
