@@ -164,7 +164,7 @@ The restarted stage repeats top-route-11's figures again: 56,021 violations afte
 after iteration 9 and 873 after iteration 10 (05:23 UTC, 8.5 min for that iteration against 15 in top-route-11),
 then 701, 477, 331, 274, 233, 163, 163, 106, 79, 54, 54 and 22 after iterations 11 to 22 (06:56 UTC), every one
 top-route-11's figure. The stage ended with 12 violations after 31 iterations (0 to 30; the last two left 12 each),
-top-route-11's figure, and wrote ``5_2_route_seg0.odb`` with its stamp at about 07:18 UTC (3.5 h). The stages after
+top-route-11's figure, and wrote ``5_2_route_seg0.odb`` with its stamp at 07:11:58 UTC (12,292 s, 3 h 25 min). The stages after
 it (fill, final, the ECO stages) had begun when this record was last written; nothing after detailed routing was
 read.
 
