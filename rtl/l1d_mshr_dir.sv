@@ -577,9 +577,10 @@ module l1d_mshr_dir
           recent_count[r] <= recent_count[r] - 5'd1;
         end
       end
-      // the entry covers the tag write's own cycle and candidates are taken a cycle before allocation
+      // the MSHR's own entry covers the tag write's cycle T, and the count covers an s2 in
+      // T+1 to T+RECENT_REFILL_CYCLES-1, so the exclusion spans RECENT_REFILL_CYCLES cycles
       if (w2_valid) begin
-        recent_count[recent_pointer] <= 5'(RECENT_REFILL_CYCLES - 2);
+        recent_count[recent_pointer] <= 5'(RECENT_REFILL_CYCLES - 1);
         recent_pointer <= recent_pointer + 3'd1;
       end
     end
