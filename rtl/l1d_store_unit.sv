@@ -162,6 +162,8 @@ module l1d_store_unit
   logic [15:0]                entry_source;
   logic [63:0]                word_source;
   logic                       word_poisoned;
+  logic [7:0]                 forward_check;
+  logic [7:0]                 forward_syndrome;
   logic                       full;
   logic                       poison;
   logic [63:0]                merged;
@@ -507,11 +509,18 @@ module l1d_store_unit
     end
   end
 
-  // errors of the word as read, unless a forwarded write replaced it
-  assign ecc_valid = m_write & ~full & ~forwarded & (m_corrected | m_uncorrectable);
-  assign ecc_uncorrectable = m_uncorrectable;
+  // errors of the word as read; where a forwarded write replaced it, the forwarded word's
+  // poison, with the syndrome that a read of that word would give
+  l1d_data_ecc_enc u_forward_encode (
+    .data  (word_source),
+    .check (forward_check)
+  );
+
+  assign forward_syndrome = forward_check ^ (m_word[2] ? entry_source[15:8] : entry_source[7:0]);
+  assign ecc_valid = m_write & ~full & (forwarded ? word_poisoned : (m_corrected | m_uncorrectable));
+  assign ecc_uncorrectable = forwarded | m_uncorrectable;
   assign ecc_set_word = {m_set, m_word};
   assign ecc_way = m_way;
-  assign ecc_syndrome = m_syndrome;
+  assign ecc_syndrome = forwarded ? forward_syndrome : m_syndrome;
 
 endmodule
