@@ -161,7 +161,9 @@ once more, which the ports do not show. With ``scan_mode`` high, each reset is t
    * - ``hresetn``
      - The registers return to their reset values, the ECC log and counts are cleared and any error injection is
        disarmed. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and no transfer is performed. The core keeps
-       running with the mask that it holds, and its ports stay ready. ECC events in this time may be lost.
+       running with the mask that it holds, and its ports stay ready. A ``WAY_DISABLE`` write that is still crossing
+       when ``hresetn`` is asserted may or may not reach the core, and the core may take the reset mask before the
+       fabric logic is out of reset. ECC events in this time may be lost.
      - The fabric logic is out of reset within 6 ``hclk`` cycles, and the fabric must start no transfer to the
        block before then. The core fetches the mask again (every way enabled) within 16 core and 16 fabric cycles.
 
@@ -169,8 +171,9 @@ A core reset alone is destructive. The cache's contents are lost with its dirty 
 as the loss of the core's L1 data. While ``l2_link_up`` is low, L2 must send no refill beat and no writeback credit
 and must forget every request, incomplete writeback and credit of this cache. Both sides start from their reset
 credits when it rises. The block has no input that reports an L2 reset, so L2 must not be reset alone while
-``l2_link_up`` is high. When both resets are asserted, the core ports and ``l2_link_up`` stay low until the fabric
-logic is out of reset and the mask has been fetched.
+``l2_link_up`` is high. When both resets are asserted, ``rst_n`` must stay asserted for at least three fabric-clock
+cycles after ``hresetn`` is asserted. The core ports and ``l2_link_up`` then stay low until the fabric logic is out of
+reset and the mask has been fetched.
 
 Power
 -----
@@ -201,11 +204,11 @@ grid is as follows (``flow/l1d_cache/pdn.tcl``).
      - vertical
    * - M6
      - 0.288
-     - 2.7 over the ways, 10.8 elsewhere
+     - 2.7 over the ways, 5.4 elsewhere
      - horizontal, lands on the ways' M5 supply pins
    * - M5
      - 0.12
-     - 10.8, and 4.32 inside a way
+     - 5.4, and 4.32 inside a way
      - the logic's straps, and the way's own supply pins
    * - M1, M2
      - 0.018
@@ -216,9 +219,9 @@ The specification's static drop limit of 3% per rail is spent inside the block: 
 ways' M5 pins and 1.5% inside each way. The top's sign-off reads the drop with the M9 straps as the feeds, that is
 with the full supply along each strap, so the drop in the chip's grid up to the straps is not part of it and must be
 held by the chip. The analysis assumes 2.0 mW for each ``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28``
-or ``fakeram7_64x21``, and takes the cells' power from the testbench's sustained workload. The worst static drop is
-2.02% on VDD and 2.19% on VSS at the top (run top-route-5, over the 1.5% that the top may take) and 0.63% in a way
-(run way-route-10), at a block power of 429.4 mW.
+or ``fakeram7_64x21``, and takes the cells' power from the testbench's sustained workload, which gives a block power
+of 431.6 mW in run top-route-7-eco. The worst drop of each level, with the run that it comes from, is given in the
+table of targets under Status in the README.
 
 Port budgets
 ------------
@@ -315,8 +318,8 @@ top flop across the channel, and every way output goes to a register in a top co
 The 10 ps minimum is the top's earliest arrival at a way pin at FF, 44.3 ps in run top-route-4, less 30 ps that
 the two levels' flops may stand apart, rounded down. A top that drives a way input straight from a flop's ``QN``
 output would leave about 1 ps of it. Hold at every way pin is checked by the top's sign-off and by the flat hold
-check at FF (``make flat-timing``). The flat setup slack across both levels is -398.6 ps at SS and the hold slack -12.9 ps at FF and -11.9 ps at SS
-(run flat-final-2), so both miss.
+check at FF (``make flat-timing``). The flat setup and hold slack across both levels, with the run that they come
+from, are given in the table of targets under Status in the README.
 
 Scan
 ----
@@ -374,9 +377,9 @@ full, with the wires and clocks of both levels, only by a flat analysis.
 Open items
 ----------
 
-The block is not signed off. The way is signed off (run way-route-10, SIGNOFF PASS). The top's run top-route-5 gives SIGNOFF FAIL,
-with setup, slew, hold at the scan inputs, clock slew and port skew, static drop and the crossings' entries open,
-and each open item stands in ``signoff/pending`` with its figure. Two points
+The block is not signed off. The way is signed off (run way-route-10, SIGNOFF PASS). The top's latest verdict, with
+the run that it comes from and the checks left open, is given under Status in the README, and each open item stands
+in ``signoff/pending`` with its figure. Two points
 concern the integration directly. The SRAMs are fakeram macros without a layout and with typical-only timing, so
 the SRAMs that take their place must have the same pins and size, and every figure through them must be read again.
 The SDC files need ``at_mean_arrival`` from outside the hand-off.

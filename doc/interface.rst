@@ -582,8 +582,8 @@ after it, or is replayed. The order is free.
 After a miss, the core sends the load again once ``ld_wake_valid`` is high with ``ld_wake_mshr`` equal to the miss's
 ``resp_mshr``. The wake-up pulse for an MSHR is always at the pins in a later cycle than every miss response that names
 it, so the core waits for the first pulse with that id after the response. A load or probe accepted in the cycle of the
-pulse or later sees the line's tag. An MSHR id can be allocated again from the cycle after its pulse, and a later miss
-response with that id refers to the new allocation. At most one MSHR retires a cycle.
+pulse or later sees the line's tag. An MSHR id can be allocated again to a miss whose ``s3`` is the cycle of its
+pulse or later, and a later miss response with that id refers to the new allocation. At most one MSHR retires a cycle.
 
 A load that reads an uncorrectable tag in its port's tag copy, in any way of its set, gets the error response
 whatever else applies, as the section on ECC states. Otherwise a load is replayed for exactly these causes:
@@ -690,9 +690,9 @@ Misses, victims and refills
 
 A lookup that misses is resolved in ``s3``. A lookup that gets an error response for an uncorrectable tag is not a
 miss, and neither allocates nor merges. At most one new MSHR is allocated a cycle. When several requests in one
-cycle need new MSHRs, the probe comes first, then load port 0, then load port 1. A request for the same line as the
-one allocated in that cycle merges into it, under the merge rules of its kind. A request for a different line that
-needs a new MSHR in that cycle is replayed.
+cycle need new MSHRs, the first in the order probe, load port 0, load port 1 that can be allocated is allocated. A
+request for the same line as the one allocated in that cycle merges into it, under the merge rules of its kind. A
+request for a different line that needs a new MSHR in that cycle is replayed.
 
 An MSHR is one of three kinds. A load miss allocates a shared request. A probe miss on an absent line allocates a
 unique request. A probe that finds its line in S or O allocates an upgrade, which is a unique request for the line in
@@ -739,7 +739,7 @@ The retire window is seen at the pins as follows, where ``W`` is the cycle of th
 in ``W-4``. The load ports and the probe port accept nothing in ``W-5``. A load or probe of the line accepted in
 ``W-7`` or ``W-6`` that misses the line, or for a probe finds it without write permission, is replayed. One accepted
 in ``W-8`` or earlier merges into the MSHR under the rules of its kind, and one accepted in ``W-4`` or later sees the
-new tag and state.
+new tag and state. A probe of the line accepted in ``W-4`` or ``W-3`` that finds it in S or O is replayed.
 
 For a shared request, the granted state (S, E, O or M) is written as given. For a unique request, L2 grants E or M and
 that state is written. For an upgrade, the data beats are written only if the held line is in S. A line held in O keeps
@@ -853,7 +853,8 @@ Requests that meet
    * - Two misses to one line in one cycle
      - One MSHR is allocated and both get a miss with its id. For a load and a probe, the MSHR is a unique request.
    * - Two misses to different new lines in one cycle
-     - The first in the order probe, load port 0, load port 1 is allocated and the other is replayed.
+     - The first in the order probe, load port 0, load port 1 that can be allocated is allocated, and the others are
+       replayed.
    * - Two misses to new lines of one set, accepted one or two cycles apart
      - The second is allocated only when the set's eligible ways, counted as in the section on misses, outnumber its
        recent MSHRs. With no other MSHR in the set it needs two eligible ways, and with one enabled way it is
@@ -878,14 +879,16 @@ Requests that meet
      - A lookup of a line still in the writeback buffer is replayed. The line's new request is at the pins only after
        its last writeback beat.
    * - An upgrade from S
-     - The probe gets a miss. Loads keep hitting the line in S. The refill data is written over the line, which ends in
-       E or M as granted, and the probe that follows the wake-up hits.
+     - The probe gets a miss. Loads keep hitting the line in S. A load accepted before the tag write may return the
+       held word or the refill's. The refill data is written over the line, which ends in E or M as granted, and the
+       probe that follows the wake-up hits.
    * - An upgrade from O
      - The probe gets a miss. The refill data is dropped, the line keeps its dirty data and ends in M, and the probe
        that follows the wake-up hits.
    * - A kill in ``s1`` or in ``s2``
      - No response, no MSHR. A request of the other port for the same line is handled as if the killed one had not
-       been sent.
+       been sent. A killed load of port 0 still takes its bank, so a load of port 1 in that bank is replayed if it
+       hits.
    * - Way disable written while misses are outstanding
      - Allocations made before the new mask reaches the core may still fill a way that it disables. Later allocations
        follow the new mask. Lines already in a disabled way keep hitting and are written by stores.
@@ -1170,15 +1173,17 @@ is fetched from the fabric registers. The core ports and ``l2_link_up`` go high 
 in the numbers table when the fabric logic is out of reset by then. A load, probe or store offered in the first cycle
 in which its ready is high is served, and misses normally. The cache is empty afterwards.
 
-The fabric registers keep their values through a core reset. ``STATUS[0]`` reads 0 until the core is ready again.
+The fabric registers keep their values through a core reset. ``STATUS[0]`` reads 0 from the register crossing bound
+after the assertion of ``rst_n`` until the core is ready again.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 The fabric reset returns every register to its reset value, clears the ECC log and counts, and disarms any injection.
-The core keeps running with the mask that it holds, and its ports stay ready. Once the fabric logic is out of reset,
-the core fetches the mask again, which is then all enabled, within the register crossing bound. Errors found while the
-fabric logic is in reset may be lost.
+The core keeps running with the mask that it holds, and its ports stay ready. A ``WAY_DISABLE`` write that is still
+crossing when ``hresetn`` is asserted may or may not reach the core, and the core may take the reset mask before the
+fabric logic is out of reset. Once the fabric logic is out of reset, the core fetches the mask again, which is then
+all enabled, within the register crossing bound. Errors found while the fabric logic is in reset may be lost.
 
 While the fabric logic is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AHB-Lite requires of a
 slave in reset, and the cache performs no transfer. The fabric must therefore start no transfer to the cache earlier
@@ -1188,8 +1193,9 @@ first cycle after that time is served normally.
 Both resets
 ~~~~~~~~~~~
 
-When both resets are asserted, the core ports and ``l2_link_up`` stay low after the core reset's release until the
-fabric logic is out of reset and the mask has been fetched.
+When both resets are asserted, ``rst_n`` must stay asserted for at least three fabric-clock cycles after ``hresetn``
+is asserted. The core ports and ``l2_link_up`` then stay low after the core reset's release until the fabric logic is
+out of reset and the mask has been fetched.
 
 Scan and test
 -------------

@@ -89,7 +89,7 @@ error and allocates nothing).
 | Static IR drop | 1.5% per level | way 0.63% (way-route-10); top: VDD within the limit, VSS 2.02% over way 6, fed over its M9 straps with each way at 50.5 mW (top-route-7-eco; top-route-6: 2.13% and 2.11%) | way met, top missed on VSS |
 | DRC, LVS | sign-off | way clean (way-route-10); top DRC passes (the deck ran on a sample of 216 of the die's 1,080 windows), routing and LVS fail on 12 violations that detailed routing left after 30 iterations, two of them shorts (top-route-7-eco) | way met, top open |
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core of about 792 flops, 1 fabric), shifted in 857 cycles on the routed databases (top-route-7-eco, way-route-10) | met |
-| Four-state reset simulation | no control output unknown after reset | 25 control outputs known from the release on | met |
+| Four-state reset simulation | no control output unknown after reset | 27 control outputs known from the release on | met |
 | Netlist against the RTL (sign-off rtl) | every register paired, no difference | 7 of 7 items (top-route-7-eco) | met |
 | Clock-domain crossings (sign-off) | every crossing listed with its scheme | 1,210 crossings under five entries (synchroniser, two qualified words, two resets) (top-route-7-eco) | met |
 | Coverage | 90% of lines and branches | top 99.7% and 99.0%, way 100% | met |
