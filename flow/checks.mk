@@ -11,7 +11,7 @@ CHECKS_TOP_VARIANT = $(if $(filter 6_final,$(CHECKS_STAGE)),eco_final,base)
 CHECKS_TOP_ODB ?= $(CHECKS_ROOT)/build/flow/l1d_cache/results/asap7/l1d_cache/$(CHECKS_TOP_VARIANT)/$(CHECKS_STAGE).odb
 CHECKS_ODBS = WAY_ODB=$(CHECKS_WAY_ODB) TOP_ODB=$(CHECKS_TOP_ODB)
 
-.PHONY: checks checks-reset checks-slvt checks-utilization checks-scan checks-selftest
+.PHONY: checks checks-reset checks-slvt checks-utilization checks-scan checks-selftest checks-floorplan-selftest
 
 checks: checks-reset checks-slvt checks-utilization checks-scan
 
@@ -83,3 +83,21 @@ checks-selftest:
 	$(call checks_expect_fail,scan_enable,$(CHECKS_SCAN_CASE) $(CHECKS_SELFTEST)/scan_enable/case_top.v \
 	  --block $(CHECKS_SELFTEST)/scan_enable/case_block.v --out $(CHECKS_SELFTEST)/scan_enable/sim,chains do not shift)
 	@echo "checks-selftest: every check failed on its bad case"
+
+# the way's floorplan check on copies of the placed way, each with one scan fault
+checks-floorplan-selftest: way-place
+	@for fault in open tied dropped enable; do \
+	  mkdir -p $(CHECKS_SELFTEST)/chain_$$fault; \
+	  FAULT=$$fault SOURCE_ODB=$(WAY_RESULTS)/3_place.odb CASE_DIR=$(CHECKS_SELFTEST)/chain_$$fault \
+	    openroad -no_init -exit $(CHECKS_ROOT)/tests/cases/scan_chains_bad/build.tcl \
+	    > $(CHECKS_SELFTEST)/chain_$$fault/build.log 2>&1 || { cat $(CHECKS_SELFTEST)/chain_$$fault/build.log; exit 1; }; \
+	done
+	$(call checks_expect_fail,chain_open,$(WAY_CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_chain_open \
+	  CHECK_ODB=$(CHECKS_SELFTEST)/chain_open/way.odb,scan chain 0 reaches an open net)
+	$(call checks_expect_fail,chain_tied,$(WAY_CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_chain_tied \
+	  CHECK_ODB=$(CHECKS_SELFTEST)/chain_tied/way.odb,scan chain 1 reaches TIELO)
+	$(call checks_expect_fail,chain_dropped,$(WAY_CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_chain_dropped \
+	  CHECK_ODB=$(CHECKS_SELFTEST)/chain_dropped/way.odb,flops on no scan chain (1))
+	$(call checks_expect_fail,chain_enable,$(WAY_CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_chain_enable \
+	  CHECK_ODB=$(CHECKS_SELFTEST)/chain_enable/way.odb,scan flops not enabled from scan_en (1))
+	@echo "checks-floorplan-selftest: the floorplan check failed on every scan fault"

@@ -88,11 +88,11 @@ way-views: way-final
 	      CORNERS=$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	  done)
 
-# floorplan targets held on the placed way
+# floorplan and scan targets held on the placed way
+WAY_CHECK_FLOORPLAN = $(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/scripts/check_floorplan.tcl
 .PHONY: way-check-floorplan
 way-check-floorplan: way-place
-	$(WAY_ORFS) run RUN_SCRIPT=$(WAY_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(WAY_RESULTS)/3_place.odb
+	$(WAY_CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(WAY_RESULTS)/3_place.odb
 
 # pictures of the placed and the routed way
 WAY_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -1,9 +1,10 @@
-# Holds a placed block and its flow settings to the floorplan targets. It runs
-# in the flow's environment (make run RUN_SCRIPT=...) on the database named by
-# CHECK_ODB, and exits 1 if any check fails.
+# Holds a placed block and its flow settings to the floorplan and scan targets.
+# It runs in the flow's environment (make run RUN_SCRIPT=...) on the database
+# named by CHECK_ODB, and exits 1 if any check fails.
 
 # targets by block: utilization band in percent of the core, pin sides by
-# port pattern (first match wins), pin and supply layers, top routing layer
+# port pattern (first match wins), pin and supply layers, top routing layer,
+# and scan chains by clock port (count, fewest and most flops a chain)
 set targets {
   l1d_way {
     utilization {54 60}
@@ -11,6 +12,7 @@ set targets {
     pin_layers {M3 M5}
     supply_layer M5
     top_layer M5
+    chains {clk {4 154 155}}
   }
 }
 
@@ -197,6 +199,168 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     fail "$net: $message"
   }
+}
+
+# scan: each chain traced back from scan_out[k] to scan_in[k] through scan
+# flops (QN or Q to SI), buffers, inverters and lockup latches
+proc driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return ""
+}
+
+# port that drives a pin through clock gates, buffers and inverters
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    lassign [driver $net] kind object
+    if {$kind eq "port"} {
+      return [$object getName]
+    }
+    if {$kind eq ""} {
+      return "no port"
+    }
+    set inst [$object getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "$master [$inst getName]"
+    }
+  }
+  return "no port"
+}
+
+set chain_targets [dict get $target chains]
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+set chains_by_port [dict create]
+set chain_of [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$out_term eq "NULL"} {
+    fail "no port scan_out\[$chain\] among $chain_count scan outputs"
+    continue
+  }
+  set net [$out_term getNet]
+  set from "scan_out\[$chain\]"
+  set length 0
+  set clocks {}
+  set end ""
+  set seen [dict create]
+  while {$end eq ""} {
+    lassign [driver $net] kind object
+    if {$kind eq ""} {
+      set end "an open net at $from"
+      break
+    }
+    if {$kind eq "port"} {
+      set end "port [$object getName]"
+      break
+    }
+    set inst [$object getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set pin [[$object getMTerm] getName]
+    if {[dict exists $seen $name]} {
+      set end "a loop at $name"
+      break
+    }
+    dict set seen $name 1
+    if {[string match SDF* $master] && $pin in {Q QN}} {
+      if {[dict exists $chain_of $name]} {
+        set end "$name of chain [dict get $chain_of $name]"
+        break
+      }
+      dict set chain_of $name $chain
+      incr length
+      set clock [source_port [$inst findITerm CLK]]
+      if {$clock ni $clocks} {
+        lappend clocks $clock
+      }
+      set from $name/SI
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set from $name/A
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(DHL|DLL)} $master]} {
+      set from $name/D
+      set net [[$inst findITerm D] getNet]
+    } else {
+      set end "$master $name pin $pin at $from"
+    }
+  }
+
+  puts "scan chain $chain: $length flops on [join $clocks {, }], from $end"
+  if {$end ne "port scan_in\[$chain\]"} {
+    fail "scan chain $chain reaches $end after $length flops, not scan_in\[$chain\]"
+  }
+  if {[llength $clocks] != 1} {
+    fail "scan chain $chain holds flops of [llength $clocks] clock domains ([join $clocks {, }])"
+    continue
+  }
+  set clock [lindex $clocks 0]
+  if {![dict exists $chain_targets $clock]} {
+    fail "scan chain $chain is on $clock, which has no chains"
+    continue
+  }
+  lassign [lrange [dict get $chain_targets $clock] 1 2] fewest most
+  if {$length < $fewest || $length > $most} {
+    fail "scan chain $chain has $length flops, not $fewest to $most"
+  }
+  dict lappend chains_by_port $clock $chain
+}
+
+dict for {clock want} $chain_targets {
+  set count [lindex $want 0]
+  set found [expr {[dict exists $chains_by_port $clock] ? [llength [dict get $chains_by_port $clock]] : 0}]
+  if {$found != $count} {
+    fail "$found scan chains on $clock, not $count"
+  }
+}
+
+# Every flop but a synchronizer must be on a chain and enabled from scan_en.
+# The synchronizers are the flops with an asynchronous reset, for which the kit
+# has no scan flop.
+set synchronizers 0
+set off_chain {}
+set not_enabled {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] && [source_port [$inst findITerm SE]] ne "scan_en"} {
+    lappend not_enabled $name
+  }
+  if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master] || [dict exists $chain_of $name]} continue
+  if {[string match DFFASR* $master]} {
+    incr synchronizers
+  } else {
+    lappend off_chain "$name ($master)"
+  }
+}
+puts "scan: [dict size $chain_of] flops on $chain_count chains, $synchronizers synchronizer flops off them"
+if {[llength $off_chain]} {
+  fail "flops on no scan chain ([llength $off_chain]): [join [lrange $off_chain 0 4] {, }]"
+}
+if {[llength $not_enabled]} {
+  fail "scan flops not enabled from scan_en ([llength $not_enabled]): [join [lrange $not_enabled 0 4] {, }]"
 }
 
 if {$failures} {

@@ -68,9 +68,10 @@ step top-coverage signoff run signoff/l1d_cache.toml --only coverage -j 4 --out 
 step_beside top-mutants signoff run signoff/l1d_cache.toml --only mutants -j 3 --out build/ci/l1d_cache.mutants
 step_beside way-mutants signoff run signoff/l1d_way.toml --only mutants -j 3 --out build/ci/l1d_way.mutants
 
-# the way through global placement, held to its floorplan and constraints
+# the way through global placement, held to its floorplan, scan chains and constraints
 step way-place make way-abstract
 step way-floorplan make way-check-floorplan
+step way-floorplan-selftest make checks-floorplan-selftest
 step way-early signoff run signoff/l1d_way.toml --early $way_results/3_place.odb -j 4 --out build/ci/l1d_way.early
 
 # the top's synthesized netlist against its constraints
