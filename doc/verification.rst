@@ -198,7 +198,9 @@ load and probe latency seen. The third column names the findings of the design r
      - Bus rules: sizes, alignment, unmapped offsets (also those that share their low address bits with a register, read
        0 and ignore writes), IDLE and BUSY, a read directly after a write, read-only fields. Single and double data
        errors by injection on the load, store and victim paths, a flip applied by a store write, and L2 poison on a
-       load, a partial store and a victim, each with the log read back (status, address, way, syndrome, counts). Log
+       load, a partial store and a victim, each with the log read back (status, address, way, syndrome, counts). Two
+       partial stores back to back over a poisoned word log two uncorrectable events, and over a single-bit error
+       one corrected event. Log
        priority, overflow, write-one-to-clear and count clear. Single and double tag errors. A fabric reset that disarms
        injection and clears the log, a flip armed through a core reset, and a data flip armed across an upgrade from O,
        which writes no data and leaves the flip to the next refill. In every way, each of the seven tag check bits
@@ -278,8 +280,9 @@ Figures
      - Probe hits among probes accepted in a window of 256 cycles of probes and loads to present lines in E, without
        store commits or refills, divided by 256.
    * - ``probes_per_cycle_with_commits``
-     - 128 probes and 128 store commits offered together, divided by the cycles until both are done. It shows the
-       rate when store commits share the probe tag copy and has no limit.
+     - 128 probes and 128 store commits offered together, divided by the cycles from the first probe accepted to the
+       last. The run prints it against the specification's one probe a cycle, which it misses because store commits
+       share the probe tag copy, and does not fail on it.
 
 Protocol model cases
 --------------------
@@ -345,6 +348,10 @@ again and must complete, with the reference model checking data, permission and 
      - Two lines of one set alternating in one enabled way. Loads of another line of the set in every cycle
        around a refill, of which those accepted in the cycle of the wake-up pulse and the seven after it are
        replayed.
+   * - exclusion bound
+     - One enabled way (ways 0, 4 and 7 in turn). After a load miss's wake-up pulse ``W``, a load of another line of
+       the set accepted in ``W+9`` (its ``s2`` in the 16th cycle of the exclusion) is replayed, and one accepted in
+       ``W+10`` misses, takes the way and evicts the refilled line.
    * - link drop
      - A core reset with refills in flight, with beats and credits sent while the link is down.
 

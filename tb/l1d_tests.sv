@@ -426,6 +426,8 @@ module l1d_tests;
     int start;
     int port0_words[4];
     int port1_words[4];
+    int first_accept;
+    int last_accept;
 
     port0_words = '{0, 1, 4, 5};
     port1_words = '{2, 3, 6, 7};
@@ -500,17 +502,29 @@ module l1d_tests;
 
     // probes with a store commit behind each, which takes the probe tag copy too
     hold_ports();
+    ids.delete();
     for (int i = 0; i < 128; i++) begin
-      void'(l1d_tb.prober.push(word_addr(resident[(i * 5) % 64], 0), 1'b1, 1'b0, 1'b0));
+      ids.push_back(l1d_tb.prober.push(word_addr(resident[(i * 5) % 64], 0), 1'b1, 1'b0, 1'b0));
       void'(l1d_tb.storer.push(word_addr(resident[(i * 5) % 64], i % 8), random_data(), 8'hff));
     end
     release_ports();
-    start = l1d_tb.cycle;
-    while (!l1d_tb.prober.idle() || !l1d_tb.storer.idle())
-      @(posedge l1d_tb.clk);
-    rate = 128.0 / real'(l1d_tb.cycle - start);
-    $display("FIGURE probes_per_cycle_with_commits %0.3f", rate);
     drain();
+
+    // counted over the probes' own acceptance cycles, so that the pipeline's fill and the last responses add nothing
+    first_accept = l1d_tb.prober.result_accept[ids[0]];
+    last_accept = first_accept;
+    foreach (ids[i]) begin
+      if (l1d_tb.prober.result_accept[ids[i]] < first_accept)
+        first_accept = l1d_tb.prober.result_accept[ids[i]];
+      if (l1d_tb.prober.result_accept[ids[i]] > last_accept)
+        last_accept = l1d_tb.prober.result_accept[ids[i]];
+    end
+    rate = 128.0 / real'(last_accept - first_accept + 1);
+    $display("FIGURE probes_per_cycle_with_commits %0.3f", rate);
+
+    // the run does not fail on this miss, since a failed run would drop every figure of the workload from sign-off
+    $display("probes with store commits: 128 probes accepted in cycles %0d to %0d, %0.3f probes a cycle against a target of 1.000, %s",
+             first_accept, last_accept, rate, rate >= 1.0 ? "met" : "missed");
 
     // mixed traffic
     l2_random(24, 10, 90, 8);
@@ -1434,6 +1448,7 @@ module l1d_tests;
       fail("poisoned word after its writeback: no error response");
     load(1, word_addr(line, 2));
     clear_ecc_log();
+    ecc_store_pair(way);
 
     // log priority: an uncorrectable error replaces a corrected one, and overflow follows
     line = test_line(500, 3);
@@ -1533,6 +1548,73 @@ module l1d_tests;
     test_tag_uncorrectable(way);
     test_tag_codes(0);
     set_way_disable(8'h00);
+  endtask
+
+  // Two partial stores to one word in consecutive cycles. The second reads the word that the first merged, so over
+  // a poisoned word each logs an uncorrectable event, and over a single-bit error only the first logs one.
+  task automatic ecc_store_pair(int way);
+    line_t line;
+    int set;
+    int kind;
+    int mshr;
+    int id;
+    int first;
+    int second;
+    logic error;
+    string what;
+
+    for (int poisoned = 1; poisoned >= 0; poisoned--) begin
+      set = 26 + poisoned;
+      line = test_line(520 + poisoned, set);
+      what = poisoned ? "two partial stores over a poisoned word" : "two partial stores over a single-bit error";
+      if (poisoned) begin
+        l1d_tb.l2.poison_word(line, 0, 1'b1);
+      end
+      else begin
+        write_register(REG_ERR_INJECT, 32'h0001_0004);
+        fabric_cycles(20);
+      end
+
+      // the line comes in with write permission
+      l1d_tb.l2.force_grant[line] = int'(GRANT_E);
+      probe_once(word_addr(line, 0), kind, mshr);
+      if (kind != KIND_MISS)
+        fail($sformatf("%s: probe of a new line gives %s", what, kind_name(kind)));
+      id = l1d_tb.prober.push(word_addr(line, 0), 1'b1, 1'b0, 1'b0);
+      l1d_tb.prober.wait_done(id);
+      if (l1d_tb.prober.result_kind[id] != KIND_HIT)
+        fail($sformatf("%s: probe after the refill gives %s", what, kind_name(l1d_tb.prober.result_kind[id])));
+      l1d_tb.l2.force_grant.delete(line);
+      clear_ecc_log();
+
+      // low half, then high half, accepted in consecutive cycles
+      hold_ports();
+      first = l1d_tb.storer.push(word_addr(line, 0), random_data(), 8'h0f);
+      second = l1d_tb.storer.push(word_addr(line, 0), random_data(), 8'hf0);
+      release_ports();
+      l1d_tb.storer.wait_done(second);
+      if (l1d_tb.storer.result[first] != 1 || l1d_tb.storer.result[second] != 1)
+        fail($sformatf("%s: stores answered %0d and %0d, expected both written", what, l1d_tb.storer.result[first],
+                       l1d_tb.storer.result[second]));
+      else if (l1d_tb.storer.result_accept[second] - l1d_tb.storer.result_accept[first] != 1)
+        fail($sformatf("%s: stores accepted %0d cycles apart, 1 planned", what,
+                       l1d_tb.storer.result_accept[second] - l1d_tb.storer.result_accept[first]));
+
+      // a read of the poisoned word gives the poison pattern as its syndrome
+      if (poisoned)
+        expect_ecc_log(1'b1, SOURCE_STORE, set, 0, way, 8'h03, 0, 2, 1'b1, what);
+      else
+        expect_ecc_log(1'b0, SOURCE_STORE, set, 0, way, 8'h04, 1, 0, 1'b0, what);
+      load_error(1, word_addr(line, 0), error);
+      if (error != 1'(poisoned))
+        fail($sformatf("%s: load of the word after both stores gives error %b", what, error));
+      if (!poisoned)
+        expect_ecc_log(1'b0, SOURCE_STORE, set, 0, way, 8'h04, 1, 0, 1'b0, "the stores wrote the word corrected");
+
+      store(word_addr(line, 0), random_data(), 8'hff);
+      load(0, word_addr(line, 0));
+      clear_ecc_log();
+    end
   endtask
 
   // Every flip mask of three or more check bits, in both load copies of one way, with the probe copy spared. The
@@ -2563,6 +2645,84 @@ module l1d_tests;
     set_way_disable(8'hff ^ 8'h06);
   endtask
 
+  // The refilled way stays out of victim choice for 16 cycles from its tag write, in W-4. With one enabled way, a
+  // miss of another line of the set accepted in W+9 has its s2 in the last of them and is replayed, and one
+  // accepted in W+10 is the first to take the way.
+  task automatic models_exclusion_bound();
+    int enabled[3];
+    line_t a;
+    line_t b;
+    line_t c;
+    int kind;
+    int mshr;
+    int last_id;
+    int first_id;
+    int last_kind;
+    int first_kind;
+    int last_accept;
+    int first_accept;
+    int wake;
+    int way;
+
+    enabled = '{0, ways / 2, ways - 1};
+    l2_full_rate();
+    for (int round = 0; round < 3; round++) begin
+      way = enabled[round];
+      a = test_line(2000 + 3 * round, 44 + round);
+      b = test_line(2001 + 3 * round, 44 + round);
+      c = test_line(2002 + 3 * round, 44 + round);
+      set_way_disable(only_way(way));
+      load_once(0, word_addr(a, 1), kind, mshr);
+      if (kind != KIND_MISS) begin
+        fail($sformatf("model case exclusion bound (way %0d): load of a new line gives %s", way, kind_name(kind)));
+        continue;
+      end
+
+      // both loads wait at their ports for the wake-up of the refill
+      hold_ports();
+      last_id = push_load(1, word_addr(b, 2), 1'b0, 1'b0, 1'b0);
+      first_id = push_load(0, word_addr(c, 3), 1'b0, 1'b0, 1'b0);
+      wake = -1;
+      for (int waited = 0; waited < 2000 && wake < 0; waited++) begin
+        @(posedge l1d_tb.clk);
+        if (l1d_tb.ld_wake_valid && int'(l1d_tb.ld_wake_mshr) == mshr)
+          wake = l1d_tb.cycle;
+      end
+      if (wake < 0)
+        fail($sformatf("model case exclusion bound (way %0d): no wake-up of MSHR %0d", way, mshr));
+      cycles(8);
+      set_hold(1, 1'b0);
+      cycles(1);
+      set_hold(0, 1'b0);
+      release_ports();
+      if (l1d_tb.model.woken_cycle.exists(a))
+        wake = l1d_tb.model.woken_cycle[a];
+      wait_request(1, last_id, last_kind, last_accept);
+      wait_request(0, first_id, first_kind, first_accept);
+      if (last_accept != wake + 9 || first_accept != wake + 10) begin
+        fail($sformatf("model case exclusion bound (way %0d): loads accepted %0d and %0d cycles after the wake-up, 9 and 10 planned",
+                       way, last_accept - wake, first_accept - wake));
+      end
+      else begin
+        $display("exclusion bound, way %0d: wake-up in cycle %0d, W+9 gives %s, W+10 gives %s", way, wake,
+                 kind_name(last_kind), kind_name(first_kind));
+        if (last_kind != KIND_REPLAY)
+          fail($sformatf("model case exclusion bound (way %0d): miss of another line of the set accepted in W+9 (s2 15 cycles after the tag write) gives %s, expected replay",
+                         way, kind_name(last_kind)));
+        if (first_kind != KIND_MISS)
+          fail($sformatf("model case exclusion bound (way %0d): miss of another line of the set accepted in W+10 (s2 16 cycles after the tag write) gives %s, expected miss",
+                         way, kind_name(first_kind)));
+      end
+
+      // the later line has taken the way, so the refilled one is gone
+      load(0, word_addr(c, 3));
+      load_present(1, word_addr(c, 4), "model case exclusion bound, line that took the way");
+      load_absent(1, word_addr(a, 1), "model case exclusion bound, refilled line after the later miss");
+      drain();
+    end
+    set_way_disable(8'hff ^ 8'h06);
+  endtask
+
   // cases from the protocol models, at their size: one set, two enabled ways, three lines
   task automatic test_models();
     line_t a;
@@ -2887,6 +3047,8 @@ module l1d_tests;
       cycles(20);
     end
     set_way_disable(8'hff ^ 8'h06);
+    models_exclusion_bound();
+    l2_random(4, 0, 100, 1);
 
     // cases that the pipeline model's rules guard, each at the cycle offsets that matter
     models_upgrade_choosing();
