@@ -133,9 +133,11 @@ Findings
      - Each store commit takes the probe tag copy for one or two cycles, so with a store behind every probe the probe
        rate is at most one in two cycles.
      - serious
-     - None to the structure, since the requirements fix 112 SRAMs with one tag copy a port. The sharing is stated,
-       and the rate of one probe a cycle is measured without store commits or refills.
-     - testbench, workload run: ``probes_per_cycle``, and a mixed run that reports the rate with commits
+     - None to the structure, since the requirements fix 112 SRAMs with one tag copy a port. The requirement of one
+       probe a cycle exempts only sub-bank conflicts, so with store commits running it is missed, and the miss stands
+       in ``signoff/pending`` with its figure.
+     - testbench, workload run: ``probes_per_cycle`` without commits, and a mixed run that reports the rate with
+       commits against the target
    * - R19
      - 550 ps of budgeted clock insertion becomes 578 ps with the 5% late derate, against a limit of 590 ps.
      - minor

@@ -73,7 +73,7 @@ error and allocates nothing).
 | Load latency, index to response at the pins | at most 6 cycles | 5 (bench, all runs) | met |
 | Probe latency | at most 6 cycles | 4 (bench, all runs) | met |
 | Load hits a cycle, conflict-free | 2.0 | 2.0 (workload run) | met |
-| Probes a cycle, without commits or refills | 1.0 | 1.0 (workload run) | met |
+| Probes a cycle, outside sub-bank conflicts, store commits included | 1.0 | 0.400 with store commits running (workload run); 1.0 without commits or refills | missed |
 | Refill cycles a line | 2.0 | 2.0 (workload run) | met |
 | Way setup slack at SS, hold at FF (sign-off, extracted) | 0 or better | +6.4 ps, +6.6 ps (way-route-10) | met |
 | Top setup slack at SS, hold at FF (sign-off, extracted, with the way's views) | 0 or better | -46.9 ps (19 endpoints; before the ECO stage -81.4 ps, 200 endpoints), hold -7.1 ps (11 endpoints, store inputs) (top-route-7-eco); top-route-6-eco: -8.7 ps and -15.8 ps | open |
