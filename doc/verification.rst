@@ -384,8 +384,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over every module of the top and 20 more in its control logic, and the
-twelve runs must catch 26 and 14 of them. The top's draw is caught at 26 of 30 and 19 of 20, on the testbench before
-the tag-code cases were added, and has not been run again since. Three of the five survivors below change nothing
+twelve runs must catch 26 and 14 of them. The top's draw is caught at 27 of 30 and 19 of 20 (one more proved
+equivalent) on the testbench of commit ``4d9dec9``, where the survivors are the writeback buffer's, the tag decoder's
+and the check macro's below, and the way's in control logic. Three of the five survivors below change nothing
 that the specification makes visible at the ports or registers, one differs only from a power-up state that no run
 can start from, and the tag decoder's is now reachable, as its row says.
 

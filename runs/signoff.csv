@@ -22,7 +22,7 @@ l1d_way,bench_load_hits_per_cycle,2
 l1d_way,bench_load_latency_cycles,5
 l1d_way,bench_probe_latency_cycles,4
 l1d_way,bench_probes_per_cycle,1
-l1d_way,bench_probes_per_cycle_with_commits,0.394
+l1d_way,bench_probes_per_cycle_with_commits,0.4
 l1d_way,bench_refill_cycles_per_line,2
 l1d_way,cell_area_um2,889.365
 l1d_way,core_area_um2,5380.49
