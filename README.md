@@ -14,59 +14,37 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. The way partition is signed off: run way-route-10 (commit `a86ad2e`) gives
-SIGNOFF PASS at `l1d_way` (28 checks passed), and way-route-11 (commit `03e0dfb`, rebuilt from an empty build folder
-on another machine) repeats it with the same figures. The top's latest runs have not reached sign-off. top-route-8 (commit `03e0dfb`, the
-ways' M6 supply pairs centred for the static drop on VSS) reached detailed routing only: at its global route setup
-was -74.5 ps and hold -85.3 ps on scan shift inputs, from 153 ps of skew inside the core clock
-(`runs/2026-12-22-top-route-8.rst`). top-route-9 (commit `9354acf`) found the cause, the global router detouring a
-few upper-level clock nets of the register tree around the channel, and routed the clock nets alone first, keeping
-those routes: its hold repair met every endpoint, but its detailed routing stood at 17,133 violations after seven
-iterations and was stopped
-(`runs/2026-12-22-top-route-9.rst`). top-route-10 (commit `835e47d`) kept the clock routes of the tree's trunk nets
-only, and its detailed routing converged no faster (43,296 violations after three iterations, stopped;
-`runs/2026-12-23-top-route-10.rst`). With the same placement and tree as top-route-7 in both, 90% of top-route-9's
-violations lay in the first rows of cells before the ways' pin edges, and the difference from top-route-7 lay in the
-global route: the ways' M6 offset in the top's grid and the clock routes. top-route-11 (commit `0b4bfbc`) takes
-both back (the routing ECO stage centres each way's pair instead); its global route repeats top-route-7's figures
-exactly, and so does its detailed routing, iteration by iteration, to top-route-7's 12 violations after 30
-iterations (6 h 47 min on this machine, whose late iterations took up to 26 minutes on three spots of about 10 x 15
-um before the pin edges of ways 1 and 5, where select logic and lookup-bus repeaters crowd). Sign-off's timing checks
-of its routed database and the first ECO stage give top-route-7's figures again; the routing ECO stage had begun
-when this was written (`runs/2026-12-23-top-route-11.rst`, layout picture `runs/l1d_cache_top_route_11.png`). top-route-12 (commit `d45e605`, branch `top-pad`) tries one
-site of cell padding in placement against those spots; its global route came out 24% longer
-(20.69% of the resources against 16.61%), and it was stopped there, not merged (`runs/2026-12-23-top-route-12.rst`). The commits of the branches `top-pad` and
-`sram-clock-gates` did not land: only their records are in this repository. top-route-11's build folder was then
-lost, and top-route-13 (commit `f1923a6`) built both levels again from the committed files: the way (way-route-12)
-gives SIGNOFF PASS with way-route-10's figures, and the top equals top-route-11 through its global route. Its
-detailed routing was tried in segments that each write their database (`flow/l1d_cache/detail_route.tcl`); after
-the router's own first ten iterations (1,286 violations, top-route-11's figure, in half of top-route-11's time on a
-machine without other work) the script's own schedule converged far more slowly, so the stage runs the router's
-schedule in one segment again. That run had begun when this was written, and the record reads where the
-routing hot spots come from: the victim select's per-set state and read multiplexers, column 1's station and the
-lookup buses' repeater banks, together in the channel between ways 1 and 5 (`runs/2026-12-24-top-route-13.rst`). The routing ECO stage
-(`eco_route.tcl`) that the make flow runs after the routed top has not yet completed on any top. The top's figures below are therefore still those of top-route-7-eco. The top is routed at the new outline within the specification's
-102,000 um² (441.07 x 231.12 um). The make flow now ends the top with an ECO stage that only swaps cells between
-threshold-voltage flavours (same outline and pins, no cell moved, no wire changed): it balances the clock tree across
-both levels and mends setup, slew and hold where a swap can (`make top-eco`; `runs/2026-12-22-top-eco.rst`). The
-latest top, top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the ECO stage of `e9958e3`), gives
-SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending` (the record check does not apply
-to the recording run itself). It passes crossings, equivalence, the RTL comparison, gate-level simulation, the bench,
-coverage, mutants, power, DRC and the clock slew at TT (now that the wide clock-gate leaf has gates of its own), IR
-on VDD, and misses on setup (-46.9 ps at SS, 19 endpoints), hold at FF (-7.1 ps, 11 endpoints on the store inputs), slew (30
-pins at SS, on long wires), port-register clock skew at FF (63.0 ps against 58.8), IR on VSS (2.02%) and 12
-violations that detailed routing left after its 30 iterations (routing and LVS are open on them). The same ECO stage on
-top-route-6 gave -8.7 ps of setup at sign-off and the only clock skew across both levels within 100 ps at SS (92.5
-ps), but not at FF (113.0 ps). Flat timing across both levels misses (see the table). The way with its SRAM clocks
-gated (branch `sram-clock-gates`, `df66dcb`) passes every way check but the record at 25.07 mW against 50.54, and is
-not merged until the top is run with its views. Every miss is in `signoff/pending` with its figure and reason, and
-the figures of the sign-off runs are in `runs/signoff.csv`.
+The design is **not signed off**. The way partition is signed off: run way-route-13 (commit `0befec6`, rebuilt from
+an empty build folder) gives SIGNOFF PASS at `l1d_way` with 28 checks and way-route-10's figures (way-route-10, commit
+`a86ad2e`, and way-route-12 gave the same).
+
+Three repairs are not yet laid out and signed off at the top. The RTL changed at `accade4` (a refilled way stays out
+of victim choice for the full 16 cycles from its tag write) and at `a1f05b3` (the second of two back-to-back partial
+stores over a poisoned word logs and counts its uncorrectable event), and the flow's constraints at `c1c547f`
+(placement, the repairs and the ECO stage now hold the reset paths into the synchronizers to their functional
+bounds of 1,176 and 2,500 ps, and only the reset bypass paths into registers' data pins are bounded at 4 ns). Both
+RTL repairs have testbench cases that fail on the RTL before them. Run top-route-14 (the RTL and flow of `c1c547f`) lays out the
+top with all three; it had reached detailed routing when this was written (`runs/2026-12-24-top-route-14.rst`). Until
+it is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
+repairs.
+
+top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
+SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending`. It misses setup (-46.9 ps at SS,
+19 endpoints), hold at FF (-7.1 ps, 11 endpoints on the store inputs), slew (30 pins at SS, on long wires),
+port-register clock skew at FF (63.0 ps against 58.8), static drop on VSS (2.02%) and 12 violations that detailed
+routing left after its 30 iterations (routing and LVS are open on them). Flat timing across both levels misses (see
+the table). Later tops repeated top-route-7 through detailed routing (top-route-11 and top-route-13, whose routed
+database was lost with its build folder before its ECO stages); the routing ECO stage (`eco_route.tcl`) that the make
+flow runs after the routed top has not yet completed on any top. The probe rate with store commits running misses
+the requirement (see the table). The way with its SRAM clocks gated (way power 25.1 mW against 50.5) did not land; its
+record is `runs/2026-12-21-way-sram-gates.rst`. Every miss is in `signoff/pending` with its figure and reason, the
+figures of the sign-off runs are in `runs/signoff.csv`, and each run's record is listed in `runs/index.rst`.
 
 The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-7-eco (flow of `10247a0`, ECO stage,
 sign-off and flat timing at `e9958e3`; flat timing is run flat-final-5), unless a row names another run; the project's
 own checks were run on top-route-7-eco at `e9958e3`. **RTL freeze** is declared at commit `d5a0977`. The RTL changed
-once since, at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an
-error and allocates nothing).
+since at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an error
+and allocates nothing), and at `accade4` and `a1f05b3` for the two repairs above.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -125,8 +103,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan and scan chain check (and that check failing on four bad
 copies of the placed way, `make checks-floorplan-selftest`) and an early sign-off run, and the top's synthesis with an
-early sign-off run. On a fresh clone of commit `591cbe5` with an empty HOME, 11 steps passed and none failed; the
-chain self-test step came later and was run on its own.
+early sign-off run. On a fresh clone of commit `35eb70f` with an empty HOME, 12 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 3 to 7 h on 12 threads,
