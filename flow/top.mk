@@ -5,11 +5,11 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/l1d_cache/base
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-# Threads are pinned, so that a stage repeats exactly: twelve for every stage, detailed routing
-# too (runs top-route-8 on; before, four for every stage but detailed routing at ten, and the
-# stages that make built as prerequisites of detailed routing took its ten as well).
+# Threads are pinned, so that a stage repeats exactly: twelve for every stage and fourteen for
+# detailed routing, which then has the machine to itself (top-route-14 on; twelve for detailed
+# routing from top-route-8 to top-route-13).
 TOP_NUM_CORES ?= 12
-TOP_DRT_CORES ?= 12
+TOP_DRT_CORES ?= 14
 
 # the way's views: those of the routed way, or of the placed way for early runs
 TOP_WAY_ABSTRACT ?= $(TOP_ROOT)/build/flow/l1d_way/views
