@@ -536,3 +536,25 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - see record
      - :doc:`2026-12-24-top-route-13`
+   * - way-route-13
+     - ``l1d_way``
+     - ``0befec6``
+     - GDS, views, sign-off (SIGNOFF PASS), way-route-10's figures again from an empty build folder
+     - +6.4 (sign-off)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0
+     - clean
+     - 889
+     - :doc:`2026-12-24-top-route-14`
+   * - top-route-14
+     - ``l1d_cache``
+     - ``c1c547f``
+     - the two RTL repairs and the reset constraint repair; global route without overflow (1,099,951 um); the flow's setup view led by a test mode reset path into the writeback send gate's enables (-365 ps), which the new constraints still bound at 1,176 ps; 9,441 hold buffers after the tree; detailed routing under way
+     - -365.0 (global route repair, flow's view, test mode path)
+     - -48,118 (flow's view)
+     - -84.2 (before the repair at global route)
+     - 0
+     - not run
+     - not read
+     - :doc:`2026-12-24-top-route-14`

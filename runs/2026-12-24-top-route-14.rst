@@ -1,0 +1,108 @@
+The top laid out with the two RTL repairs and the reset constraint repair (way-route-13, top-route-14)
+=====================================================================================================
+
+Three repairs change what the top is laid out from. The directory now keeps a refilled way out of victim choice for
+the full 16 cycles from its tag write (``accade4``), the store unit logs the uncorrectable event of a partial store
+whose old word is a forwarded poisoned word (``a1f05b3``), and the flow's constraints no longer bound both reset
+inputs to 4 ns from their ports (``c1c547f``). The build folder of top-route-13 was gone, so both levels were built
+from the committed files (``make way-views``, then ``make top-eco-final`` at 12 threads), from 17:41 UTC.
+
+Reset bounds in the flow's constraints
+--------------------------------------
+
+The flow's constraints had given ``set_max_delay 4000 -ignore_clock_latency -from`` both reset ports, for the paths
+through the synchronizers' scan mode selection. That exception replaces the functional constraints' own bound for
+the same start, so no flow stage held the paths into the synchronizers' asynchronous pins to 1,176 ps (``rst_n``)
+and 2,500 ps (``hresetn``). The loose bound now runs ``-to`` the registers' data pins, less the asynchronous pins
+that ``all_registers -data_pins`` also returns. Read with OpenSTA on the top's floorplan database (a script outside
+the repository, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound, constraints of ``a3efbca``
+     - Bound, constraints of ``c1c547f``
+   * - ``rst_n`` to the core reset and pin-reset synchronizers' ``RESETN`` (6 pins)
+     - 4000
+     - 1176
+   * - ``hresetn`` to the fabric reset and pin-reset synchronizers' ``RESETN`` (10 pins)
+     - 4000
+     - 2500
+   * - ``rst_n`` through the bypass to register data pins (``l2_wb_addr[10]`` and others)
+     - 4000
+     - 4000
+
+The same read on the tree's database shows what the new constraints leave out: the bypass also reaches the seven
+clock-gate enables of the writeback send gate (``u_writeback.u_send_gate.u_icg`` and ``u_icg_split1`` to ``6``),
+which are not register data pins, so they keep the functional bound of 1,176 ps. With the port's input delay
+counted from the tree's mean arrival (547 ps), that path misses by 327 ps after the tree (worst -326.73 ps, TNS
+-6,416 ps against -45.45 ps and -4,202 ps with the constraints of ``a3efbca``), and the flow's repairs chase it. It is
+a test mode path, which sign-off's functional and shift modes do not time (scan mode is held by case analysis), so
+it over-constrains the flow without relaxing any target. It is not mended in this run, so that the routed database
+stays the make flow's: the next layout should bound every bypass end (clock-gate enables and output ports too), for
+example by keeping the loose bound ``-from`` the ports and the functional bounds ``-from`` the ports ``-to`` the
+asynchronous pins.
+
+Way (way-route-13)
+------------------
+
+Stage times at 4 threads: synthesis 48 s, floorplan 87 s, placement 250 s, tree 264 s, routing 845 s, final 73 s,
+views 47 s (the machine shared with the start of the top's bench runs). ``signoff run signoff/l1d_way.toml -j 3
+--record`` at ``0befec6``::
+
+    SIGNOFF PASS l1d_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal way-route-10's (setup +6.4 ps at SS, hold +6.6 ps at FF, 5,647 cells, 50.535 mW), except the
+probe rate with store commits, which the testbench now counts over the probes' acceptance span (0.4, before 0.394).
+A first run of the same command at 17:42 UTC failed gatesim and mutants on a testbench case that was being written
+at the time (``models``, exclusion bound) and is not counted.
+
+Top (top-route-14), synthesis to global route
+---------------------------------------------
+
+Stage times at 12 threads: synthesis 145 s, floorplan 150 s, placement 837 s, tree 688 s. Synthesis gives 43,866
+cells (29,793 um²).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-14
+     - top-route-13 (and top-route-11)
+   * - Legalised wire length (HPWL)
+     - 751,294.6 um
+     - 751,674.8 um
+   * - Setup after placement (flow's view, SS)
+     - -1.48 ps
+     - -2.28 ps
+   * - Setup after the tree's repair (flow's view)
+     - -239.0 ps, 7 endpoints, the writeback send gate's enables
+     - not read
+   * - Hold repair after the tree
+     - 6,644 endpoints from -122.3 ps (``lk0_ptag[6]``), 9,441 buffers (+1.3% area)
+     - 2,053 buffers
+   * - Repair before global routing
+     - 785 slew violations, 1,798 buffers in 778 nets
+     - 817, 1,933 buffers in 804 nets
+   * - Global route
+     - no overflow, 16.49% of the resources, 1,099,951 um
+     - no overflow, 16.61%, 1,109,833 um
+   * - Repair after it
+     - 428 slew violations, 668 buffers in 414 nets; setup to -365.0 ps over 427 endpoints (the send gate's
+       enables), hold 2,194 endpoints from -84.2 ps
+     - 447, 718 buffers in 434 nets; setup to -69.4 ps over 124 endpoints, hold 1,840 endpoints from -79.4 ps
+
+The hold repair after the tree inserted 4.6 times top-route-13's buffers. A read of the tree's database outside the
+repository (FF libraries alone, estimated wires) gives the same hold slack with the flow's constraints of
+``a3efbca`` and of ``c1c547f`` (worst -97.73 ps, TNS -164,354 ps in that read, against the flow's +10 ps after
+repair in its own two-corner view), so the constraints do not cause it; the tree's leaf buffer
+``clkbuf_leaf_1_clk_regs`` took 110.6 ps against about 30 ps for its neighbours, which points at an uneven tree, not
+proven. The worst hold endpoints before repair were the lookup ports' registers and scan inputs.
+
+Not read or not run
+-------------------
+
+- Detailed routing and the stages after it: see below.
+- The functional setup slack after global routing with the sign-off constraints (the flow's view is led by the send
+  gate's test mode path).
