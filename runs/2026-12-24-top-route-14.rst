@@ -1,5 +1,5 @@
 The top laid out with the two RTL repairs and the reset constraint repair (way-route-13, top-route-14)
-=====================================================================================================
+======================================================================================================
 
 Three repairs change what the top is laid out from. The directory now keeps a refilled way out of victim choice for
 the full 16 cycles from its tag write (``accade4``), the store unit logs the uncorrectable event of a partial store
