@@ -90,8 +90,13 @@ cells (29,793 um²).
      - no overflow, 16.61%, 1,109,833 um
    * - Repair after it
      - 428 slew violations, 668 buffers in 414 nets; setup to -365.0 ps over 427 endpoints (the send gate's
-       enables), hold 2,194 endpoints from -84.2 ps
-     - 447, 718 buffers in 434 nets; setup to -69.4 ps over 124 endpoints, hold 1,840 endpoints from -79.4 ps
+       enables), hold 2,194 endpoints from -84.2 ps to -9.2 ps (``u_dir.u_victim.g_set[52].node_q[6]``, a scan
+       input) in 7,055 s
+     - 447, 718 buffers in 434 nets; setup to -69.4 ps over 124 endpoints, hold 1,840 endpoints from -79.4 ps to
+       -15.1 ps
+   * - Global route stage
+     - 12,490 s, 55,594 um² of cells (56%)
+     - 5,231 s
 
 The hold repair after the tree inserted 4.6 times top-route-13's buffers. A read of the tree's database outside the
 repository (FF libraries alone, estimated wires) gives the same hold slack with the flow's constraints of
@@ -100,9 +105,25 @@ repair in its own two-corner view), so the constraints do not cause it; the tree
 ``clkbuf_leaf_1_clk_regs`` took 110.6 ps against about 30 ps for its neighbours, which points at an uneven tree, not
 proven. The worst hold endpoints before repair were the lookup ports' registers and scan inputs.
 
+The flow's setup figures are led by the send gate's test mode path, so the global-route database was read again
+outside the repository with the sign-off functional constraints alone (slow corner, wires estimated from the global
+route, the way's slow view): worst setup -140.9 ps at way 7's pin ``lk0_ptag[8]``, TNS -14.5 ns, then way 3's
+``lk0_ptag[8]`` (-124.8 ps), ``data_error_syndrome[24]`` (-119.8 ps) and the ``lk1_ptag[23]`` pins of ways 3 and 7.
+The reset paths into the synchronizers meet their functional bound with 62 ps to spare. These are the lookup
+broadcast's paths that top-route-7-eco also missed at sign-off (-46.9 ps there, after routing and its ECO stage); the
+same read was not made on top-route-13, so the two runs are not compared on it.
+
+Detailed routing
+----------------
+
+Detailed routing began at 21:40 UTC at fourteen threads (``b7b1ca7``; the make run was stopped after the global
+route was written and started again, and resumed at detailed routing by content hash). top-route-13's stage took
+12,292 s at twelve threads, so this one was not expected to end before this work stopped, and it is lost with the
+stop unless the build folder is kept.
+
 Not read or not run
 -------------------
 
-- Detailed routing and the stages after it: see below.
-- The functional setup slack after global routing with the sign-off constraints (the flow's view is led by the send
-  gate's test mode path).
+- Detailed routing's result, the final stage, the ECO stages, sign-off of the top, flat timing and the project's own
+  checks on the routed databases.
+- Why the hold repair after the tree needed 9,441 buffers.
