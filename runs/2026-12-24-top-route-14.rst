@@ -103,7 +103,11 @@ repository (FF libraries alone, estimated wires) gives the same hold slack with 
 ``a3efbca`` and of ``c1c547f`` (worst -97.73 ps, TNS -164,354 ps in that read, against the flow's +10 ps after
 repair in its own two-corner view), so the constraints do not cause it; the tree's leaf buffer
 ``clkbuf_leaf_1_clk_regs`` took 110.6 ps against about 30 ps for its neighbours, which points at an uneven tree, not
-proven. The worst hold endpoints before repair were the lookup ports' registers and scan inputs.
+proven. The worst hold endpoints before repair were the lookup ports' registers and scan inputs. A second read of
+the tree's database (slow corner, estimated wires) gives the arrival at the output of each of the register tree's
+209 leaf buffers: a standard deviation of 40 ps, and 13 leaves 75 to 121 ps after the mean, all in the channel
+between the two rows of ways at x 94 to 132 um and y 116 to 129 um (ways 0 and 4). No leaf drives more than 30
+sinks, so the late leaves come from the tree's upper levels or their wires there, which was not read further.
 
 The flow's setup figures are led by the send gate's test mode path, so the global-route database was read again
 outside the repository with the sign-off functional constraints alone (slow corner, wires estimated from the global
