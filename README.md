@@ -23,10 +23,13 @@ of victim choice for the full 16 cycles from its tag write) and at `a1f05b3` (th
 stores over a poisoned word logs and counts its uncorrectable event), and the flow's constraints at `c1c547f`
 (placement, the repairs and the ECO stage now hold the reset paths into the synchronizers to their functional
 bounds of 1,176 and 2,500 ps, and only the reset bypass paths into registers' data pins are bounded at 4 ns). Both
-RTL repairs have testbench cases that fail on the RTL before them. Run top-route-14 (the RTL and flow of `c1c547f`) lays out the
-top with all three; it had reached detailed routing when this was written (`runs/2026-12-24-top-route-14.rst`). Until
-it is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
-repairs.
+RTL repairs have testbench cases that fail on the RTL before them. Run top-route-14 (the RTL and flow of `c1c547f`)
+lays out the top with all three: its global route has no overflow and, read with the functional constraints, a
+worst setup slack of -140.9 ps at the ways' lookup pins; its detailed routing had begun and had not finished when
+this was written (`runs/2026-12-24-top-route-14.rst`). The new constraints still bound the reset bypass into the
+writeback send gate's seven clock-gate enables at the functional 1,176 ps, which test mode does not need: the flow's
+repairs chase that path (-365 ps), and sign-off does not time it. Until the top is signed off, the top's figures
+below are top-route-7-eco's, made from the RTL and constraints before these repairs.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
 SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending`. It misses setup (-46.9 ps at SS,
