@@ -130,11 +130,10 @@ registers and the first stages of the synchronizers) sit together under those pi
 column.
 
 The specification limits insertion from ``clk`` to any flop or SRAM, across both levels, to 590 ps and the skew
-between them to 100 ps, so that the load-store unit and L2 can be matched to the block. On the final databases of
-the make flow (run flat-final-5, on top-route-7-eco and way-route-10) the insertion is 583.2 ps at SS and 445.4 ps
-at FF, within its limit, and the skew 112.2 ps at SS and 120.2 ps at FF, over its limit. On top-route-6 with the
-same ECO stage (run flat-final-4) the insertion was 548.5 ps and the skew 92.5 ps at SS, and 113.0 ps at FF. For the
-fabric clock the insertion is 116.2 ps and the skew 9.4 ps at SS (flat-final-5).
+between them to 100 ps, so that the load-store unit and L2 can be matched to the block. The insertion and skew
+of the core clock across both levels, with the run that they come from, are given in the table of targets under
+Status in the README, and an open one stands in ``signoff/pending``; the flat clock check (``make flat-clock``)
+reports the fabric clock's as well.
 
 Resets
 ------
@@ -355,8 +354,8 @@ the channel, so their chains are joined in pairs.
      - on the north edge
 
 Each way chain holds 154 or 155 flops, a core chain of the top about 792 and the fabric chain 161, and a shift
-through every chain takes 857 cycles (the scan shift check on the routed databases of top-route-5 and way-route-10,
-which lists each chain's length and inversion).
+through every chain takes 857 cycles (the scan shift check, ``make checks-scan``, which lists each chain's length
+and inversion; the run that it was last read on is named in the table of targets under Status in the README).
 
 Way abstracts
 -------------
@@ -377,7 +376,7 @@ full, with the wires and clocks of both levels, only by a flat analysis.
 Open items
 ----------
 
-The block is not signed off. The way is signed off (run way-route-10, SIGNOFF PASS). The top's latest verdict, with
+The block is not signed off. The way is signed off (SIGNOFF PASS; the run is named under Status in the README). The top's latest verdict, with
 the run that it comes from and the checks left open, is given under Status in the README, and each open item stands
 in ``signoff/pending`` with its figure. Two points
 concern the integration directly. The SRAMs are fakeram macros without a layout and with typical-only timing, so
