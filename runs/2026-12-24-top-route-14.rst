@@ -107,7 +107,20 @@ proven. The worst hold endpoints before repair were the lookup ports' registers 
 the tree's database (slow corner, estimated wires) gives the arrival at the output of each of the register tree's
 209 leaf buffers: a standard deviation of 40 ps, and 13 leaves 75 to 121 ps after the mean, all in the channel
 between the two rows of ways at x 94 to 132 um and y 116 to 129 um (ways 0 and 4). No leaf drives more than 30
-sinks, so the late leaves come from the tree's upper levels or their wires there, which was not read further.
+sinks, so the late leaves come from the tree's upper levels or their wires there.
+
+A third read of the same database (the same settings, scripts outside the repository) walked each leaf's drivers
+back to the clock port and gave each branch buffer's place and arrivals. All 13 late leaves hang from one branch
+buffer of the tree's fourth level, ``clkbuf_4_3__f_clk_regs``, which the tree builder placed at (77.2, 94.5) um, at
+the south edge of the channel, while its 15 leaves lie 20 to 60 um to the north-east of it (x 79 to 132 um, y 115 to
+129 um). Its input arrives at 1,057.7 ps and its leaves' inputs at 1,131.8 to 1,205.9 ps, against 1,113.1 to
+1,125.9 ps for the 14 leaves of its sibling ``clkbuf_4_2__f_clk_regs`` beside it at (71.8, 94.5) um, whose leaves
+lie around it. The path from the root to these leaves also runs west along the channel to x 74 um and back east to
+x 132 um (``clkbuf_1_0_0`` at 149.1 um, ``clkbuf_1_0_1`` at 103.2 um, ``clkbuf_2_0_0`` at 83.0 um,
+``clkbuf_3_1_0`` at 74.5 um). Why the builder gave this buffer leaves so far from it was not read, nor whether
+top-route-13's tree had the same shape (its database is gone). The branch clocks at most about 370 registers (15
+leaves of 13 to 27 sinks), so it does not by itself account for the 6,644 endpoints that missed hold after the tree,
+whose worst were input ports; the rest of the hold repair's size was not read.
 
 The flow's setup figures are led by the send gate's test mode path, so the global-route database was read again
 outside the repository with the sign-off functional constraints alone (slow corner, wires estimated from the global
@@ -121,9 +134,77 @@ Detailed routing
 ----------------
 
 Detailed routing began at 21:40 UTC at fourteen threads (``b7b1ca7``; the make run was stopped after the global
-route was written and started again, and resumed at detailed routing by content hash). top-route-13's stage took
-12,292 s at twelve threads, so this one was not expected to end before this work stopped, and it is lost with the
-stop unless the build folder is kept.
+route was written and started again, and resumed at detailed routing by content hash). That start ended with the
+stop of the machine (its log was last written at 21:47 UTC); the global route database was kept, and ``make top-eco-final`` started
+the stage again from it at 22:13 UTC (RTL and flow of ``c1c547f``, same settings, fourteen threads), on a machine
+without other work except two short single-thread reads of the tree's database (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Violations after it, top-route-14
+     - 58,506
+     - 24,118
+     - 23,408
+     - 9,244
+     - 5,449
+     - 4,043
+     - 2,845
+     - 2,296
+     - 1,982
+     - 1,763
+     - 1,030
+     - 801
+     - 579
+   * - Elapsed (min), top-route-14
+     - 30.8
+     - 33.9
+     - 21.7
+     - 19.0
+     - 14.0
+     - 10.1
+     - 8.9
+     - 9.2
+     - 11.8
+     - 12.5
+     - 12.7
+     - 15.2
+     - 18.8
+   * - Violations after it, top-route-13
+     - 56,021
+     - 23,070
+     - 21,211
+     - 7,631
+     - 4,123
+     - 3,209
+     - 2,251
+     - 1,891
+     - 1,488
+     - 1,286
+     - 873
+     - 701
+     - 477
+
+Every iteration leaves 5 to 30% more violations than top-route-13's and takes 1.7 to 3 times as long, and the later
+iterations grow longer, not shorter: from iteration 7 on, the machine's load average stayed near 1.5 of the 14
+threads (read at 02:16 UTC over 15 minutes), so the time goes into a few routing windows that one thread each works
+on, not into the block as a whole. Where those windows lie was not read; the router's violation report is written
+only at the end of the stage. The peak memory was 31.0 GB. At this pace the 31 iterations end near the time
+at which this work stops, so the stage may be lost again with the stop.
 
 Not read or not run
 -------------------

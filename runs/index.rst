@@ -550,7 +550,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-14
      - ``l1d_cache``
      - ``c1c547f``
-     - the two RTL repairs and the reset constraint repair; global route without overflow (1,099,951 um); the flow's setup view led by a test mode reset path into the writeback send gate's enables (-365 ps), which the new constraints still bound at 1,176 ps; 9,441 hold buffers after the tree; functional setup at global route -140.9 ps (read outside the flow); detailed routing begun, not finished
+     - the two RTL repairs and the reset constraint repair; global route without overflow (1,099,951 um); the flow's setup view led by a test mode reset path into the writeback send gate's enables (-365 ps), which the new constraints still bound at 1,176 ps; 9,441 hold buffers after the tree, 13 late register tree leaves behind one misplaced branch buffer; functional setup at global route -140.9 ps (read outside the flow); detailed routing restarted from the global route, 579 violations after 13 of 31 iterations and slowing, not finished
      - -365.0 (global route repair, flow's view, test mode path)
      - -48,118 (flow's view)
      - -84.2 (before the repair at global route)

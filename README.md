@@ -25,8 +25,9 @@ stores over a poisoned word logs and counts its uncorrectable event), and the fl
 bounds of 1,176 and 2,500 ps, and only the reset bypass paths into registers' data pins are bounded at 4 ns). Both
 RTL repairs have testbench cases that fail on the RTL before them. Run top-route-14 (the RTL and flow of `c1c547f`)
 lays out the top with all three: its global route has no overflow and, read with the functional constraints, a
-worst setup slack of -140.9 ps at the ways' lookup pins; its detailed routing had begun and had not finished when
-this was written (`runs/2026-12-24-top-route-14.rst`). The new constraints still bound the reset bypass into the
+worst setup slack of -140.9 ps at the ways' lookup pins. Its detailed routing runs far slower than top-route-13's
+(579 violations after 13 of its 31 iterations, about 4 h in, against 477 in under 2 h) and had not finished when this was
+written, so the top is not yet routed with the repairs (`runs/2026-12-24-top-route-14.rst`). The new constraints still bound the reset bypass into the
 writeback send gate's seven clock-gate enables at the functional 1,176 ps, which test mode does not need: the flow's
 repairs chase that path (-365 ps), and sign-off does not time it. Until the top is signed off, the top's figures
 below are top-route-7-eco's, made from the RTL and constraints before these repairs.
