@@ -22,21 +22,13 @@ set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set_max_delay 4000 -from [get_ports {scan_en scan_mode}]
 
-# With scan mode free, each reset also reaches its domain's registers through its
-# synchronizer's scan mode selection, a path of test mode only, where the shift clock is
-# 10 ns, so the paths into registers' data pins are bounded as loosely. In functional mode
-# the resets reach only the synchronizers' asynchronous pins, whose paths keep the bounds of
-# the functional constraints above (1,176 ps and 2,500 ps), as do the bypass paths into the
-# ways' pins.
-# all_registers -data_pins also returns the asynchronous pins, which are taken out.
-set reset_asynchronous_pins {}
-foreach pin [all_registers -async_pins] {
-  dict set reset_asynchronous_pins [get_full_name $pin] 1
-}
-set reset_bypass_ends {}
-foreach pin [all_registers -data_pins] {
-  if {![dict exists $reset_asynchronous_pins [get_full_name $pin]]} {
-    lappend reset_bypass_ends $pin
-  }
-}
-set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_bypass_ends
+# With scan mode free, each reset also reaches its domain's registers, their clock gates' enables,
+# the ways' pins and the output ports through its synchronizer's scan mode selection, a path of
+# test mode only, where the shift clock is 10 ns, so every path from the reset ports is bounded
+# as loosely. In functional mode the resets reach only the synchronizers' asynchronous pins, and
+# those paths keep the bounds of the functional constraints above (1,176 ps and 2,500 ps): an
+# exception -from -to outranks one -from the same port, so the two below replace the loose bound
+# there and nowhere else.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
