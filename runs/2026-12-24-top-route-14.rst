@@ -156,6 +156,7 @@ without other work except two short single-thread reads of the tree's database (
      - 10
      - 11
      - 12
+     - 13
    * - Violations after it, top-route-14
      - 58,506
      - 24,118
@@ -170,6 +171,7 @@ without other work except two short single-thread reads of the tree's database (
      - 1,030
      - 801
      - 579
+     - 485
    * - Elapsed (min), top-route-14
      - 30.8
      - 33.9
@@ -184,6 +186,7 @@ without other work except two short single-thread reads of the tree's database (
      - 12.7
      - 15.2
      - 18.8
+     - 19.1
    * - Violations after it, top-route-13
      - 56,021
      - 23,070
@@ -198,17 +201,22 @@ without other work except two short single-thread reads of the tree's database (
      - 873
      - 701
      - 477
+     - 331
 
 Every iteration leaves 5 to 30% more violations than top-route-13's and takes 1.7 to 3 times as long, and the later
 iterations grow longer, not shorter: from iteration 7 on, the machine's load average stayed near 1.5 of the 14
 threads (read at 02:16 UTC over 15 minutes), so the time goes into a few routing windows that one thread each works
 on, not into the block as a whole. Where those windows lie was not read; the router's violation report is written
-only at the end of the stage. The peak memory was 31.0 GB. At this pace the 31 iterations end near the time
-at which this work stops, so the stage may be lost again with the stop.
+only at the end of the stage. The peak memory was 31.0 GB.
+
+At 02:22 UTC, in iteration 14, the 17 iterations left would have taken about 5 h at the last iterations' pace,
+past the time at which this work stops, and the router writes nothing before its end, so the stage was stopped
+there and top-route-14 ends at its global route. Its synthesis netlist, placement, tree and global route databases
+and its logs were kept outside the build folder. The next layout is top-route-15 (record of top-route-15).
 
 Not read or not run
 -------------------
 
-- Detailed routing's result, the final stage, the ECO stages, sign-off of the top, flat timing and the project's own
-  checks on the routed databases.
+- Detailed routing was stopped after 14 iterations; nothing after the global route exists for this run: no final
+  stage, ECO stages, sign-off of the top, flat timing or project checks.
 - Why the hold repair after the tree needed 9,441 buffers.

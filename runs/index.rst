@@ -550,7 +550,7 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-14
      - ``l1d_cache``
      - ``c1c547f``
-     - the two RTL repairs and the reset constraint repair; global route without overflow (1,099,951 um); the flow's setup view led by a test mode reset path into the writeback send gate's enables (-365 ps), which the new constraints still bound at 1,176 ps; 9,441 hold buffers after the tree, 13 late register tree leaves behind one misplaced branch buffer; functional setup at global route -140.9 ps (read outside the flow); detailed routing restarted from the global route, 579 violations after 13 of 31 iterations and slowing, not finished
+     - the two RTL repairs and the reset constraint repair; global route without overflow (1,099,951 um); the flow's setup view led by a test mode reset path into the writeback send gate's enables (-365 ps), which the new constraints still bound at 1,176 ps; 9,441 hold buffers after the tree, 13 late register tree leaves behind one misplaced branch buffer; functional setup at global route -140.9 ps (read outside the flow); detailed routing restarted from the global route and stopped in its 15th of 31 iterations (485 violations after 14, iterations of 19 min and growing); ends at global route
      - -365.0 (global route repair, flow's view, test mode path)
      - -48,118 (flow's view)
      - -84.2 (before the repair at global route)
@@ -558,3 +558,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - not run
      - not read
      - :doc:`2026-12-24-top-route-14`
+   * - top-route-15
+     - ``l1d_cache``
+     - ``e96fc95``
+     - the two RTL repairs, and every reset bypass end bounded at 4 ns with the synchronizers' asynchronous pins at their functional bounds; laid out from synthesis; in progress
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`2026-12-25-top-route-15`

@@ -20,17 +20,15 @@ an empty build folder) gives SIGNOFF PASS at `l1d_way` with 28 checks and way-ro
 
 Three repairs are not yet laid out and signed off at the top. The RTL changed at `accade4` (a refilled way stays out
 of victim choice for the full 16 cycles from its tag write) and at `a1f05b3` (the second of two back-to-back partial
-stores over a poisoned word logs and counts its uncorrectable event), and the flow's constraints at `c1c547f`
-(placement, the repairs and the ECO stage now hold the reset paths into the synchronizers to their functional
-bounds of 1,176 and 2,500 ps, and only the reset bypass paths into registers' data pins are bounded at 4 ns). Both
-RTL repairs have testbench cases that fail on the RTL before them. Run top-route-14 (the RTL and flow of `c1c547f`)
-lays out the top with all three: its global route has no overflow and, read with the functional constraints, a
-worst setup slack of -140.9 ps at the ways' lookup pins. Its detailed routing runs far slower than top-route-13's
-(579 violations after 13 of its 31 iterations, about 4 h in, against 477 in under 2 h) and had not finished when this was
-written, so the top is not yet routed with the repairs (`runs/2026-12-24-top-route-14.rst`). The new constraints still bound the reset bypass into the
-writeback send gate's seven clock-gate enables at the functional 1,176 ps, which test mode does not need: the flow's
-repairs chase that path (-365 ps), and sign-off does not time it. Until the top is signed off, the top's figures
-below are top-route-7-eco's, made from the RTL and constraints before these repairs.
+stores over a poisoned word logs and counts its uncorrectable event), and the flow's constraints at `c1c547f` and
+`e96fc95` (placement, the repairs and the ECO stages hold the reset paths into the synchronizers' asynchronous pins to
+their functional bounds of 1,176 and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Both RTL
+repairs have testbench cases that fail on the RTL before them. Run top-route-14 (RTL and flow of `c1c547f`) reached
+global route without overflow, but its detailed routing ran far slower than top-route-13's and was stopped after 14
+of its 31 iterations (`runs/2026-12-24-top-route-14.rst`). Run top-route-15 (`e96fc95`) lays the top out again from
+synthesis and had not reached detailed routing when this was written (`runs/2026-12-25-top-route-15.rst`). Until
+the top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
+repairs.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
 SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending`. It misses setup (-46.9 ps at SS,
