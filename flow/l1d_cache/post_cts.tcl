@@ -1,3 +1,8 @@
+# the register tree's last branch buffers moved to their leaves where the builder left them far
+# away (cts_branches.tcl)
+source [file join [file dirname $::env(POST_CTS_TCL)] cts_branches.tcl]
+cts_branches_centre 20
+
 # a buffer under the clock pin drives the root net (clock_entry.tcl)
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_entry.tcl]
 clock_entry clk BUFx24_ASAP7_75t_L
