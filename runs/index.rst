@@ -560,8 +560,8 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - :doc:`2026-12-24-top-route-14`
    * - top-route-15
      - ``l1d_cache``
-     - ``e96fc95``
-     - the two RTL repairs, and every reset bypass end bounded at 4 ns with the synchronizers' asynchronous pins at their functional bounds; laid out from synthesis; in progress
+     - ``e96fc95``, tree from ``9411628``
+     - the two RTL repairs, and every reset bypass end bounded at 4 ns with the synchronizers' asynchronous pins at their functional bounds; laid out from synthesis; the tree stage run again with the register tree's far branch buffers moved to their leaves (``9411628``): leaves' spread 25.4 ps (sd), still 8,297 hold cells, mostly on the lookup inputs at the die's west edge; global route in progress
      - not read
      - not read
      - not read

@@ -25,8 +25,9 @@ stores over a poisoned word logs and counts its uncorrectable event), and the fl
 their functional bounds of 1,176 and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Both RTL
 repairs have testbench cases that fail on the RTL before them. Run top-route-14 (RTL and flow of `c1c547f`) reached
 global route without overflow, but its detailed routing ran far slower than top-route-13's and was stopped after 14
-of its 31 iterations (`runs/2026-12-24-top-route-14.rst`). Run top-route-15 (`e96fc95`) lays the top out again from
-synthesis and had not reached detailed routing when this was written (`runs/2026-12-25-top-route-15.rst`). Until
+of its 31 iterations (`runs/2026-12-24-top-route-14.rst`). Run top-route-15 (`e96fc95`, with the register tree's far
+branch buffers moved to their leaves from `9411628`) lays the top out again from synthesis and had not reached
+detailed routing when this was written (`runs/2026-12-25-top-route-15.rst`). Until
 the top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
 repairs.
 
