@@ -206,8 +206,13 @@ without other work except two short single-thread reads of the tree's database (
 Every iteration leaves 5 to 30% more violations than top-route-13's and takes 1.7 to 3 times as long, and the later
 iterations grow longer, not shorter: from iteration 7 on, the machine's load average stayed near 1.5 of the 14
 threads (read at 02:16 UTC over 15 minutes), so the time goes into a few routing windows that one thread each works
-on, not into the block as a whole. Where those windows lie was not read; the router's violation report is written
-only at the end of the stage. The peak memory was 31.0 GB.
+on, not into the block as a whole. The router's report after iteration 10 (written every five iterations) gives where:
+of its 1,030 violations (461 on M2, 225 on M4, 219 on M3), 492 lie in one 10 um square at x 160 to 170 um, y 100 to
+110 um, and 90 and 168 more in the squares above it and north-east of it: the channel between ways 1 and 5, where
+top-route-7, -11 and -13 also left their last violations. A read of the global route database there (outside the
+repository) gives 57% of the square's area in cells: 251 cells of the flattened logic, 134 of the channel's
+stations, 34 placement repair buffers, 32 wire repeaters, 26 of the directory and only 8 hold buffers. The peak
+memory was 31.0 GB.
 
 At 02:22 UTC, in iteration 14, the 17 iterations left would have taken about 5 h at the last iterations' pace,
 past the time at which this work stops, and the router writes nothing before its end, so the stage was stopped
