@@ -66,12 +66,61 @@ last at ``u_ctrl.rec_data[34]``'s scan input) after 339 s. The database holds 8,
 top-route-14's (counted by name in both databases; the resizer's closing message counts only its last pass: 246
 here).
 
-So the tree's late branch was not what made the hold repair large. A read of the worst path shows the cause of
-most of it: the lookup ports' registers stand at the west edge of the die under their pins (``clkbuf_leaf_212``
+So the tree's late branch was not what made the hold repair large. Walking back from each hold cell through
+buffers only (outside the repository), 3,068 of the 8,297 hold cells (top-route-14: 3,420 of 9,405) lie on paths
+from an input port; the rest were not classified. A read of the worst path shows why the inputs need them: the
+lookup ports' registers stand at the west edge of the die under their pins (``clkbuf_leaf_212``
 at (5.6, 95.3) um drives 27 of them), and their clock arrives at 579.7 ps (SS, estimated wires), while the ports'
 budgets count from a register near the tree's mean arrival, clocked at 513.1 ps; with the flow's 25 ps input hold
 margin these inputs missed hold by up to 105 ps before the repair, and ``ld1_ptag[27]`` now runs through six hold
 buffers to ``lk1_ptag[27]``. The scan inputs
-follow, where the chains run between leaves. Why top-route-13's tree stage needed fewer (its record gives 2,053
+lead the repair's later iterations. Why top-route-13's tree stage needed fewer (its record gives 2,053
 from the resizer's closing message, which may count only a last pass; its tree stage took 415 s against 630 s here)
 was not read, as its database is gone.
+
+Global route
+------------
+
+The global route stage began at 03:13 UTC. Figures from its log (the flow's view: the flow's constraints, both
+corners, wires from the global route), against top-route-14's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-15
+     - top-route-14
+   * - Repair before global routing
+     - 785 slew violations, 1,827 buffers in 780 nets
+     - 785, 1,798 buffers in 778 nets
+   * - Global route
+     - no overflow, 16.42% of the resources, 1,093,991 um, 2,003 s
+     - no overflow, 16.49%, 1,099,951 um, 2,192 s
+   * - Repair of slew and capacitance after it
+     - 493 slew violations, 771 buffers in 471 nets, 654 s
+     - 428, 668 buffers in 414 nets, 2,140 s
+   * - Setup repair after it
+     - 328 endpoints from -532.6 ps (``u_load0.replay_s4``) to -240.5 ps over 124 endpoints
+       (``load_resp_mshr[1]``), RSZ-0062
+     - 581 endpoints from -669.1 ps (``load_resp_mshr[0]``) to -365.0 ps over 427 endpoints, led by the send
+       gate's enables
+   * - Hold repair after it
+     - 2,770 endpoints from -136.9 ps (``u_writeback.check_half``'s scan input); running when this was written
+     - 2,194 endpoints from -84.2 ps, 7,055 s
+
+With every reset bypass end bounded loosely, the flow's setup view is now led by functional paths: the load
+response's MSHR number and the load port's replay flag, the paths that also led top-route-14 before its repair. The
+flow's view of them is more pessimistic than a read with sign-off's functional constraints (top-route-14: -140.9 ps
+at global route in that read, ``lk0_ptag[8]`` to way 7); that read was not repeated here. The hold repair starts
+worse than top-route-14's because the tree stage's repair stopped at -25.5 ps. At its pace the stage was not
+expected to end before this work stopped, and it writes its database only at its end.
+
+Not read or not run
+-------------------
+
+- Everything after the global route stage: detailed routing, the final stage, the ECO stages, sign-off of the top,
+  flat timing and the project's checks.
+- Why the lookup ports' registers are clocked 67 ps after the register that their budgets count from, and whether
+  giving them an earlier branch of the tree would take most of the hold repair away.
+- Why the channel square at x 160 to 170 um, y 100 to 110 um holds half of detailed routing's violations (record of
+  top-route-14), and what would thin it.

@@ -561,11 +561,11 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-15
      - ``l1d_cache``
      - ``e96fc95``, tree from ``9411628``
-     - the two RTL repairs, and every reset bypass end bounded at 4 ns with the synchronizers' asynchronous pins at their functional bounds; laid out from synthesis; the tree stage run again with the register tree's far branch buffers moved to their leaves (``9411628``): leaves' spread 25.4 ps (sd), still 8,297 hold cells, mostly on the lookup inputs at the die's west edge; global route in progress
-     - not read
-     - not read
-     - not read
-     - not read
+     - the two RTL repairs, and every reset bypass end bounded at 4 ns with the synchronizers' asynchronous pins at their functional bounds; laid out from synthesis; the tree stage run again with the register tree's far branch buffers moved to their leaves (``9411628``): leaves' spread 25.4 ps (sd), still 8,297 hold cells (3,068 on paths from input ports, led by the lookup inputs at the die's west edge); global route without overflow (1,093,991 um), setup repair to -240.5 ps (flow's view, load response paths), hold repair from -136.9 ps running, not finished
+     - -240.5 (global route repair, flow's view)
+     - -32,019 (flow's view)
+     - -136.9 (before the repair at global route)
+     - 0
      - not run
      - not read
      - :doc:`2026-12-25-top-route-15`

@@ -26,8 +26,13 @@ their functional bounds of 1,176 and 2,500 ps, and bound every reset bypass path
 repairs have testbench cases that fail on the RTL before them. Run top-route-14 (RTL and flow of `c1c547f`) reached
 global route without overflow, but its detailed routing ran far slower than top-route-13's and was stopped after 14
 of its 31 iterations (`runs/2026-12-24-top-route-14.rst`). Run top-route-15 (`e96fc95`, with the register tree's far
-branch buffers moved to their leaves from `9411628`) lays the top out again from synthesis and had not reached
-detailed routing when this was written (`runs/2026-12-25-top-route-15.rst`). Until
+branch buffers moved to their leaves from `9411628`) lays the top out again from synthesis: its global route has no
+overflow, its flow's setup view after repair is -240.5 ps on the load response paths, and its global route stage
+was still in hold repair when this was written (`runs/2026-12-25-top-route-15.rst`). Both runs spend hours in hold
+repair (8,297 and 9,405 hold cells after the tree, about a third of them on paths from input ports, led by the
+lookup inputs, whose registers are clocked well after the register their budgets count from), and top-route-14's
+detailed routing spent its late iterations in one hot square of the channel between ways 1
+and 5; neither is mended. Until
 the top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
 repairs.
 
