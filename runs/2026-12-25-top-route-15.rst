@@ -1,5 +1,5 @@
 The top laid out again with every reset bypass end bounded loosely (top-route-15)
-================================================================================
+=================================================================================
 
 top-route-14's detailed routing could not end before this work stopped (record of top-route-14), and its flow's
 constraints still held the reset bypass into the writeback send gate's seven clock-gate enables at the functional
