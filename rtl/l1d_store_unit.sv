@@ -162,8 +162,11 @@ module l1d_store_unit
   logic [15:0]                entry_source;
   logic [63:0]                word_source;
   logic                       word_poisoned;
-  logic [7:0]                 forward_check;
+  logic [63:0]                forward_data;
   logic [7:0]                 forward_syndrome;
+  logic                       forward_corrected;
+  logic                       forward_uncorrectable;
+  logic [63:0]                old_word;
   logic                       full;
   logic                       poison;
   logic [63:0]                merged;
@@ -189,7 +192,6 @@ module l1d_store_unit
   logic [SOURCES:1][2:0]               source_way;
   logic [SOURCES:1][63:0]              source_data;
   logic [SOURCES:1][15:0]              source_entry;
-  logic [SOURCES:1]                    source_poison;
 
   // a store accepted while an older store's replay is decided and not yet past the pins is replayed too
   assign doom_now = m_replay;
@@ -389,19 +391,30 @@ module l1d_store_unit
   always_comb begin
     entry_source = m_read_entry;
     word_source = m_read_data;
-    word_poisoned = m_uncorrectable;
     for (int k = SOURCES; k >= 1; k--) begin
       if (entry_match[k]) begin
         entry_source = source_entry[k];
       end
       if (word_match[k]) begin
         word_source = source_data[k];
-        word_poisoned = source_poison[k];
       end
     end
   end
 
   assign forwarded = |word_match;
+
+  // a forwarded word is checked as a read of it would be, since its check byte may carry poison or an injected flip
+  l1d_data_ecc_dec u_forward_decode (
+    .data          (word_source),
+    .check         (m_word[2] ? entry_source[15:8] : entry_source[7:0]),
+    .data_out      (forward_data),
+    .syndrome      (forward_syndrome),
+    .corrected     (forward_corrected),
+    .uncorrectable (forward_uncorrectable)
+  );
+
+  assign old_word = forwarded ? forward_data : m_read_data;
+  assign word_poisoned = forwarded ? forward_uncorrectable : m_uncorrectable;
 
   // merge and encode; a partial store into a bad word keeps it poisoned
   assign full = m_mask == 8'hff;
@@ -409,7 +422,7 @@ module l1d_store_unit
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      merged[8*k +: 8] = m_mask[k] ? m_data[8*k +: 8] : word_source[8*k +: 8];
+      merged[8*k +: 8] = m_mask[k] ? m_data[8*k +: 8] : old_word[8*k +: 8];
     end
   end
 
@@ -463,7 +476,6 @@ module l1d_store_unit
     source_way <= {source_way[SOURCES-1:1], m_way};
     source_data <= {source_data[SOURCES-1:1], merged};
     source_entry <= {source_entry[SOURCES-1:1], new_entry};
-    source_poison <= {source_poison[SOURCES-1:1], poison};
     sw_idx <= {source_set[1], source_word[1]};
     sw_data <= source_data[1];
     sw_check <= source_entry[1];
@@ -509,16 +521,9 @@ module l1d_store_unit
     end
   end
 
-  // errors of the word as read; where a forwarded write replaced it, the forwarded word's
-  // poison, with the syndrome that a read of that word would give
-  l1d_data_ecc_enc u_forward_encode (
-    .data  (word_source),
-    .check (forward_check)
-  );
-
-  assign forward_syndrome = forward_check ^ (m_word[2] ? entry_source[15:8] : entry_source[7:0]);
-  assign ecc_valid = m_write & ~full & (forwarded ? word_poisoned : (m_corrected | m_uncorrectable));
-  assign ecc_uncorrectable = forwarded | m_uncorrectable;
+  // errors of the old word, as read or as forwarded
+  assign ecc_valid = m_write & ~full & (forwarded ? (forward_corrected | forward_uncorrectable) : (m_corrected | m_uncorrectable));
+  assign ecc_uncorrectable = word_poisoned;
   assign ecc_set_word = {m_set, m_word};
   assign ecc_way = m_way;
   assign ecc_syndrome = forwarded ? forward_syndrome : m_syndrome;
