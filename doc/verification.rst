@@ -200,7 +200,9 @@ load and probe latency seen. The third column names the findings of the design r
        errors by injection on the load, store and victim paths, a flip applied by a store write, and L2 poison on a
        load, a partial store and a victim, each with the log read back (status, address, way, syndrome, counts). Two
        partial stores back to back over a poisoned word log two uncorrectable events, and over a single-bit error
-       one corrected event. Log
+       one corrected event. A flip of one or two check bits taken by a store write (mask ``8'h0f`` or ``8'hff``) is
+       found by a store with mask ``8'hf0`` to the same word in the next cycle, which logs one corrected or one
+       uncorrectable event and writes the merged word clean or still poisoned. Log
        priority, overflow, write-one-to-clear and count clear. Single and double tag errors. A fabric reset that disarms
        injection and clears the log, a flip armed through a core reset, and a data flip armed across an upgrade from O,
        which writes no data and leaves the flip to the next refill. In every way, each of the seven tag check bits

@@ -1449,6 +1449,7 @@ module l1d_tests;
     load(1, word_addr(line, 2));
     clear_ecc_log();
     ecc_store_pair(way);
+    ecc_store_pair_flip(way);
 
     // log priority: an uncorrectable error replaces a corrected one, and overflow follows
     line = test_line(500, 3);
@@ -1613,6 +1614,93 @@ module l1d_tests;
 
       store(word_addr(line, 0), random_data(), 8'hff);
       load(0, word_addr(line, 0));
+      clear_ecc_log();
+    end
+  endtask
+
+  // A data flip armed with nothing else running is taken by the first store's write. A store to the same word in the
+  // next cycle reads the forwarded word and check entry, which must carry the flip, so one flipped check bit is
+  // corrected there and two leave the merged word poisoned.
+  task automatic ecc_store_pair_flip(int way);
+    line_t line;
+    waddr_t waddr;
+    int set;
+    int kind;
+    int mshr;
+    int id;
+    int first;
+    int second;
+    logic [7:0] flip;
+    logic [7:0] first_mask;
+    logic [63:0] first_data;
+    logic [63:0] second_data;
+    logic [63:0] merged;
+    string what;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      set = 28 + variant;
+      line = test_line(522 + variant, set);
+      waddr = word_addr(line, 2 * variant + 1);
+      first_mask = variant < 2 ? 8'h0f : 8'hff;
+      flip = variant % 2 == 0 ? 8'h04 : 8'h03;
+      what = $sformatf("flip %h taken by a store with mask %h, then a store with mask f0", flip, first_mask);
+
+      // the line comes in with write permission
+      l1d_tb.l2.force_grant[line] = int'(GRANT_E);
+      probe_once(word_addr(line, 0), kind, mshr);
+      if (kind != KIND_MISS)
+        fail($sformatf("%s: probe of a new line gives %s", what, kind_name(kind)));
+      id = l1d_tb.prober.push(word_addr(line, 0), 1'b1, 1'b0, 1'b0);
+      l1d_tb.prober.wait_done(id);
+      if (l1d_tb.prober.result_kind[id] != KIND_HIT)
+        fail($sformatf("%s: probe after the refill gives %s", what, kind_name(l1d_tb.prober.result_kind[id])));
+      l1d_tb.l2.force_grant.delete(line);
+      clear_ecc_log();
+
+      // arm the flip
+      write_register(REG_ERR_INJECT, 32'h0001_0000 | 32'(flip));
+      fabric_cycles(16);
+      cycles(16);
+
+      // two stores accepted in consecutive cycles
+      first_data = random_data();
+      second_data = random_data();
+      merged = {second_data[63:32], first_data[31:0]};
+      hold_ports();
+      first = l1d_tb.storer.push(waddr, first_data, first_mask);
+      second = l1d_tb.storer.push(waddr, second_data, 8'hf0);
+      release_ports();
+      l1d_tb.storer.wait_done(second);
+      if (l1d_tb.storer.result[first] != 1 || l1d_tb.storer.result[second] != 1)
+        fail($sformatf("%s: stores answered %0d and %0d, expected both written", what, l1d_tb.storer.result[first],
+                       l1d_tb.storer.result[second]));
+      else if (l1d_tb.storer.result_accept[second] - l1d_tb.storer.result_accept[first] != 1)
+        fail($sformatf("%s: stores accepted %0d cycles apart, 1 planned", what,
+                       l1d_tb.storer.result_accept[second] - l1d_tb.storer.result_accept[first]));
+
+      // one event, from the second store's read
+      expect_ecc_log(flip == 8'h03, SOURCE_STORE, set, 2 * variant + 1, way, flip, flip == 8'h03 ? 0 : 1,
+                     flip == 8'h03 ? 1 : 0, 1'b0, what);
+      expect_register(REG_ERR_INJECT, 32'(flip), 32'hffff_ffff, $sformatf("%s: data arm bit cleared", what));
+
+      // the merged word, clean or still poisoned
+      if (flip == 8'h03)
+        l1d_tb.model.expect_uncorrectable(waddr);
+      id = push_load(1, waddr, 1'b1, 1'b0, 1'b0);
+      l1d_tb.ld1.wait_done(id);
+      kind = l1d_tb.ld1.result_kind[id];
+      if (flip == 8'h03 && (kind != KIND_HIT || !l1d_tb.ld1.result_error[id]))
+        fail($sformatf("%s: load of the word gives %s with error %b, expected the error response", what,
+                       kind_name(kind), l1d_tb.ld1.result_error[id]));
+      if (flip != 8'h03 && (kind != KIND_HIT || l1d_tb.ld1.result_error[id] || l1d_tb.ld1.result_data[id] != merged))
+        fail($sformatf("%s: load of the word gives %s with error %b and data %h, expected a hit with %h", what,
+                       kind_name(kind), l1d_tb.ld1.result_error[id], l1d_tb.ld1.result_data[id], merged));
+      if (flip != 8'h03)
+        expect_ecc_log(1'b0, SOURCE_STORE, set, 2 * variant + 1, way, flip, 1, 0, 1'b0,
+                       $sformatf("%s: the second store wrote the word clean", what));
+
+      store(waddr, random_data(), 8'hff);
+      load(0, waddr);
       clear_ecc_log();
     end
   endtask
