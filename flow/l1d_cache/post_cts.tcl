@@ -15,6 +15,13 @@ way_clock_attach $::env(L1D_WAY_CLOCK_LEAD)
 # so the constraints are read again here and the timing repair that CTS skipped runs after.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
+
+# The tree is built on clock wires estimated at M5, but the global router lays most leaf wiring
+# on M1 to M3. Read on the tree of run top-route-15 at FF, hold with the M5 estimate missed at 161
+# endpoints (-25.5 ps), with the platform's clock wire estimate at 3,114 (-89.4 ps), about what
+# the repair after global routing then met (2,770 endpoints from -136.9 ps, over hours of
+# incremental routing). The repair here uses the platform's estimate.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
