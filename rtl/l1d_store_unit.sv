@@ -162,7 +162,8 @@ module l1d_store_unit
   logic [15:0]                entry_source;
   logic [63:0]                word_source;
   logic                       word_poisoned;
-  logic [63:0]                forward_data;
+  logic [7:0]                 word_flip;
+  logic [63:0]                forward_error;
   logic [7:0]                 forward_syndrome;
   logic                       forward_corrected;
   logic                       forward_uncorrectable;
@@ -171,6 +172,7 @@ module l1d_store_unit
   logic                       poison;
   logic [63:0]                merged;
   logic [7:0]                 merged_check;
+  logic [7:0]                 write_flip;
   logic [7:0]                 new_check;
   logic [15:0]                new_entry;
   logic [6:0]                 modified_check;
@@ -192,6 +194,7 @@ module l1d_store_unit
   logic [SOURCES:1][2:0]               source_way;
   logic [SOURCES:1][63:0]              source_data;
   logic [SOURCES:1][15:0]              source_entry;
+  logic [SOURCES:1][7:0]               source_flip;
 
   // a store accepted while an older store's replay is decided and not yet past the pins is replayed too
   assign doom_now = m_replay;
@@ -391,29 +394,34 @@ module l1d_store_unit
   always_comb begin
     entry_source = m_read_entry;
     word_source = m_read_data;
+    word_flip = '0;
     for (int k = SOURCES; k >= 1; k--) begin
       if (entry_match[k]) begin
         entry_source = source_entry[k];
       end
       if (word_match[k]) begin
         word_source = source_data[k];
+        word_flip = source_flip[k];
       end
     end
   end
 
   assign forwarded = |word_match;
 
-  // a forwarded word is checked as a read of it would be, since its check byte may carry poison or an injected flip
+  // A forwarded word is checked as a read of it would be, since its check byte may carry poison or an
+  // injected flip. The word is its source's clean merge and the check byte its source's code of it with
+  // the flips applied, so the syndrome is the flips alone: decoding a zero word against them gives the
+  // error pattern without the check trees on this path.
   l1d_data_ecc_dec u_forward_decode (
-    .data          (word_source),
-    .check         (m_word[2] ? entry_source[15:8] : entry_source[7:0]),
-    .data_out      (forward_data),
+    .data          (64'h0),
+    .check         (word_flip),
+    .data_out      (forward_error),
     .syndrome      (forward_syndrome),
     .corrected     (forward_corrected),
     .uncorrectable (forward_uncorrectable)
   );
 
-  assign old_word = forwarded ? forward_data : m_read_data;
+  assign old_word = forwarded ? word_source ^ forward_error : m_read_data;
   assign word_poisoned = forwarded ? forward_uncorrectable : m_uncorrectable;
 
   // merge and encode; a partial store into a bad word keeps it poisoned
@@ -431,7 +439,8 @@ module l1d_store_unit
     .check (merged_check)
   );
 
-  assign new_check = merged_check ^ (poison ? POISON_FLIP : 8'h00) ^ (inject ? inject_mask : 8'h00);
+  assign write_flip = (poison ? POISON_FLIP : 8'h00) ^ (inject ? inject_mask : 8'h00);
+  assign new_check = merged_check ^ write_flip;
   assign new_entry = m_word[2] ? {new_check, entry_source[7:0]} : {entry_source[15:8], new_check};
 
   l1d_tag_ecc_enc u_modify_encode (
@@ -476,6 +485,7 @@ module l1d_store_unit
     source_way <= {source_way[SOURCES-1:1], m_way};
     source_data <= {source_data[SOURCES-1:1], merged};
     source_entry <= {source_entry[SOURCES-1:1], new_entry};
+    source_flip <= {source_flip[SOURCES-1:1], write_flip};
     sw_idx <= {source_set[1], source_word[1]};
     sw_data <= source_data[1];
     sw_check <= source_entry[1];
