@@ -125,7 +125,8 @@ later. From its issue cycle ``i``, which is its acceptance cycle at the earliest
    * - ``i+5``
      - Write permission (E or M) and reservation of the hit way decided, old word checked.
    * - ``i+6``
-     - Forwarding, merge and encoding. A replay decided here also dooms every younger store.
+     - Forwarding, check of a forwarded word against its check byte, merge and encoding. A replay decided here also
+       dooms every younger store.
    * - ``i+7``
      - Write held. The E to M slot is given back if the line is not in E.
    * - ``i+8``

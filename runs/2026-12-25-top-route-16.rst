@@ -1,0 +1,183 @@
+The top laid out with the forwarded word's check and the repair after the tree on realistic clock wires (top-route-16)
+=====================================================================================================================
+
+top-route-16 lays the top out with all four repairs that change it: the directory's exclusion bound (``accade4``),
+the logged event of a partial store over a forwarded poisoned word (``a1f05b3``), the reset bounds of the flow's
+constraints (``e96fc95``), and the check of a forwarded word against the flips that its source wrote into its check
+byte (``000bdcc``, reworked in ``6cc9405``). The way is way-route-13's. ``make top-eco-final`` at twelve threads, from
+synthesis at 07:07 UTC.
+
+The forwarded word's check
+--------------------------
+
+A partial store whose old word comes from an older store still in the pipe took that word's poison from a flag
+that recorded only the poison that the older store propagated. A data flip that ERR_INJECT applied to the older
+store's check byte was carried in the forwarded check entry but never seen, so the younger store logged nothing
+and wrote the merged word clean. The testbench's ecc run now has the case (one and two flipped check bits, first
+store mask ``0f`` and ``ff``): on the RTL before the repair it fails with 24 errors (ECC_STATUS and ECC_COUNT stay 0,
+and the load of the two-bit case hits), and it passes after.
+
+The first form of the repair ran the full data decoder over the forwarded word and its forwarded check byte, in M
+between the forward select and the merge's encoder. A first layout with it (synthesis 29,905.7 um² of cells, against
+29,793 before; placement met setup in the flow's view, +0.2 ps, HPWL 766,168.1 um) was stopped in its tree stage,
+where setup repair stood at -57.7 ps at ``u_store.source_entry[6]`` on that path after 330 iterations. A source's
+word is its own clean merge, and its check byte is that merge's code with the poison and injection flips applied,
+so a read of it gives exactly those flips as its syndrome. Each source now keeps the flips that it wrote, and the
+decoder is given a zero word against them, which leaves only its column compares on the path (29,880.9 um²; bench
+16 of 16).
+
+Repair after the tree on the platform's clock wire estimate
+-----------------------------------------------------------
+
+top-route-15's global route stage met 2,770 hold endpoints from -136.9 ps, although the repair after the tree had
+left 161 (-25.5 ps), and it was still repairing them one buffer at a time with incremental routing after two hours
+(record of top-route-15). The tree is built with clock wires estimated at M5 (19 mohm/um), and the repair after the
+tree used the same estimate, but the global router lays most of the leaf wiring lower: of top-route-14's 54,672 um
+of clock net guides, 40,862 um lie on M1 to M3 (M2 has 46 mohm/um). Reads outside the repository (FF libraries, the
+flow's constraints, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, clock wire estimate
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Endpoints
+   * - top-route-15 tree, M5
+     - -25.5
+     - -1,713
+     - 161
+   * - top-route-15 tree, M3
+     - -53.3
+     - -11,557
+     - 1,304
+   * - top-route-15 tree, the platform's clock wire (51 mohm/um)
+     - -89.4
+     - -53,626
+     - 3,114
+   * - top-route-14 global route (after its repairs), M5
+     - -0.1
+     - 0
+     - 1
+   * - top-route-14 global route, the platform's clock wire
+     - -87.8
+     - -72,474
+     - 2,698
+   * - top-route-14 global route, global route parasitics
+     - -17.1
+     - -119
+     - 17
+
+The repair after the tree now runs on the platform's estimate (``post_cts.tcl`` sources the layer parasitics file
+again before its estimate, ``62d9435``); the tree itself is still built on the M5 estimate. A direct read came after
+that change was made: top-route-15's tree database, routed globally outside the repository with the flow's layer
+settings and no repair, gives hold at FF with global route parasitics of -118.7 ps, TNS -43,530 ps over 1,348
+endpoints. The same database with placement parasitics gives -25.5 ps, -1,713 ps and 161 endpoints with the M5
+clock estimate, -31.1 ps, -1,888 ps and 182 with M4, -53.3 ps, -11,557 ps and 1,304 with M3, and -88.9 ps, -51,017 ps
+and 3,047 with the platform's clock wire. The platform's estimate comes closest in total (TNS), and spreads it over
+twice the endpoints, so the repair after the tree now mends about what global routing shows and some endpoints that
+it does not; M3 would have left three quarters of the TNS to the repair after global routing.
+
+A global route of top-route-15's tree database with ``set_routing_layers -clock M4-M7`` was tried first, to keep the
+clock wires where the tree's estimate puts them: it gave the same routes as without it (1,076,080 um, 556,329 vias,
+no overflow, 39 minutes each), so the router did not take the layer range up for these nets.
+
+Synthesis to the tree
+---------------------
+
+Stage times at twelve threads: synthesis 171 s, floorplan 146 s, placement 968 s, tree 1,818 s (the machine shared
+with the way's sign-off run and single-thread reads). Synthesis gives 29,880.9 um² of cells. Placement meets setup in
+the flow's view (+9.7 ps, no repair needed; HPWL 755,826.7 um). After the tree, the branch step moved 16 buffers by
+20.8 to 41.9 um. Setup repair took 171 endpoints from -158.9 ps (``u_refill.g_slot[3].u_gate.u_icg_split1/ENA``) to
++1.7 ps. Hold repair found 7,857 endpoints from -156.5 ps (``u_refill.g_slot[1].poison_q[1]``) and stopped with
+RSZ-0064 at -97.9 ps (TNS -17,119 ps, last at ``u_refill.g_slot[4].id_q[0]``'s scan input), with +1.9% of area. The
+tree database holds 13,609 hold cells of 71,722 instances (top-route-15: 8,297).
+
+Two wire repair buffers (BUFx16f) stand on the clock gates' tree, not on the register tree: ``wire15845`` on the net
+from ``clkbuf_1_0_1_clk`` to leaves 4 and 6, and ``max_length15846`` on the net from a delay buffer to leaves 0 and
+14. In top-route-15's tree two such buffers put 194 ps between a leaf and refill slot 5's split gate output at FF, against 20 ps at slot 4's (read with the
+platform's clock wire estimate, outside the repository), and the worst hold endpoints left after the repair are the
+refill slots' registers behind those gates. Where the buffers come from was not read.
+
+Global route
+------------
+
+The global route stage began at 07:59 UTC and took 11,063 s. Figures from its log (the flow's view: the flow's
+constraints, both corners, wires from the global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-16
+     - top-route-15
+   * - Repair before global routing
+     - 722 slew violations, 1,777 buffers in 714 nets
+     - 785, 1,827 buffers in 780 nets
+   * - Global route
+     - no overflow, 16.60% of the resources, 1,109,731 um, 40 min
+     - no overflow, 16.42%, 1,093,991 um, 33 min
+   * - Repair of slew and capacitance after it
+     - 361 slew violations, 616 buffers in 354 nets
+     - 493, 771 buffers in 471 nets
+   * - Setup repair after it
+     - 1,877 endpoints from -350.6 ps (``ecc_syndrome[1]``) to -158.1 ps over 120 endpoints
+       (``load_resp_mshr[7]``), RSZ-0062; 1,148 buffers removed
+     - 328 endpoints from -532.6 ps to -240.5 ps over 124 endpoints, RSZ-0062
+   * - Hold repair after it
+     - 1,619 endpoints from -148.9 ps (``entry_set[73]``'s scan input), TNS -38,711 ps, mended to +10.0 ps in
+       2,170 iterations (about 80 min)
+     - 2,770 endpoints from -136.9 ps, TNS -78,263 ps; not finished after two hours
+   * - Final report of the stage
+     - setup -170.0 ps, TNS -3,656.8 ps
+     - not reached
+
+With the repair after the tree on the platform's clock wire estimate, the hold repair after global routing met 58%
+of top-route-15's endpoints and half its TNS, and finished, so the stage ended in 3.1 h. The cost is in cells: the
+global route database holds 17,821 hold cells of 78,364 instances, and the setup repair after global routing took
+out 1,148 buffers, most of them hold buffers that the repair after the tree had put on paths that global routing
+then made critical.
+
+From the stage's log and report::
+
+    [INFO GRT-0018] Total wirelength: 1109731 um
+    [INFO GRT-0303] Global routing runtime = 00:40:02
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1619 endpoints with hold violations.
+        final |       0 |     419 |            0 |    +0.7% |  10.002 |   0.000 | sw_data[46]$_DFF_P_/SI
+    global route report_wns
+    wns max -170.03
+
+.. figure:: l1d_cache_top_route_16.png
+
+   The global route database of top-route-16: cells in blue over the power grid; the ways, drawn without their
+   outlines, stand in the two rows of grid without cells.
+
+Read again outside the repository with the sign-off functional constraints alone (SS, global route parasitics, the
+way's slow view), the database misses setup by -170.0 ps over 1,010 endpoints (TNS -12.3 ns). The worst paths end at
+the load response's MSHR number registers (``load_resp_mshr[0]`` to ``[7]``) and the load port's replay flag
+(``u_load0.replay_s4``), from the directory's line valid bits: the launch register is clocked at 526.7 ps and
+``load_resp_mshr[7]`` at 405.0 ps, and two gates on the way drive long wires (264.5 ps at ``_41302_``, an OA222x2,
+and 155.4 ps at ``_41305_``). The reset paths into the synchronizers meet their functional bounds with 44 ps to
+spare. The channel square at x 160 to 170 um, y 100 to 110 um, where top-route-14's detailed routing spent its late
+iterations, holds 1,106 signal pins in this database (top-route-14: 1,644); the densest squares now lie at x 210 to
+250 um, y 100 to 110 um (up to 1,536).
+
+Detailed routing
+----------------
+
+Detailed routing (the router's own schedule, 31 iterations, fourteen threads) began at 11:04 UTC on a machine
+without other work. It was running when this record was written.
+
+Not read or not run
+-------------------
+
+- Everything after detailed routing: the final stage, the ECO stages, sign-off of the top, flat timing and the
+  project's checks.
+- Why the output port registers of the load response are clocked about 120 ps before the directory registers that
+  feed them, and whether the repair after the tree on the platform's estimate put hold buffers where setup then
+  needed the time (1,148 buffers removed at global route).
+- Where the two wire repair buffers on the clock gates' tree come from.
+- A placement with a partial blockage (40%) over the old hot square was tried outside the repository on this run's
+  floorplan; the placer left the square empty, and it was not taken further, since the square was not crowded in this
+  run's placement (1,062 signal pins).

@@ -14,26 +14,27 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. The way partition is signed off: run way-route-13 (commit `0befec6`, rebuilt from
-an empty build folder) gives SIGNOFF PASS at `l1d_way` with 28 checks and way-route-10's figures (way-route-10, commit
-`a86ad2e`, and way-route-12 gave the same).
+The design is **not signed off**. The way partition is signed off: way-route-13's database gives SIGNOFF PASS at
+`l1d_way` with 28 checks and way-route-10's figures, at commit `0befec6` and again at `6cc9405`, since the way's
+sign-off runs the top's testbench (way-route-10, commit `a86ad2e`, and way-route-12 gave the same figures).
 
-Three repairs are not yet laid out and signed off at the top. The RTL changed at `accade4` (a refilled way stays out
-of victim choice for the full 16 cycles from its tag write) and at `a1f05b3` (the second of two back-to-back partial
-stores over a poisoned word logs and counts its uncorrectable event), and the flow's constraints at `c1c547f` and
-`e96fc95` (placement, the repairs and the ECO stages hold the reset paths into the synchronizers' asynchronous pins to
-their functional bounds of 1,176 and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Both RTL
-repairs have testbench cases that fail on the RTL before them. Run top-route-14 (RTL and flow of `c1c547f`) reached
-global route without overflow, but its detailed routing ran far slower than top-route-13's and was stopped after 14
-of its 31 iterations (`runs/2026-12-24-top-route-14.rst`). Run top-route-15 (`e96fc95`, with the register tree's far
-branch buffers moved to their leaves from `9411628`) lays the top out again from synthesis: its global route has no
-overflow, its flow's setup view after repair is -240.5 ps on the load response paths, and its global route stage
-was still in hold repair when this was written (`runs/2026-12-25-top-route-15.rst`). Both runs spend hours in hold
-repair (8,297 and 9,405 hold cells after the tree, about a third of them on paths from input ports, led by the
-lookup inputs, whose registers are clocked well after the register their budgets count from), and top-route-14's
-detailed routing spent its late iterations in one hot square of the channel between ways 1
-and 5; neither is mended. Until
-the top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
+Four repairs are not yet laid out to the end and signed off at the top. The RTL changed at `accade4` (a refilled way
+stays out of victim choice for the full 16 cycles from its tag write), at `a1f05b3` (the second of two back-to-back
+partial stores over a poisoned word logs and counts its uncorrectable event) and at `000bdcc` and `6cc9405` (a partial
+store whose old word an older store in the pipe wrote checks that word against the poison and injection flips of its
+check byte, so a check-bit flip injected into the older store's write is logged, counted and corrected or kept
+poisoned as a read would find it). The flow's constraints changed at `c1c547f` and `e96fc95` (placement, the repairs
+and the ECO stages hold the reset paths into the synchronizers' asynchronous pins to their functional bounds of 1,176
+and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Each RTL repair has a testbench case that fails
+on the RTL before it. Run top-route-16 (commit `6cc9405`, whose flow repairs hold after the tree on the platform's
+clock wire estimate since `62d9435`) lays the top out with all four: its global route has no overflow (1,109,731 um),
+setup after the stage's repair is -170.0 ps (the load response's MSHR registers, clocked about 120 ps before the
+directory registers that feed them), hold is repaired there in 80 minutes, and its detailed routing began at 11:04 UTC
+and was running when this was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
+the first three repairs, ended at global route (their records). The channel square between ways 1 and 5 where detailed
+routing of every earlier top left its last violations holds 1,106 signal pins in top-route-16's global route, against
+1,644 in top-route-14's; nothing was changed for it, and whether detailed routing agrees is not yet known. Until the
+top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
 repairs.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
@@ -52,7 +53,7 @@ The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-7-
 sign-off and flat timing at `e9958e3`; flat timing is run flat-final-5), unless a row names another run; the project's
 own checks were run on top-route-7-eco at `e9958e3`. **RTL freeze** is declared at commit `d5a0977`. The RTL changed
 since at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an error
-and allocates nothing), and at `accade4` and `a1f05b3` for the two repairs above.
+and allocates nothing), and at `accade4`, `a1f05b3`, `000bdcc` and `6cc9405` for the repairs above.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
