@@ -174,8 +174,11 @@ Not read or not run
 
 - Everything after detailed routing: the final stage, the ECO stages, sign-off of the top, flat timing and the
   project's checks.
-- Why the output port registers of the load response are clocked about 120 ps before the directory registers that
-  feed them, and whether the repair after the tree on the platform's estimate put hold buffers where setup then
+- Why one half of the register tree is slower: on the worst path the launch register's branch (``clkbuf_1_1_0`` down
+  to ``clkbuf_leaf_125``) takes 36.9 to 67.1 ps a level at SS with global route parasitics, where the capture
+  register's branch (``clkbuf_1_0_0`` down to ``clkbuf_leaf_21``) takes 35.6 to 42.2 ps,
+  so the two registers' clocks arrive 121.7 ps apart; whether the tree's upper nets or their estimate cause it was
+  not read. Also whether the repair after the tree on the platform's estimate put hold buffers where setup then
   needed the time (1,148 buffers removed at global route).
 - Where the two wire repair buffers on the clock gates' tree come from.
 - A placement with a partial blockage (40%) over the old hot square was tried outside the repository on this run's
