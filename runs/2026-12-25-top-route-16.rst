@@ -167,7 +167,42 @@ Detailed routing
 ----------------
 
 Detailed routing (the router's own schedule, 31 iterations, fourteen threads) began at 11:04 UTC on a machine
-without other work. It was running when this record was written.
+without other work, except single-thread reads of the kept global route database. Its first iterations, against the
+two earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Violations after it, top-route-16
+     - 53,620
+     - 20,299
+     - 19,748
+     - 5,918
+   * - Elapsed (min), top-route-16
+     - 34.1
+     - 38.0
+     - 20.0
+     - 15.0
+   * - Violations after it, top-route-14
+     - 58,506
+     - 24,118
+     - 23,408
+     - 9,244
+   * - Violations after it, top-route-13
+     - 56,021
+     - 23,070
+     - 21,211
+     - 7,631
+
+Each of these iterations leaves fewer violations than both earlier runs' (5,918 against 9,244 and 7,631 after
+iteration 3). The stage was in its fifth iteration when this record was last written, at 13:05 UTC, and was not
+expected to end before this work stopped; the router writes its database only at the end of the stage, and ``make
+top-eco-final`` starts it again from the kept global route database by content hash.
 
 Not read or not run
 -------------------
