@@ -100,7 +100,7 @@ $(TOP_BUILD)/route.hash: $(TOP_RESULTS)/4_cts.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS))
 
 $(TOP_BUILD)/detail.hash: $(TOP_RESULTS)/5_1_grt.odb top-always
-	$(call top_hash,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_DETAIL_SCRIPTS),$(TOP_DRT_VARS))
+	$(call top_hash,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_DETAIL_SCRIPTS),TOP_DRT_CORES=$(TOP_DRT_CORES))
 
 $(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_route.odb top-always
 	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_WAY_GDS))
@@ -113,23 +113,30 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route.hash
 
 # Detailed routing in segments (detail_route.tcl), each of which writes its database: the router's
 # own schedule for TOP_DRT_FIRST_ITERS iterations, then segments of TOP_DRT_PASSES iterations each
-# in single steps, up to TOP_DRT_SEGMENTS segments in all or until no violation is left. A segment
-# runs again when its stamp, the hash of the stage's inputs and of the segment before, differs
-# from the one its database was written with. On top-route-13 the later segments' own schedule
-# took the violations from 1,286 to 1,049 in four iterations where the router's own took them to
-# 331 (top-route-11), so the router's schedule runs the whole stage in one segment, as before:
-# -droute_end_iter 30, the limit of route.mk, iterations 0 to 30. On a machine without other work the stage
-# took about 1.5 h for its first ten iterations (top-route-13). It peaks at about 33 GB.
-TOP_DRT_FIRST_ITERS ?= 31
+# in single steps, up to TOP_DRT_SEGMENTS segments in all or until no violation is left. Segment 0's
+# stamp is the hash of the stage's inputs and of TOP_DRT_FIRST_ITERS; segment k's is that of
+# segment k-1's stamp and of TOP_DRT_PASSES. A segment runs again when its stamp differs from the
+# one its database was written with, so raising TOP_DRT_SEGMENTS runs only the segments added.
+# The router's own schedule converges faster than the later segments' (top-route-13: 1,286 to
+# 1,049 violations in four iterations of its own schedule, against 331 after 30 iterations of the
+# router's in top-route-11), but the 31 iterations of route.mk's limit take about seven hours
+# (top-route-14: iterations 0 to 3 took 108 min, 4 to 12 another 113, each 9 to 19 min), longer
+# than a stop of the machine allows, and the router writes nothing before its last iteration.
+# Segment 0 therefore runs iterations 0 to 11, the same as those of an uncut run, and writes
+# its database. It peaks at about 33 GB.
+TOP_DRT_FIRST_ITERS ?= 12
 TOP_DRT_PASSES ?= 5
 TOP_DRT_SEGMENTS ?= 1
-TOP_DRT_VARS = L1D_DRT_FIRST_ITERS=$(TOP_DRT_FIRST_ITERS) L1D_DRT_PASSES=$(TOP_DRT_PASSES) \
-  TOP_DRT_SEGMENTS=$(TOP_DRT_SEGMENTS) TOP_DRT_CORES=$(TOP_DRT_CORES)
+TOP_DRT_VARS = L1D_DRT_FIRST_ITERS=$(TOP_DRT_FIRST_ITERS) L1D_DRT_PASSES=$(TOP_DRT_PASSES)
 $(TOP_RESULTS)/5_route.odb: private TOP_STAGE_CORES = $(TOP_DRT_CORES)
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/detail.hash
 	@stamp=$$(sha256sum < $(TOP_BUILD)/detail.hash | cut -d' ' -f1); rerun=0; \
 	for seg in $$(seq 0 $$(( $(TOP_DRT_SEGMENTS) - 1 ))); do \
-	  stamp=$$(echo "$$stamp $$seg" | sha256sum | cut -d' ' -f1); \
+	  if [ $$seg = 0 ]; then \
+	    stamp=$$(echo "$$stamp first $(TOP_DRT_FIRST_ITERS)" | sha256sum | cut -d' ' -f1); \
+	  else \
+	    stamp=$$(echo "$$stamp segment $$seg passes $(TOP_DRT_PASSES)" | sha256sum | cut -d' ' -f1); \
+	  fi; \
 	  odb=$(TOP_RESULTS)/5_2_route_seg$$seg.odb; \
 	  if [ $$rerun = 0 ] && [ -f $$odb ] && [ "$$stamp" = "$$(cat $$odb.stamp 2>/dev/null)" ]; then \
 	    echo "l1d_cache detailed route segment $$seg: up to date"; \
