@@ -200,9 +200,16 @@ two earlier runs:
      - 7,631
 
 Each of these iterations leaves fewer violations than both earlier runs' (5,918 against 9,244 and 7,631 after
-iteration 3). The stage was in its fifth iteration when this record was last written, at 13:05 UTC, and was not
-expected to end before this work stopped; the router writes its database only at the end of the stage, and ``make
-top-eco-final`` starts it again from the kept global route database by content hash.
+iteration 3). A stop of the machine ended the stage in its fifth iteration; the router writes its database only at
+the end of the stage, so nothing of it was kept.
+
+The 31 iterations of the router's schedule take about seven hours on the top (top-route-14: iterations 0 to 3 took
+108 minutes, 4 to 12 another 113, 9 to 19 minutes each), longer than the machine runs between stops. From commit
+``2ff3903`` the stage's segment 0 ends after iteration 11 (``TOP_DRT_FIRST_ITERS`` = 12) and writes its database;
+its iterations are those of an uncut run, and later segments (the flow's own schedule in single steps, which
+converged more slowly on top-route-13) can be added without running it again. Segment 0 started at 13:34 UTC on
+2026-12-25 from the kept global route database (the same content, so placement, the tree and global routing did not
+run again).
 
 Not read or not run
 -------------------

@@ -29,9 +29,11 @@ and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Each RTL 
 on the RTL before it. Run top-route-16 (commit `6cc9405`, whose flow repairs hold after the tree on the platform's
 clock wire estimate since `62d9435`) lays the top out with all four: its global route has no overflow (1,109,731 um),
 setup after the stage's repair is -170.0 ps (the load response's MSHR registers, clocked about 120 ps before the
-directory registers that feed them), hold is repaired there in 80 minutes, and its detailed routing began at 11:04 UTC
-and had 5,918 violations after its fourth of 31 iterations (fewer than top-route-13 and -14 at that point) when this
-was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
+directory registers that feed them), hold is repaired there in 80 minutes. Its first detailed routing (31 iterations in one
+session) had 5,918 violations after its fourth iteration (fewer than top-route-13 and -14 at that point) and was
+ended by a stop of the machine in its fifth, having written nothing; the stage runs again from the kept global route
+since 13:34 UTC on 2026-12-25 as segment 0 of iterations 0 to 11, which writes its database (flow of `2ff3903`), when
+this was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
 the first three repairs, ended at global route (their records). The channel square between ways 1 and 5 where detailed
 routing of every earlier top left its last violations holds 1,106 signal pins in top-route-16's global route, against
 1,644 in top-route-14's; nothing was changed for it, and whether detailed routing agrees is not yet known. Until the
