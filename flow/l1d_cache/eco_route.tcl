@@ -289,6 +289,7 @@ proc box_layers {box} {
 }
 set removed_stacks 0
 set removed_boxes 0
+set removed_extents {}
 set margin [expr {round(0.05 * $dbu)}]
 foreach stack $stacks {
   lassign $stack net x0 y0 x1 y1
@@ -306,7 +307,22 @@ foreach stack $stacks {
     if {$centre ne ""} break
   }
   if {$centre eq ""} {
-    error "eco route: no via stack of [$net getName] at the violation ($x0 $y0 $x1 $y1)"
+    # several violations can touch one stack: one that an earlier violation's removal already
+    # took out is passed over (top-route-16: six violations along one M4 pad column)
+    set gone ""
+    foreach removed $removed_extents {
+      lassign $removed rnet rx0 ry0 rx1 ry1
+      if {$rnet ne [$net getName]} continue
+      if {$rx1 < $x0 - $margin || $rx0 > $x1 + $margin || $ry1 < $y0 - $margin || $ry0 > $y1 + $margin} continue
+      set gone $removed
+      break
+    }
+    if {$gone eq ""} {
+      error "eco route: no via stack of [$net getName] at the violation ($x0 $y0 $x1 $y1)"
+    }
+    puts [format "eco route: %s violation at (%.3f, %.3f) um touches a via stack already removed" \
+      [$net getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+    continue
   }
   lassign $centre cx cy
   set doomed {}
@@ -324,6 +340,18 @@ foreach stack $stacks {
   set names [lmap box $doomed {join [box_layers $box] -}]
   puts [format "eco route: %s via stack at (%.3f, %.3f) um removed: %s" [$net getName] \
     [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $names]
+  set ex0 ""
+  foreach box $doomed {
+    if {$ex0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ex0 ey0 ex1 ey1
+    } else {
+      set ex0 [expr {min($ex0, [$box xMin])}]
+      set ey0 [expr {min($ey0, [$box yMin])}]
+      set ex1 [expr {max($ex1, [$box xMax])}]
+      set ey1 [expr {max($ey1, [$box yMax])}]
+    }
+  }
+  lappend removed_extents [list [$net getName] $ex0 $ey0 $ex1 $ey1]
   foreach box $doomed {
     odb::dbSBox_destroy $box
     incr removed_boxes
