@@ -211,11 +211,101 @@ converged more slowly on top-route-13) can be added without running it again. Se
 2026-12-25 from the kept global route database (the same content, so placement, the tree and global routing did not
 run again).
 
+Segment 0 of detailed routing
+-----------------------------
+
+Segment 0 (iterations 0 to 11 of the router's schedule, fourteen threads) ran from 13:34 to 16:11 UTC (9,455 s)
+with only single-thread probes beside it. Iterations 0 to 3 repeated the first attempt's counts exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations after it
+     - 53,620
+     - 20,299
+     - 19,748
+     - 5,918
+     - 3,378
+     - 2,583
+     - 2,023
+     - 1,656
+     - 1,411
+     - 1,178
+     - 529
+     - 330
+   * - Elapsed (min)
+     - 29.9
+     - 36.3
+     - 19.7
+     - 15.0
+     - 7.1
+     - 6.2
+     - 4.7
+     - 5.8
+     - 5.6
+     - 8.2
+     - 7.6
+     - 6.5
+
+Iterations 4 to 11 took 52 minutes, against 113 for iterations 4 to 12 of top-route-14, whose counts were higher
+at each (5,449 after iteration 4, 579 after 12). The routed wire is 1,003,260 um with 946,357 vias. The fill and
+final stages followed (30 s and 678 s).
+
+The flow's final report (both corners, the flow's constraints): setup -103.8 ps, TNS -6,615 ps; 542 pins over the
+flow's own slew limit of 250 ps, the worst 896 ps at ``place13822/A``.
+
+Routed picture (M4 pale blue, M6 orange, M7 red; the ways are not drawn): ``runs/l1d_cache_top_route_16_routed.png``.
+Many nets of the channel leave it on M7, run on M6 over the ways, often out to the die's north and south edges,
+and come back; these are the long wires of the slew misses. Whether the global route sent them there for
+congestion in the channel or for the ways' blockages on the lower layers was not read.
+
+Sign-off groups on the routed database
+--------------------------------------
+
+``signoff run signoff/l1d_cache.toml -D stage=base --only timing,routing,placement,ir -j 4`` on the routed
+database before the ECO stages (SIGNOFF PARTIAL, not a sign-off; not recorded in ``runs/signoff.csv``). Placement,
+parasitics, corners, constrained, exceptions and sdc pass. Open:
+
+- slack: setup -103.8 ps at SS in the functional mode, 205 endpoints, TNS -6.09 ns, the worst
+  ``u_dir.s4_port_line_valid[23]`` to ``load_resp_mshr[7]`` as at global route; hold -50.3 ps at FF (195
+  endpoints, TNS -1.33 ns, the worst ``scan_in[22]`` to ``u_writeback.check_way[0]``'s scan input), -24.7 ps at TT
+  (7) and -15.6 ps at SS (3), the same in both modes.
+- electrical: 94 pins over the 320 ps slew limit at SS (64 at TT, 61 at FF), the worst 896 ps at ``place13822/A``
+  and 863 ps at ``place14160/A``, repeater inputs on the long wires above.
+- clocks: port-register skew 177.8 ps at SS (133 of 2,703 port registers over 58.8 ps; the worst
+  ``u_writeback.check_way[0]`` at 652.5 ps against a mean of 474.6), 151.2 ps at TT and 133.4 ps at FF.
+- ir: static drop on VSS 2.02% (14.1 mV over way 6, the same place and figure as top-route-7-eco); VDD passes.
+- routing: 20 of 24 items fail on the violations that segment 0 left (cut shorts on V2 and V3, cut spacing on V3,
+  end-of-line spacing on M5 and others).
+
+ECO stages
+----------
+
+The flavour ECO stage (``eco``) ran from 16:23 to 16:50 UTC (1,061 s, its final report 597 s). The routing ECO
+stage (``eco_route``) stopped seven minutes in: two of the base run's violations touch one VDD via stack at
+(172.452, 126.090) um, the first removed the stack and the second found none ("no via stack"). From commit
+``e95c590`` the stage passes over a violation whose stack an earlier one removed, and it was started again at
+16:58 UTC. Its hold session (fast corner alone) took hold from -50.6 ps (412 endpoints, TNS -10,290 ps) to
++8.9 ps with 1,671 cells added or resized, and its main session read setup -92.6 ps (54 endpoints) and 519 slew
+pins over the flow's 250 ps at SS before its repairs.
+
 Not read or not run
 -------------------
 
-- Everything after detailed routing: the final stage, the ECO stages, sign-off of the top, flat timing and the
-  project's checks.
+- The ECO stages' results, a full sign-off of the top, flat timing and the project's checks.
 - Why one half of the register tree is slower: on the worst path the launch register's branch (``clkbuf_1_1_0`` down
   to ``clkbuf_leaf_125``) takes 36.9 to 67.1 ps a level at SS with global route parasitics, where the capture
   register's branch (``clkbuf_1_0_0`` down to ``clkbuf_leaf_21``) takes 35.6 to 42.2 ps,

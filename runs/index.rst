@@ -583,11 +583,11 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-16
      - ``l1d_cache``
      - ``6cc9405`` (flow of ``62d9435``)
-     - all four repairs; the forwarded word checked against its source's flips; the repair after the tree on the platform's clock wire estimate: 13,609 hold cells after the tree, and the hold repair after global routing 1,619 endpoints from -148.9 ps, finished in 80 min; global route without overflow (1,109,731 um); setup -170.0 ps at global route (flow's view and sign-off constraints alike, load response MSHR registers clocked 122 ps early); detailed routing begun, 5,918 violations after iteration 3 (top-route-13: 7,631), running when this work stopped
-     - -170.0 (global route, final report and sign-off constraints)
-     - -12,285 (sign-off constraints)
-     - -148.9 (before the repair at global route)
+     - all four repairs; the forwarded word checked against its source's flips; the repair after the tree on the platform's clock wire estimate: 13,609 hold cells after the tree, and the hold repair after global routing 1,619 endpoints from -148.9 ps, finished in 80 min; global route without overflow (1,109,731 um); setup -170.0 ps at global route (flow's view and sign-off constraints alike, load response MSHR registers clocked 122 ps early); setup -170.0 ps at global route, TNS -12,285 ps (sign-off constraints); detailed routing's segment 0 (iterations 0 to 11, flow of ``2ff3903``) left 330 violations; sign-off's timing, routing, placement and drop groups on the routed database before the ECO stages (partial run): the figures here, with 94 slew pins over (worst 896 ps), port-register skew 177.8 ps and VSS drop 2.02%; flavour ECO stage run, routing ECO stage running when this was written
+     - -103.8 (sign-off groups, SS, routed before the ECO stages)
+     - -6,086 (same)
+     - -50.3 (same, FF, scan inputs)
      - 0
-     - 5,918 after iteration 3, running
+     - 330 (router, segment 0)
      - not read
      - :doc:`2026-12-25-top-route-16`

@@ -10,7 +10,7 @@ the AHB-Lite bridge.
 
 ![The routed way partition, run way-route-9](runs/l1d_way_final.png)
 
-![The routed top at the new outline, run top-route-7: M4 in pale blue, M6 in orange, M7 in red over the eight ways](runs/l1d_cache_top_route_7.png)
+![The routed top, run top-route-16 before its ECO stages: M4 in pale blue, M6 in orange, M7 in red; the ways are not drawn](runs/l1d_cache_top_route_16_routed.png)
 
 ## Status
 
@@ -29,11 +29,14 @@ and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Each RTL 
 on the RTL before it. Run top-route-16 (commit `6cc9405`, whose flow repairs hold after the tree on the platform's
 clock wire estimate since `62d9435`) lays the top out with all four: its global route has no overflow (1,109,731 um),
 setup after the stage's repair is -170.0 ps (the load response's MSHR registers, clocked about 120 ps before the
-directory registers that feed them), hold is repaired there in 80 minutes. Its first detailed routing (31 iterations in one
-session) had 5,918 violations after its fourth iteration (fewer than top-route-13 and -14 at that point) and was
-ended by a stop of the machine in its fifth, having written nothing; the stage runs again from the kept global route
-since 13:34 UTC on 2026-12-25 as segment 0 of iterations 0 to 11, which writes its database (flow of `2ff3903`), when
-this was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
+directory registers that feed them), hold is repaired there in 80 minutes. Its detailed routing (segment 0, iterations 0 to 11 of
+the router's schedule, flow of `2ff3903`; a first attempt of 31 iterations in one session was lost at a stop) left
+330 violations. Sign-off's timing, routing, placement and drop groups on that routed database, before the ECO
+stages, read setup -103.8 ps at SS (205 endpoints), hold -50.3 ps at FF (195 endpoints, scan inputs), 94 pins over
+the slew limit (worst 896 ps, long wires that leave the channel over the ways), port-register clock skew 177.8 ps
+at SS and VSS drop 2.02% (a partial run, not a sign-off). The flavour ECO stage ran; the routing ECO stage, which
+repairs hold, slew and setup with new cells and routes the changed nets and the router's violations again, was
+running when this was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
 the first three repairs, ended at global route (their records). The channel square between ways 1 and 5 where detailed
 routing of every earlier top left its last violations holds 1,106 signal pins in top-route-16's global route, against
 1,644 in top-route-14's; nothing was changed for it, and whether detailed routing agrees is not yet known. Until the
