@@ -291,6 +291,28 @@ parasitics, corners, constrained, exceptions and sdc pass. Open:
 - routing: 20 of 24 items fail on the violations that segment 0 left (cut shorts on V2 and V3, cut spacing on V3,
   end-of-line spacing on M5 and others).
 
+Clock arrivals on the routed database
+-------------------------------------
+
+A probe outside the repository (OpenROAD, the routed database with its extraction, the functional constraints,
+slow corner alone) read the core clock's arrival at 9,728 register and way clock pins, grouped by the tree
+buffers they hang from (the AHB clock's 175 sinks at 105 to 112 ps aside). Percentiles over all: 5% 445.4 ps,
+median 495.4 ps, 95% 613.1 ps, 99% 704.3 ps, latest 719.8 ps.
+
+- The register tree (``clkbuf_regs_0_core_clk``, 4,678 sinks) averages 483.1 ps; its west half
+  (``clkbuf_1_0_0_clk_regs``, 2,960 sinks) 463.7 ps and its east half (``clkbuf_1_1_0_clk_regs``, 1,718 sinks)
+  516.4 ps, with leaves up to 572.8 ps. The worst setup path launches in the east half and captures in the west.
+- The clock gates' tree (``clkbuf_0_clk`` at (233, 105) um, fed from the entry buffer at the die's north edge)
+  reaches most gates at about 490 to 510 ps at their registers, but two of its branches run late: the one through
+  ``delaybuf_8_core_clk`` (807 sinks, mean 632.5 ps, up to 716.5 ps) and the one through the wire buffer
+  ``wire15845`` (1,002 sinks, mean 576.8 ps). In the first, ``max_length15846`` drives two leaf buffers 100 um
+  west at x = 49 and 57 um, whose sixteen directory line gates clock about 700 registers at 613 to 623 ps, and
+  ``clkbuf_leaf_1_clk`` feeds a chain of the tree builder's latency buffers (``delaybuf_7``, ``_6``, ``_3``,
+  ``_4``, ``_5``, up to five in series) ahead of MSHR line gates and split writeback and refill gates, whose
+  registers arrive at 659 to 720 ps.
+- Port-register skew (sign-off: 177.8 ps at SS) and the setup misses follow from these spreads. Which estimate
+  the tree builder balanced against, and why the routed gated branches came out 100 to 200 ps late, was not read.
+
 ECO stages
 ----------
 
