@@ -265,7 +265,7 @@ The 330 violations left are 137 end-of-line keep-outs, 92 shorts, 42 metal spaci
 north part between x = 160 and 210 um, y = 120 to 130 um (146 in the 10 um square at x = 170, 81 at x = 200),
 around the middle station of channel column 1 and a column of VDD via stacks at x = 172.45 um, and 31 at y = 90
 to 100 um near x = 200. The square at (160 to 170, 100 to 110) um, where earlier tops left their last violations,
-holds 13.
+holds none; the square north of it (y = 110 to 120 um) holds 13.
 
 Iterations 4 to 11 took 52 minutes, against 113 for iterations 4 to 12 of top-route-14, whose counts were higher
 at each (5,449 after iteration 4, 579 after 12). The routed wire is 1,003,260 um with 946,357 vias. The fill and
