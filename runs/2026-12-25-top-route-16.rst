@@ -329,7 +329,20 @@ stage (``eco_route``) stopped seven minutes in: two of the base run's violations
 ``e95c590`` the stage passes over a violation whose stack an earlier one removed, and it was started again at
 16:58 UTC. Its hold session (fast corner alone) took hold from -50.6 ps (412 endpoints, TNS -10,290 ps) to
 +8.9 ps with 1,671 cells added or resized, and its main session read setup -92.6 ps (54 endpoints) and 519 slew
-pins over the flow's 250 ps at SS before its repairs.
+pins over the flow's 250 ps at SS before its repairs. Its slew repair took that to -63.3 ps and 181 pins, and its
+setup repair to +5.5 ps (180 slew pins left), with 109 cells added and 50 resized; the changed nets are timed there
+without their new wires, so these figures are estimates until extraction. It moved 16 M6 supply straps over the
+ways, took out 38 supply via stacks at the router's violations, and sent 3,779 touched nets (464 wires destroyed)
+to the incremental global route, which rerouted 1,886 nets in about 45 minutes. The detailed router's first pass
+stopped at a pin without an access point on a net the stage had not touched (DRT-1231, ``net15661`` at
+``u_dir.s4_port_line[62]``'s scan enable); the stage destroyed that net's wires and ran again as designed, and its
+first pass ended with 24,896 violations at 18:29 UTC. It was in its first pass around violations (of at most 30)
+when this record was last written, at 18:45 UTC, and is not expected to end before this work stops; it writes its
+database only at its end.
+
+Not yet decided: whether this stage's hold repair of 1,671 cells, made against a clock whose gated branches run
+100 to 200 ps late, should precede a clock balance on the routed top, since each hold buffer that a balanced
+clock no longer needs costs setup and routing.
 
 Not read or not run
 -------------------

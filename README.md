@@ -35,8 +35,12 @@ the router's schedule, flow of `2ff3903`; a first attempt of 31 iterations in on
 stages, read setup -103.8 ps at SS (205 endpoints), hold -50.3 ps at FF (195 endpoints, scan inputs), 94 pins over
 the slew limit (worst 896 ps, long wires that leave the channel over the ways), port-register clock skew 177.8 ps
 at SS and VSS drop 2.02% (a partial run, not a sign-off). The flavour ECO stage ran; the routing ECO stage, which
-repairs hold, slew and setup with new cells and routes the changed nets and the router's violations again, was
-running when this was written (`runs/2026-12-25-top-route-16.rst`). Runs top-route-14 and top-route-15, with
+repairs hold, slew and setup with new cells and routes the changed nets and the router's violations again, added
+1,671 hold cells and 109 repair cells, and its detailed routing's first pass left 24,896 violations; it was still
+running, with nothing written, when this was written (`runs/2026-12-25-top-route-16.rst`). On the routed top the
+core clock's arrivals spread from 445 ps (5%) to 704 ps (99%) at SS: the register tree's east half runs about
+50 ps behind its west half, and two branches of the clock gates' tree, one through a chain of up to five of the
+tree builder's latency buffers, run 100 to 200 ps late; these make the setup and port-skew misses. Runs top-route-14 and top-route-15, with
 the first three repairs, ended at global route (their records). The channel square between ways 1 and 5 where detailed
 routing of every earlier top left its last violations holds 1,106 signal pins in top-route-16's global route, against
 1,644 in top-route-14's; nothing was changed for it, and whether detailed routing agrees is not yet known. Until the
