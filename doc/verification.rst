@@ -165,7 +165,11 @@ load and probe latency seen. The third column names the findings of the design r
        First, a miss into an empty set from each load port and from the probe port, with the refill credits held
        to their bound. Sampled every cycle, ``pr_ready`` may be low only in the cycle before the refill's tag write,
        so it must be low exactly once, five cycles before the wake-up pulse. No writeback leaves and the line is
-       requested once.
+       requested once. Then, after a core reset, present lines must hit on their first try where no replay cause
+       applies: each way of two sets loaded alone from both load ports, a hit on the victim way of a miss into
+       another set one and two cycles after that miss (every way and both load ports, the miss from either load port
+       or the probe port, a single enabled way fixing the victim), and both load ports on a line in S one and two
+       cycles after the probe that allocates its upgrade. Any replay in this part fails the run.
      - R5, R7, R27
      -
    * - ``+test=writeback +seed=3``
@@ -443,7 +447,10 @@ choice among invalid ways open, except where a single enabled way fixes it. Nor 
 full writeback lines leave, which the specification does not fix. Tag check flips of three or more bits are injected
 into the load copies only, because an entry of the probe copy that decodes to another line would hand write
 permission to a line that L2 never granted, which the model does not follow. Replays are checked
-only where the specification fixes the outcome, and otherwise only for progress. The ECC counters are not driven to
+where the specification fixes the outcome, and where no replay cause applies only in the three settings of the
+``refill`` run; elsewhere only for progress. A fault that only adds replays in other settings (a store-pending
+compare that is too wide, a writeback buffer match on a hit, probes of lines in E or M) can therefore pass the
+testbench. The ECC counters are not driven to
 saturation. The scan chains and the four-state reset behaviour are checked by their own simulations, not by this
 testbench.
 

@@ -2425,6 +2425,7 @@ module l1d_tests;
       KIND_MISS: return "miss";
       KIND_REPLAY: return "replay";
       KIND_KILLED: return "killed";
+      KIND_ERROR: return "error";
       default: return "none";
     endcase
   endfunction
@@ -3161,11 +3162,202 @@ module l1d_tests;
     set_way_disable(8'h00);
   endtask
 
+  // one miss and its wake-up; fill would resend a replayed load without limit
+  task automatic bring_in(line_t line, logic [1:0] grant, string what);
+    int kind;
+    int mshr;
+    int start;
+    int waited;
+
+    start = l1d_tb.cycle;
+    l1d_tb.l2.force_grant[line] = int'(grant);
+    load_once(0, word_addr(line, 0), kind, mshr);
+    if (kind != KIND_MISS)
+      fail($sformatf("%s: load of new line %h gives %s, expected a miss", what, line, kind_name(kind)));
+    waited = 0;
+    while (kind == KIND_MISS && waited < 2000
+           && !(l1d_tb.model.woken_cycle.exists(line) && l1d_tb.model.woken_cycle[line] >= start)) begin
+      @(posedge l1d_tb.clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("%s: no wake-up for line %h", what, line));
+    l1d_tb.l2.force_grant.delete(line);
+    drain();
+  endtask
+
+  // with a single way enabled, a miss must take that way as its victim
+  task automatic place(line_t line, int way, logic [1:0] grant, string what);
+    set_way_disable(only_way(way));
+    bring_in(line, grant, what);
+  endtask
+
+  // loads of present lines, each alone in a quiet cache
+  task automatic replay_alone(int set, int number);
+    line_t lines[$];
+    int kind;
+    int mshr;
+    int word;
+
+    for (int way = 0; way < ways; way++) begin
+      lines.push_back(test_line(number + way, set));
+      place(lines[way], way, 2'(way % 4), "loads alone");
+    end
+    set_way_disable(8'h00);
+    drain();
+
+    for (int port = 0; port < 2; port++)
+      foreach (lines[way]) begin
+        word = (way + 3 * port) % 8;
+        load_once(port, word_addr(lines[way], word), kind, mshr);
+        if (kind != KIND_HIT)
+          fail($sformatf("loads alone: ld%0d load of line %h (set %0d, way %0d, word %0d) gives %s, expected a hit",
+                         port, lines[way], set, way, word, kind_name(kind)));
+      end
+    drain();
+  endtask
+
+  // hits in another set, one or two cycles after a miss whose victim is the hit way
+  task automatic replay_after_miss(int hit_set, int first_set, int number);
+    line_t resident[$];
+    line_t line;
+    waddr_t hit_waddr;
+    int miss_port;
+    int miss_id;
+    int miss_kind;
+    int miss_accept;
+    int hit_id;
+    int hit_kind;
+    int hit_accept;
+    int trial;
+
+    for (int way = 0; way < ways; way++) begin
+      resident.push_back(test_line(number + way, hit_set));
+      place(resident[way], way, 2'(way % 4), "hit after a miss");
+    end
+
+    trial = 0;
+    for (int offset = 1; offset <= 2; offset++)
+      for (int way = 0; way < ways; way++)
+        for (int port = 0; port < 2; port++) begin
+          if (offset == 1)
+            miss_port = (2 * way + port) % 3;
+          else
+            miss_port = way % 2 == 0 ? 2 : 1 - port;
+          line = test_line(number + 100 + trial, first_set + trial);
+          hit_waddr = word_addr(resident[way], (way + port) % 8);
+          trial++;
+
+          // the miss's set is empty and only the hit's way is enabled, so that way is the victim
+          set_way_disable(only_way(way));
+          l1d_tb.l2.hold_line[line] = 1'b1;
+          hold_ports();
+          miss_id = push_request(miss_port, word_addr(line, 0));
+          hit_id = push_request(port, hit_waddr);
+          if (miss_port == port)
+            release_ports();
+          else
+            release_staggered(miss_port, port, offset);
+          wait_request(miss_port, miss_id, miss_kind, miss_accept);
+          wait_request(port, hit_id, hit_kind, hit_accept);
+
+          if (hit_accept - miss_accept != offset)
+            fail($sformatf("hit after a miss: ld%0d load accepted %0d cycles after the %s miss, %0d planned", port,
+                           hit_accept - miss_accept, port_name(miss_port), offset));
+          if (miss_kind != KIND_MISS)
+            fail($sformatf("hit after a miss: %s request of new line %h (set %0d, way %0d the only one enabled) gives %s, expected a miss",
+                           port_name(miss_port), line, first_set + trial - 1, way, kind_name(miss_kind)));
+          if (hit_kind != KIND_HIT)
+            fail($sformatf("hit after a miss: ld%0d load of word %h (set %0d, way %0d), accepted %0d cycle(s) after a %s miss in set %0d with victim way %0d, gives %s, expected a hit",
+                           port, hit_waddr, hit_set, way, hit_accept - miss_accept, port_name(miss_port),
+                           first_set + trial - 1, way, kind_name(hit_kind)));
+
+          l1d_tb.l2.hold_line[line] = 1'b0;
+          drain();
+        end
+    set_way_disable(8'h00);
+  endtask
+
+  // hits on a line in S behind its upgrade, whose refill is held so that no bank is taken
+  task automatic replay_after_upgrade(int set, int offset, int number);
+    line_t lines[$];
+    waddr_t waddr0;
+    waddr_t waddr1;
+    int probe_id;
+    int probe_kind;
+    int probe_accept;
+    int id0;
+    int id1;
+    int kind0;
+    int kind1;
+    int accept0;
+    int accept1;
+
+    for (int way = 0; way < ways; way++) begin
+      lines.push_back(test_line(number + way, set));
+      place(lines[way], way, GRANT_S, "hit after an upgrade");
+    end
+    set_way_disable(8'h00);
+
+    foreach (lines[way]) begin
+      waddr0 = word_addr(lines[way], way % 4);
+      waddr1 = word_addr(lines[way], 4 + (way + 1) % 4);
+      l1d_tb.l2.hold_line[lines[way]] = 1'b1;
+      l1d_tb.l2.force_grant[lines[way]] = int'(GRANT_E);
+      hold_ports();
+      probe_id = l1d_tb.prober.push(word_addr(lines[way], 0), 1'b0, 1'b0, 1'b0);
+      id0 = push_load(0, waddr0, 1'b0, 1'b0, 1'b0);
+      id1 = push_load(1, waddr1, 1'b0, 1'b0, 1'b0);
+      release_staggered(2, 0, offset);
+      wait_request(2, probe_id, probe_kind, probe_accept);
+      wait_request(0, id0, kind0, accept0);
+      wait_request(1, id1, kind1, accept1);
+
+      if (accept0 - probe_accept != offset || accept1 - probe_accept != offset)
+        fail($sformatf("hit after an upgrade: loads accepted %0d and %0d cycles after the probe, %0d planned",
+                       accept0 - probe_accept, accept1 - probe_accept, offset));
+      if (probe_kind != KIND_MISS)
+        fail($sformatf("hit after an upgrade: probe of line %h in S (set %0d, way %0d) gives %s, expected a miss",
+                       lines[way], set, way, kind_name(probe_kind)));
+      if (kind0 != KIND_HIT || kind1 != KIND_HIT)
+        fail($sformatf("hit after an upgrade: loads of words %h on ld0 and %h on ld1 (set %0d, way %0d in S), %0d cycle(s) after the probe, give %s and %s, expected hits",
+                       waddr0, waddr1, set, way, offset, kind_name(kind0), kind_name(kind1)));
+
+      l1d_tb.l2.hold_line[lines[way]] = 1'b0;
+      drain();
+      l1d_tb.l2.force_grant.delete(lines[way]);
+    end
+  endtask
+
+  // present lines hit on the first try whenever no replay cause applies
+  task automatic test_replay();
+    int load_replays;
+    int probe_replays;
+
+    load_replays = l1d_tb.model.load_replays;
+    probe_replays = l1d_tb.model.probe_replays;
+    l2_full_rate();
+    replay_alone(0, 3000);
+    replay_alone(45, 3010);
+    replay_after_miss(40, 8, 3100);
+    replay_after_upgrade(50, 1, 3300);
+    replay_after_upgrade(51, 2, 3310);
+    load_replays = l1d_tb.model.load_replays - load_replays;
+    probe_replays = l1d_tb.model.probe_replays - probe_replays;
+    $display("replay: %0d load replays, %0d probe replays", load_replays, probe_replays);
+    if (load_replays != 0 || probe_replays != 0)
+      fail($sformatf("%0d loads and %0d probes replayed where no replay cause applies", load_replays, probe_replays));
+  endtask
+
   task automatic run(string name);
     boot();
     case (name)
       "workload": test_workload();
-      "refill": test_refill();
+      "refill": begin
+        test_refill();
+        core_reset(12);
+        test_replay();
+      end
       "writeback": test_writeback();
       "store": test_store();
       "kill": test_kill();
