@@ -47,6 +47,15 @@ routing of every earlier top left its last violations holds 1,106 signal pins in
 top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
 repairs.
 
+A `make signoff` build of commit `895534e` from an empty build folder, its database not read here, reported the
+top's DRC failing on four rules of the deck beyond a stock block's (M4 bends at 6 places, M4 and M5 end-to-end
+spacing twice each, one more rule not named in its summary), all but two of them in the channel square between
+ways 1 and 5 where detailed routing leaves its last violations. They stand in `signoff/pending` under
+`l1d_cache:drc`, not mended. The same build was started again here at 21:47 UTC on 26 December (runs way-route-14 and
+top-route-17, flow as at `895534e`; no flow file has changed since); it was at the clock tree stage when this was written. Since `0d12323` the bench's
+`refill` run also fails on a load that is replayed where no replay cause of the specification applies, which a
+fault in the MSHR directory's reservation term had passed.
+
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
 SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending`. It misses setup (-46.9 ps at SS,
 19 endpoints), hold at FF (-7.1 ps, 11 endpoints on the store inputs), slew (30 pins at SS, on long wires),
@@ -54,7 +63,7 @@ port-register clock skew at FF (63.0 ps against 58.8), static drop on VSS (2.02%
 routing left after its 30 iterations (routing and LVS are open on them). Flat timing across both levels misses (see
 the table). Later tops repeated top-route-7 through detailed routing (top-route-11 and top-route-13, whose routed
 database was lost with its build folder before its ECO stages); the routing ECO stage (`eco_route.tcl`) that the make
-flow runs after the routed top has not yet completed on any top. The probe rate with store commits running misses
+flow runs after the routed top has not yet completed on any top laid out here. The probe rate with store commits running misses
 the requirement (see the table). The way with its SRAM clocks gated (way power 25.1 mW against 50.5) did not land; its
 record is `runs/2026-12-21-way-sram-gates.rst`. Every miss is in `signoff/pending` with its figure and reason, the
 figures of the sign-off runs are in `runs/signoff.csv`, and each run's record is listed in `runs/index.rst`.
@@ -84,7 +93,7 @@ and allocates nothing), and at `accade4`, `a1f05b3`, `000bdcc` and `6cc9405` for
 | Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
 | SLVT share | at most 25% | 10.8% across both levels (way 13.5%, top 8.2%) (top-route-7-eco, way-route-10) | met |
 | Static IR drop | 1.5% per level | way 0.63% (way-route-10); top: VDD within the limit, VSS 2.02% over way 6, fed over its M9 straps with each way at 50.5 mW (top-route-7-eco; top-route-6: 2.13% and 2.11%) | way met, top missed on VSS |
-| DRC, LVS | sign-off | way clean (way-route-10); top DRC passes (the deck ran on a sample of 216 of the die's 1,080 windows), routing and LVS fail on 12 violations that detailed routing left after 30 iterations, two of them shorts (top-route-7-eco) | way met, top open |
+| DRC, LVS | sign-off | way clean (way-route-10); top DRC passes (the deck ran on a sample of 216 of the die's 1,080 windows), routing and LVS fail on 12 violations that detailed routing left after 30 iterations, two of them shorts (top-route-7-eco); the `make signoff` build of `895534e` reported four DRC rules failing at the top (see above) | way met, top open |
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core of about 792 flops, 1 fabric), shifted in 857 cycles on the routed databases (top-route-7-eco, way-route-10) | met |
 | Four-state reset simulation | no control output unknown after reset | 27 control outputs known from the release on | met |
 | Netlist against the RTL (sign-off rtl) | every register paired, no difference | 7 of 7 items (top-route-7-eco) | met |
