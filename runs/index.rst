@@ -591,3 +591,25 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - 330 (router, segment 0)
      - not read
      - :doc:`2026-12-25-top-route-16`
+   * - way-route-14
+     - ``l1d_way``
+     - ``f8f5b14`` (flow of ``895534e``)
+     - GDS and views from an empty build folder for top-route-17; sign-off not run
+     - +8.9 (flow's final report)
+     - 0 (same)
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`2026-12-26-top-route-17`
+   * - top-route-17
+     - ``l1d_cache``
+     - ``f8f5b14`` (flow of ``895534e``)
+     - the make signoff build of ``895534e`` again from an empty build folder, to read the DRC faults that it reported; every figure through global routing equals top-route-16's (no overflow, 1,109,731 um, setup -170.03 ps at global route); detailed routing's segment 0 running when this was written
+     - -170.0 (global route, flow's view)
+     - -3,657 (same)
+     - not read
+     - 0
+     - not reached
+     - not read
+     - :doc:`2026-12-26-top-route-17`

@@ -52,7 +52,7 @@ top's DRC failing on four rules of the deck beyond a stock block's (M4 bends at 
 spacing twice each, one more rule not named in its summary), all but two of them in the channel square between
 ways 1 and 5 where detailed routing leaves its last violations. They stand in `signoff/pending` under
 `l1d_cache:drc`, not mended. The same build was started again here at 21:47 UTC on 26 December (runs way-route-14 and
-top-route-17, flow as at `895534e`; no flow file has changed since); it was at the clock tree stage when this was written. Since `0d12323` the bench's
+top-route-17, flow as at `895534e`; no flow file has changed since); every figure through global routing equals top-route-16's, and detailed routing was running when this was written (`runs/2026-12-26-top-route-17.rst`). Since `0d12323` the bench's
 `refill` run also fails on a load that is replayed where no replay cause of the specification applies, which a
 fault in the MSHR directory's reservation term had passed.
 
@@ -131,7 +131,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan and scan chain check (and that check failing on four bad
 copies of the placed way, `make checks-floorplan-selftest`) and an early sign-off run, and the top's synthesis with an
-early sign-off run. On a fresh clone of commit `73d1e7d` with an empty HOME, 12 steps passed and none failed.
+early sign-off run. On a fresh clone of commit `f8f5b14` with an empty HOME, 12 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 3 to 7 h on 12 threads,
