@@ -37,13 +37,41 @@ Stages
      - no overflow, 1,109,731 um; 1,148 buffers removed and 419 hold buffers added; setup -170.03 ps, TNS
        -3,656.81 ps in the stage's report
      - 11,063 s, the same figures
+   * - detailed routing, segment 0 (iterations 0 to 11, 14 threads)
+     - 4,741
+     - 330 violations; 53,620, 20,299, 19,748, 5,918, 3,378, 2,583, 2,023, 1,656, 1,411, 1,178, 529 and 330 after
+       each iteration
+     - 9,455 s, the same figures
+   * - fill, final
+     - 17, 451
+     - setup -103.78 ps, TNS -6,615.06 ps in the flow's final report
+     - 30 s, 678 s, the same figures
+   * - flavour ECO stage, its final report
+     - 548, 452
+     -
+     - 1,061 s, 597 s
 
-Every figure through global routing equals top-route-16's, as runs at a fixed thread count repeat, so the
-database that the reported build signed off is expected to be the one that this build reaches. Detailed routing's
-segment 0 began at 00:25 UTC on 27 December.
+Every figure up to the ECO stages equals top-route-16's, as runs at a fixed thread count repeat, so the database
+that the reported build signed off is expected to be the one that this build reaches. The stages ran in about
+half of top-route-16's times on a machine without other work. The routing ECO stage began at 02:08 UTC on
+27 December.
+
+Where the reported faults lie
+-----------------------------
+
+The routing ECO stage's log repeats top-route-16's: 330 router violations, 3,428 signal nets routed again, 38
+violations against a supply via stack, of which 33 stacks are removed (the others touch a stack already removed),
+and 16 M6 straps moved. Removed VDD stacks stand on the column at x 172.452 um at y 119.07 and every 0.54 um from
+122.85 to 127.71 um except 125.55, and at six places on the column at x 161.652 um, the highest at y 127.17. The reported M4 and M5
+end-to-end spacings at (171.97 to 173.00, 126.52 to 127.45) um lie between the removed stacks at y 126.63, 127.17
+and 127.71 um, and the M4 bend at (161.60, 127.70) um sits on the place of the next stack up from a removed one on
+the x 161.652 um column, which was kept. Whether the faults are signal wires that the stage routed again there, or
+shapes that the stack removal left, has not been read. The two bends at (231.61 and 231.71, 106.92) um are not near
+a removed stack.
 
 Not run or not read
 -------------------
 
-The ECO stages and sign-off had not been reached when this was written, so the DRC faults themselves have not been
-read on a database here, and nothing was changed for them.
+The routing ECO stage was running when this was written, and sign-off had not been reached, so the DRC faults
+themselves have not been read on a database here, and nothing was changed for them. The routing ECO stage writes
+nothing until it ends, so a stop before then loses it, and it runs again from the flavour ECO stage's database.

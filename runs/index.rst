@@ -605,11 +605,11 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - top-route-17
      - ``l1d_cache``
      - ``f8f5b14`` (flow of ``895534e``)
-     - the make signoff build of ``895534e`` again from an empty build folder, to read the DRC faults that it reported; every figure through global routing equals top-route-16's (no overflow, 1,109,731 um, setup -170.03 ps at global route); detailed routing's segment 0 running when this was written
-     - -170.0 (global route, flow's view)
-     - -3,657 (same)
+     - the make signoff build of ``895534e`` again from an empty build folder, to read the DRC faults that it reported; every figure through global routing equals top-route-16's (no overflow, 1,109,731 um, setup -170.03 ps at global route), and through the flavour ECO stage: segment 0 left 330 violations, setup -103.78 ps in the flow's final report; routing ECO stage running when this was written
+     - -103.8 (flow's final report, before the ECO stages)
+     - -6,615 (same)
      - not read
      - 0
-     - not reached
+     - 330 (router, segment 0)
      - not read
      - :doc:`2026-12-26-top-route-17`

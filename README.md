@@ -52,7 +52,7 @@ top's DRC failing on four rules of the deck beyond a stock block's (M4 bends at 
 spacing twice each, one more rule not named in its summary), all but two of them in the channel square between
 ways 1 and 5 where detailed routing leaves its last violations. They stand in `signoff/pending` under
 `l1d_cache:drc`, not mended. The same build was started again here at 21:47 UTC on 26 December (runs way-route-14 and
-top-route-17, flow as at `895534e`; no flow file has changed since); every figure through global routing equals top-route-16's, and detailed routing was running when this was written (`runs/2026-12-26-top-route-17.rst`). Since `0d12323` the bench's
+top-route-17, flow as at `895534e`; no flow file has changed since); every figure up to the ECO stages equals top-route-16's (330 router violations after segment 0), and the routing ECO stage was running when this was written (`runs/2026-12-26-top-route-17.rst`). Since `0d12323` the bench's
 `refill` run also fails on a load that is replayed where no replay cause of the specification applies, which a
 fault in the MSHR directory's reservation term had passed.
 
