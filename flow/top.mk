@@ -200,9 +200,11 @@ TOP_ECO_ROUTE_SETUP_MARGIN ?= 15
 TOP_ECO_ROUTE_HOLD_MARGIN ?= 10
 # and the clock gates that it gives the next drive strength (a pattern of instance names)
 TOP_ECO_ROUTE_GATES ?= u_writeback.u_send_gate.u_icg*
+# and the rounds of check and routing again that it gives the violations its passes leave
+TOP_ECO_ROUTE_ROUNDS ?= 2
 TOP_ECO_ROUTE_VARS = L1D_ECO_ROUTE_SLEW_MARGIN=$(TOP_ECO_ROUTE_SLEW_MARGIN) \
   L1D_ECO_ROUTE_SETUP_MARGIN=$(TOP_ECO_ROUTE_SETUP_MARGIN) L1D_ECO_ROUTE_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) \
-  L1D_ECO_ROUTE_GATES='$(TOP_ECO_ROUTE_GATES)'
+  L1D_ECO_ROUTE_GATES='$(TOP_ECO_ROUTE_GATES)' L1D_ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS)
 
 # $(1) input results folder, $(2) variant, $(3) script, $(4) stage name, $(5) settings:
 # the input's final database, SDC and extraction become the variant's 6_eco_in.*, the script

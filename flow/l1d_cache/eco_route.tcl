@@ -23,11 +23,14 @@
 #     checks it.
 # New and resized cells are legalised with every other cell locked; the nets whose pins changed
 # or whose cells moved lose their wires, and the router works on them and on what it must rip up
-# around them, in passes one at a time.
+# around them, in passes one at a time. Violations that the passes leave are checked on the
+# whole block and treated as the base run's were (their nets routed again from new guides, a
+# supply via stack that they touch on M3 or M4 removed), for at most L1D_ECO_ROUTE_ROUNDS rounds.
 #
 # Inputs, in this variant's results folder: 6_eco_in.odb, 6_eco_in.sdc and 6_eco_in.spef (the
 # first ECO's final database, its SDC and extraction), and L1D_ECO_ROUTE_DRC (the base run's
-# detailed-route violation report). Outputs: 6_1_fill.odb and 6_1_fill.sdc.
+# detailed-route violation report). Outputs: 6_1_fill.odb and 6_1_fill.sdc, and in the reports
+# folder the router's last violation report (6_1_eco_route_drc.rpt) and each round's check.
 # L1D_ECO_ROUTE_DRY_RUN=1 stops after the repairs and writes nothing.
 #
 # The repairs are judged in sign-off's functional mode, not in the flow's constraints: those
@@ -222,53 +225,69 @@ foreach net [$block getNets] {
 # 1. The router's violations: every signal net named in the report is routed again, and a
 # supply via stack whose M3 or M4 shape a violation touches is removed. A stack is the vias from
 # the M2 rail up to the M5 strap (V2 to V4) and the M3 and M4 pads between them, at one place.
+# The same is done again with the violations that this stage's own detailed routing leaves
+# (section 4).
 set touched [dict create]
 foreach name $hold_nets {
   dict set touched $name 1
 }
-set stacks {}
-set stream [open $::env(L1D_ECO_ROUTE_DRC)]
-set report [split [read $stream] "\n"]
-close $stream
-set violations 0
-for {set index 0} {$index < [llength $report]} {incr index} {
-  set line [lindex $report $index]
-  if {[string match "violation type:*" $line]} {
-    incr violations
-    continue
-  }
-  if {![regexp {srcs: (.*)$} $line -> srcs]} continue
-  set box_line [lindex $report [expr {$index + 1}]]
-  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-          $box_line -> x0 y0 x1 y1 layer]} {
-    error "eco route: violation box not understood: $box_line"
-  }
-  set supplies {}
-  foreach src [regexp -all -inline {\S+} $srcs] {
-    if {![regexp {^net:(.*)$} $src -> name]} {
+
+# A violation report of the router (detailed_route -output_drc or drt::check_drc): the number of
+# violations, the signal nets that they name, and the supply via stacks that they touch on M3
+# or M4 (net, box in database units).
+proc read_violations {file} {
+  global block dbu
+  set stream [open $file]
+  set report [split [read $stream] "\n"]
+  close $stream
+  set violations 0
+  set nets [dict create]
+  set stacks {}
+  for {set index 0} {$index < [llength $report]} {incr index} {
+    set line [lindex $report $index]
+    if {[string match "violation type:*" $line]} {
+      incr violations
       continue
     }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {"\\" ""} $name]]
+    if {![regexp {srcs: (.*)$} $line -> srcs]} continue
+    set box_line [lindex $report [expr {$index + 1}]]
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $box_line -> x0 y0 x1 y1 layer]} {
+      error "eco route: violation box not understood: $box_line"
     }
-    if {$net eq "NULL"} {
-      error "eco route: the report names a net that the database lacks: $name"
+    set supplies {}
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {![regexp {^net:(.*)$} $src -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco route: the report names a net that the database lacks: $name"
+      }
+      if {[$net isSpecial]} {
+        lappend supplies $net
+      } else {
+        dict set nets [$net getName] 1
+      }
     }
-    if {[$net isSpecial]} {
-      lappend supplies $net
-    } else {
-      dict set touched [$net getName] 1
+    if {$layer ni {M3 M4}} continue
+    foreach net $supplies {
+      lappend stacks [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     }
   }
-  if {$layer ni {M3 M4}} continue
-  foreach net $supplies {
-    lappend stacks [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  }
+  return [list $violations [dict keys $nets] $stacks]
 }
-puts "eco route: $violations router violations in the base run, [dict size $touched] signal nets, [llength $stacks] against a supply via stack"
-if {$violations > 0 && [dict size $touched] == 0} {
+
+lassign [read_violations $::env(L1D_ECO_ROUTE_DRC)] violations nets stacks
+foreach name $nets {
+  dict set touched $name 1
+}
+puts "eco route: $violations router violations in the base run, [llength $nets] signal nets, [llength $stacks] against a supply via stack"
+if {$violations > 0 && [llength $nets] == 0} {
   error "eco route: the violation report names no signal net"
 }
 
@@ -291,73 +310,81 @@ set removed_stacks 0
 set removed_boxes 0
 set removed_extents {}
 set margin [expr {round(0.05 * $dbu)}]
-foreach stack $stacks {
-  lassign $stack net x0 y0 x1 y1
-  # the stack's shapes on M3 and M4 that the violation touches give its place
-  set centre ""
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      lassign [box_layers $box] bottom top
-      if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
-      if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin
-          || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
-      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      break
+proc remove_stacks {stacks {strict 1}} {
+  global removed_stacks removed_boxes removed_extents margin dbu
+  foreach stack $stacks {
+    lassign $stack net x0 y0 x1 y1
+    # the stack's shapes on M3 and M4 that the violation touches give its place
+    set centre ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lassign [box_layers $box] bottom top
+        if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
+        if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin
+            || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+      }
+      if {$centre ne ""} break
     }
-    if {$centre ne ""} break
-  }
-  if {$centre eq ""} {
-    # several violations can touch one stack: one that an earlier violation's removal already
-    # took out is passed over (top-route-16: six violations along one M4 pad column)
-    set gone ""
-    foreach removed $removed_extents {
-      lassign $removed rnet rx0 ry0 rx1 ry1
-      if {$rnet ne [$net getName]} continue
-      if {$rx1 < $x0 - $margin || $rx0 > $x1 + $margin || $ry1 < $y0 - $margin || $ry0 > $y1 + $margin} continue
-      set gone $removed
-      break
+    if {$centre eq ""} {
+      # several violations can touch one stack: one that an earlier violation's removal already
+      # took out is passed over (top-route-16: six violations along one M4 pad column)
+      set gone ""
+      foreach removed $removed_extents {
+        lassign $removed rnet rx0 ry0 rx1 ry1
+        if {$rnet ne [$net getName]} continue
+        if {$rx1 < $x0 - $margin || $rx0 > $x1 + $margin || $ry1 < $y0 - $margin || $ry0 > $y1 + $margin} continue
+        set gone $removed
+        break
+      }
+      if {$gone eq "" && $strict} {
+        error "eco route: no via stack of [$net getName] at the violation ($x0 $y0 $x1 $y1)"
+      } elseif {$gone eq ""} {
+        puts [format "eco route: %s violation at (%.3f, %.3f) um touches no via stack; its shapes stay" \
+          [$net getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+        continue
+      }
+      puts [format "eco route: %s violation at (%.3f, %.3f) um touches a via stack already removed" \
+        [$net getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+      continue
     }
-    if {$gone eq ""} {
-      error "eco route: no via stack of [$net getName] at the violation ($x0 $y0 $x1 $y1)"
+    lassign $centre cx cy
+    set doomed {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lassign [box_layers $box] bottom top
+        if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
+        if {$bottom eq "M2" && $top eq "M2"} continue
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($bx - $cx) > $margin || abs($by - $cy) > $margin} continue
+        lappend doomed $box
+      }
     }
-    puts [format "eco route: %s violation at (%.3f, %.3f) um touches a via stack already removed" \
-      [$net getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
-    continue
-  }
-  lassign $centre cx cy
-  set doomed {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      lassign [box_layers $box] bottom top
-      if {!($bottom in {M2 M3 M4} && $top in {M3 M4 M5})} continue
-      if {$bottom eq "M2" && $top eq "M2"} continue
-      set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-      set by [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($bx - $cx) > $margin || abs($by - $cy) > $margin} continue
-      lappend doomed $box
+    set names [lmap box $doomed {join [box_layers $box] -}]
+    puts [format "eco route: %s via stack at (%.3f, %.3f) um removed: %s" [$net getName] \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $names]
+    set ex0 ""
+    foreach box $doomed {
+      if {$ex0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ex0 ey0 ex1 ey1
+      } else {
+        set ex0 [expr {min($ex0, [$box xMin])}]
+        set ey0 [expr {min($ey0, [$box yMin])}]
+        set ex1 [expr {max($ex1, [$box xMax])}]
+        set ey1 [expr {max($ey1, [$box yMax])}]
+      }
     }
-  }
-  set names [lmap box $doomed {join [box_layers $box] -}]
-  puts [format "eco route: %s via stack at (%.3f, %.3f) um removed: %s" [$net getName] \
-    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $names]
-  set ex0 ""
-  foreach box $doomed {
-    if {$ex0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ex0 ey0 ex1 ey1
-    } else {
-      set ex0 [expr {min($ex0, [$box xMin])}]
-      set ey0 [expr {min($ey0, [$box yMin])}]
-      set ex1 [expr {max($ex1, [$box xMax])}]
-      set ey1 [expr {max($ey1, [$box yMax])}]
+    lappend removed_extents [list [$net getName] $ex0 $ey0 $ex1 $ey1]
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed_boxes
     }
+    incr removed_stacks
   }
-  lappend removed_extents [list [$net getName] $ex0 $ey0 $ex1 $ey1]
-  foreach box $doomed {
-    odb::dbSBox_destroy $box
-    incr removed_boxes
-  }
-  incr removed_stacks
 }
+remove_stacks $stacks
 
 # 1b. The M6 supply pair over each way's centre row is moved so that a via of each net lies
 # 0.192 um from the point where sign-off's drop analysis feeds the way's current in
@@ -371,6 +398,13 @@ puts "eco route: [llength $moved_straps] M6 supply straps over the ways moved"
 # change. Changed nets lose their SPEF values and are timed from the resizer's estimate until
 # the extraction at the end.
 remove_fillers
+# The global router's layer derating is a setting of the session, not of the database: without
+# these lines the incremental route saw every track of M2 and M3 free and gave the changed nets
+# guides through the channel's pin rows that the flow's global route leaves to pin access. They
+# are the flow's own (pre_global_route.tcl).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.1
 global_route -start_incremental
 
 set slew_margin $::env(L1D_ECO_ROUTE_SLEW_MARGIN)
@@ -461,22 +495,26 @@ proc destroy_wires {block names} {
   }
   return $destroyed
 }
-set destroyed [destroy_wires $block [dict keys $touched]]
 # A touched net without a wire (one that the hold session made, or one whose wire it left) is
 # unknown to this session's incremental global route, which reroutes only nets changed while it
 # is open: one pin of each is taken off the net and put back, which marks the net changed, so
 # that it gets guides. (On the first run, 700 of 1,203 touched nets were rerouted without this.)
-set remarked 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} continue
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr remarked
+proc mark_unwired {block names} {
+  set remarked 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr remarked
+  }
+  return $remarked
 }
+set destroyed [destroy_wires $block [dict keys $touched]]
+set remarked [mark_unwired $block [dict keys $touched]]
 puts "eco route: [dict size $touched] nets touched, $destroyed wires destroyed, $remarked nets without a wire marked for the global route"
 
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
@@ -512,37 +550,74 @@ proc eco_route {route_args} {
 # A pin of an untouched net that the router rips up can lack an access point (DRT-1231), far
 # from any changed cell. That net loses its wires too, and the route runs again in this
 # session: the router keeps its state, redoes pin access and passes the pin.
-set route_log $::env(LOG_DIR)/6_1_eco_route_drt.log
-set attempts 0
-while {[catch {tee -file $route_log [list eco_route $route_args]} error]} {
-  incr attempts
-  if {![string match *DRT-1231* $error] || $attempts > 6} {
-    error $error
-  }
-  set stranded {}
-  set log [open $route_log]
-  foreach line [split [read $log] "\n"] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [regexp -all -inline {[^\s(),]+} $line] {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend stranded [[$iterm getNet] getName]
-      } elseif {[$block findNet $word] ne "NULL"} {
-        lappend stranded $word
+proc route_detailed {route_args route_log} {
+  global block touched
+  set attempts 0
+  while {[catch {tee -file $route_log [list eco_route $route_args]} error]} {
+    incr attempts
+    if {![string match *DRT-1231* $error] || $attempts > 6} {
+      error $error
+    }
+    set stranded {}
+    set log [open $route_log]
+    foreach line [split [read $log] "\n"] {
+      if {![string match *DRT-1231* $line]} continue
+      foreach word [regexp -all -inline {[^\s(),]+} $line] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend stranded [[$iterm getNet] getName]
+        } elseif {[$block findNet $word] ne "NULL"} {
+          lappend stranded $word
+        }
       }
     }
+    close $log
+    set stranded [lsort -unique $stranded]
+    if {$stranded eq {}} {
+      error $error
+    }
+    foreach name $stranded {
+      dict set touched $name 1
+    }
+    puts "eco route: DRT-1231 on [llength $stranded] nets, [destroy_wires $block $stranded] wires destroyed: $stranded"
   }
-  close $log
-  set stranded [lsort -unique $stranded]
-  if {$stranded eq {}} {
-    error $error
+}
+route_detailed $route_args $::env(LOG_DIR)/6_1_eco_route_drt.log
+puts "eco route: $::eco_violations violations left after detailed route"
+
+# Violations that the passes leave (on top-route-16's database, a short of a signal wire to a
+# supply stack's M4 pad reads in the deck as an M4 bend, end-to-end spacings as M4.S.2 and
+# M5.S.2) get what section 1 gave the base run's: the block is checked, the signal nets named
+# lose their wires and get new guides, a supply via stack touched on M3 or M4 is removed, and
+# detailed routing runs again, at most L1D_ECO_ROUTE_ROUNDS times.
+set rounds $::env(L1D_ECO_ROUTE_ROUNDS)
+for {set round 1} {$round <= $rounds && $::eco_violations > 0} {incr round} {
+  set check $::env(REPORTS_DIR)/6_1_eco_route_round${round}_drc.rpt
+  drt::check_drc -output_file $check
+  # a report that cannot be read ends the rounds; the violations are then left as they are
+  if {[catch {read_violations $check} result]} {
+    puts "eco route: round $round not run: $result"
+    break
   }
-  foreach name $stranded {
+  lassign $result violations nets stacks
+  if {[llength $nets] == 0 && [llength $stacks] == 0} {
+    puts "eco route: round $round not run: the check names no signal net and no via stack"
+    break
+  }
+  puts "eco route: round $round, the check finds $violations violations, [llength $nets] signal nets, [llength $stacks] against a supply via stack"
+  remove_stacks $stacks 0
+  global_route -start_incremental
+  foreach name $nets {
     dict set touched $name 1
   }
-  puts "eco route: DRT-1231 on [llength $stranded] nets, [destroy_wires $block $stranded] wires destroyed: $stranded"
+  set destroyed [destroy_wires $block $nets]
+  set remarked [mark_unwired $block $nets]
+  puts "eco route: round $round, $destroyed wires destroyed, $remarked nets marked for the global route"
+  global_route -end_incremental -verbose
+  route_detailed $route_args $::env(LOG_DIR)/6_1_eco_route_drt_round$round.log
+  puts "eco route: round $round, $::eco_violations violations left after detailed route"
 }
-puts "eco route: $::eco_violations violations left after detailed route"
+
 if {![design_is_routed]} {
   error "eco route: nets left unrouted"
 }
