@@ -594,14 +594,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
    * - way-route-14
      - ``l1d_way``
      - ``f8f5b14`` (flow of ``895534e``)
-     - GDS and views from an empty build folder for top-route-17; sign-off not run
-     - +8.9 (flow's final report)
+     - GDS and views from an empty build folder for top-route-17; sign-off at ``87386a8`` (27 December): SIGNOFF PASS at ``l1d_way``, 28 checks, every recorded figure equal to way-route-10's
+     - +6.4 (sign-off, SS)
      - 0 (same)
-     - not read
+     - +6.6 (sign-off, FF)
      - 0
      - 0 (router)
-     - not read
-     - :doc:`2026-12-26-top-route-17`
+     - 889
+     - :doc:`2026-12-26-top-route-17`, :doc:`2026-12-27-top-route-17-eco`
    * - top-route-17
      - ``l1d_cache``
      - ``f8f5b14`` (flow of ``895534e``)

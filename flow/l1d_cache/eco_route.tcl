@@ -23,8 +23,8 @@
 #     checks it.
 # New and resized cells are legalised with every other cell locked; the nets whose pins changed
 # or whose cells moved lose their wires, and the router works on them and on what it must rip up
-# around them, in passes one at a time. Violations that the passes leave are checked on the
-# whole block and treated as the base run's were (their nets routed again from new guides, a
+# around them, in passes one at a time. Violations that the passes leave are read from the
+# router's report and treated as the base run's were (their nets routed again from new guides, a
 # supply via stack that they touch on M3 or M4 removed), for at most L1D_ECO_ROUTE_ROUNDS rounds.
 #
 # Inputs, in this variant's results folder: 6_eco_in.odb, 6_eco_in.sdc and 6_eco_in.spef (the
@@ -232,7 +232,7 @@ foreach name $hold_nets {
   dict set touched $name 1
 }
 
-# A violation report of the router (detailed_route -output_drc or drt::check_drc): the number of
+# A violation report of the router (detailed_route -output_drc): the number of
 # violations, the signal nets that they name, and the supply via stacks that they touch on M3
 # or M4 (net, box in database units).
 proc read_violations {file} {
@@ -585,15 +585,17 @@ proc route_detailed {route_args route_log} {
 route_detailed $route_args $::env(LOG_DIR)/6_1_eco_route_drt.log
 puts "eco route: $::eco_violations violations left after detailed route"
 
-# Violations that the passes leave (on top-route-16's database, a short of a signal wire to a
+# Violations that the passes leave (on top-route-17's database, a short of a signal wire to a
 # supply stack's M4 pad reads in the deck as an M4 bend, end-to-end spacings as M4.S.2 and
-# M5.S.2) get what section 1 gave the base run's: the block is checked, the signal nets named
+# M5.S.2) get what section 1 gave the base run's: from the router's report, the signal nets named
 # lose their wires and get new guides, a supply via stack touched on M3 or M4 is removed, and
 # detailed routing runs again, at most L1D_ECO_ROUTE_ROUNDS times.
 set rounds $::env(L1D_ECO_ROUTE_ROUNDS)
 for {set round 1} {$round <= $rounds && $::eco_violations > 0} {incr round} {
+  # the router's report of the violations that it left (its -output_drc, written at step_end),
+  # kept for the round; a check of the whole block (drt::check_drc) took 37 GB on the top
   set check $::env(REPORTS_DIR)/6_1_eco_route_round${round}_drc.rpt
-  drt::check_drc -output_file $check
+  file copy -force $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt $check
   # a report that cannot be read ends the rounds; the violations are then left as they are
   if {[catch {read_violations $check} result]} {
     puts "eco route: round $round not run: $result"
@@ -601,10 +603,10 @@ for {set round 1} {$round <= $rounds && $::eco_violations > 0} {incr round} {
   }
   lassign $result violations nets stacks
   if {[llength $nets] == 0 && [llength $stacks] == 0} {
-    puts "eco route: round $round not run: the check names no signal net and no via stack"
+    puts "eco route: round $round not run: the report names no signal net and no via stack"
     break
   }
-  puts "eco route: round $round, the check finds $violations violations, [llength $nets] signal nets, [llength $stacks] against a supply via stack"
+  puts "eco route: round $round, the router's report holds $violations violations, [llength $nets] signal nets, [llength $stacks] against a supply via stack"
   remove_stacks $stacks 0
   global_route -start_incremental
   foreach name $nets {

@@ -1,0 +1,82 @@
+top-route-17-eco: the routing ECO stage mended for the router's last violations
+===============================================================================
+
+The ECO stages on top-route-17's routed database (the ``make signoff`` build of ``895534e``, flow unchanged up to the
+routing ECO stage), with the routing ECO stage of ``cd0c4f0``. The make targets pin 12 threads a stage and 14 for the
+routing ECO stage. The way is way-route-14.
+
+The way's sign-off
+------------------
+
+``signoff run signoff/l1d_way.toml -j 4 --record`` on way-route-14's database at ``87386a8``: SIGNOFF PASS at
+``l1d_way``, 28 checks passed, and each of the 18 recorded figures equal to way-route-10's (setup +6.4 ps at SS, hold
++6.6 ps at FF, power 50.5 mW, 5,647 cells after synthesis), so ``runs/signoff.csv`` did not change.
+
+What the deck reads on the top
+------------------------------
+
+``signoff run signoff/l1d_cache.toml -D stage=eco --only drc -j 4`` on the flavour ECO stage's GDS, whose wires are
+detailed routing's segment 0 (330 router violations), ran 3,014 s. In 216 of the die's 1,080 windows (the draw favours
+those with the most wires) five rules beyond a stock block's fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Places (um), and the router's violation at each
+   * - M4.AUX.3 (M4 may not bend)
+     - 8
+     - (161.60 and 161.70, 116.38), (172.40 and 172.50, 122.86), (172.40 and 172.50, 124.46), (172.21 and 172.31,
+       126.89): the two ends of a supply via stack's M4 pad at (161.652, 116.370), (172.452, 122.850), (172.452,
+       124.470) and VSS (172.260, 126.900); at each the router left a short of a signal M4 wire to the pad (VDD with
+       net13778, net32343 and net30445, VSS with west_carry[274]), and the merged shape bends
+   * - M4.S.1
+     - 8
+     - at the same pads and at the VSS stack at (161.46, 123.10): the router's M4 spacings of signal wires to the pads
+   * - M4.S.2 (end-to-end, 40 nm)
+     - 18
+     - nine places: the router's end-of-line spacings (e.g. (171.68 to 171.71, 127.44), sr_check[83] and net31437)
+       and metal spacings (e.g. (162.48 to 162.49, 127.15), lk0_data[379] and lk0_data[89]) on M4, in the channel
+       square at x 162 to 175 and 206 to 209 um and at (202.4, 98.7)
+   * - M5.S.2
+     - 4
+     - (172.00, 126.85 and 126.87), (207.85, 127.14): the router's M5 metal spacings there
+   * - V4.S.1-2-3
+     - 3
+     - (171.68, 127.36), (161.94, 127.55), (207.85, 127.14): two M4 shorts and an M5 spacing of the router's
+
+Each of these 41 markers lies on a violation box of the router's report (5_route_drc.rpt), read marker by marker;
+where the router reported nothing, the sampled windows hold no marker beyond a stock block's rules. The faults of the reported build are of the same kinds (M4 bends at
+kept stacks, end-to-end gaps on M4 and M5) in the same square, so they are violations that the routing ECO stage's
+detailed routing left on its result. Of segment 0's 330 violations, 154 lie within 0.5 um of the centre line of an
+M5 supply pair (the pairs stand every 5.4 um, where an even spread would give about 61): the via stacks under the
+pairs, one at every rail, are where the router most often fails.
+
+Two defects of the routing ECO stage follow from its script:
+
+- Its incremental global route ran in a session that never set the flow's layer derating (a setting of the global
+  router, not of the database; the flow sets it in ``pre_global_route.tcl``), so the changed nets' guides could use
+  every M2 and M3 track of the channel's pin rows, which the flow's own global route leaves to pin access. On
+  top-route-16 the stage's first pass of detailed routing then left 24,896 violations.
+- After its 30 passes, whatever the router left went on to fill, the GDS and sign-off.
+
+The mend (``cd0c4f0``, with the rounds reading the router's own report since the next commit): the stage sets the
+flow's derating before its incremental global route, and after its passes gives what the router's report lists
+the treatment that the base run's violations get
+(their signal nets lose their wires and get new guides, a supply via stack that a violation touches on M3 or M4 is
+removed, and detailed routing runs again), for at most two rounds. Probes before the run: the procedures read a
+check (``drt::check_drc``) of the flavour ECO database's square at (170 to 175, 125 to 128) um (126 violations, 66
+nets, 8 stacks, 6 removed and 2 already gone); a way database was routed twice in one session after 20 of its nets
+lost their wires, both times to 0 violations; the router's report is written at ``drt::step_end`` with the
+violations it leaves (27 after a first pass alone on the way). A check of the whole top took 37 GB within five
+minutes and was stopped, so the rounds read the router's report instead; the first start of the stage, at 03:53
+UTC with the check, was stopped in its global route for this.
+
+Not changed: the stacks themselves. The M5 pairs every 5.4 um over the logic hold the channel's drop within the
+limit (the plan, under Power); thinning them, or keeping cells from under them, needs a new floorplan and layout.
+
+The routing ECO stage
+---------------------
+
+Started at 03:53 UTC on 27 December.
