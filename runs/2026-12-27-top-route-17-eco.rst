@@ -79,4 +79,13 @@ limit (the plan, under Power); thinning them, or keeping cells from under them, 
 The routing ECO stage
 ---------------------
 
-Started at 03:53 UTC on 27 December.
+Started again at 04:06 UTC on 27 December with the flow of ``3cbe499``. Its hold session (fast corner alone) and
+repairs gave the figures of top-route-16's (1,671 hold cells added or resized, 109 repair cells added and 50
+resized, setup +5.5 ps estimated before extraction, 180 slew pins over the flow's 250 ps), it removed the same 33
+supply via stacks and moved the same 16 M6 straps, and sent 3,779 nets to the incremental global route, now with
+the flow's derating (its M2 resource read 1,159,878 against the flow's global route's 1,538,381, which counts no
+routed wire). The router's first pass stopped once at a pin without access point (DRT-1231 on net15661, as on
+top-route-16), the stage destroyed that net's wires and started it again, and the pass then left 24,896 violations
+in 13.6 minutes: the same count as top-route-16's, so the derating changed nothing that the first pass shows. Its
+violations are spread over every layer from M2 to M7 (shorts: 2,825 on M2, 2,354 on M3, 1,904 on M4, 1,229 on M5,
+1,067 on M6, 707 on M7). The first pass around violations took about 28 minutes and brought them to about 18,700.

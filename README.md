@@ -14,63 +14,45 @@ the AHB-Lite bridge.
 
 ## Status
 
-The design is **not signed off**. The way partition is signed off: way-route-13's database gives SIGNOFF PASS at
-`l1d_way` with 28 checks and way-route-10's figures, at commit `0befec6` and again at `6cc9405`, since the way's
-sign-off runs the top's testbench (way-route-10, commit `a86ad2e`, and way-route-12 gave the same figures).
+The design is **not signed off**.
 
-Four repairs are not yet laid out to the end and signed off at the top. The RTL changed at `accade4` (a refilled way
-stays out of victim choice for the full 16 cycles from its tag write), at `a1f05b3` (the second of two back-to-back
-partial stores over a poisoned word logs and counts its uncorrectable event) and at `000bdcc` and `6cc9405` (a partial
-store whose old word an older store in the pipe wrote checks that word against the poison and injection flips of its
-check byte, so a check-bit flip injected into the older store's write is logged, counted and corrected or kept
-poisoned as a read would find it). The flow's constraints changed at `c1c547f` and `e96fc95` (placement, the repairs
-and the ECO stages hold the reset paths into the synchronizers' asynchronous pins to their functional bounds of 1,176
-and 2,500 ps, and bound every reset bypass path of test mode at 4 ns). Each RTL repair has a testbench case that fails
-on the RTL before it. Run top-route-16 (commit `6cc9405`, whose flow repairs hold after the tree on the platform's
-clock wire estimate since `62d9435`) lays the top out with all four: its global route has no overflow (1,109,731 um),
-setup after the stage's repair is -170.0 ps (the load response's MSHR registers, clocked about 120 ps before the
-directory registers that feed them), hold is repaired there in 80 minutes. Its detailed routing (segment 0, iterations 0 to 11 of
-the router's schedule, flow of `2ff3903`; a first attempt of 31 iterations in one session was lost at a stop) left
-330 violations. Sign-off's timing, routing, placement and drop groups on that routed database, before the ECO
-stages, read setup -103.8 ps at SS (205 endpoints), hold -50.3 ps at FF (195 endpoints, scan inputs), 94 pins over
-the slew limit (worst 896 ps, long wires that leave the channel over the ways), port-register clock skew 177.8 ps
-at SS and VSS drop 2.02% (a partial run, not a sign-off). The flavour ECO stage ran; the routing ECO stage, which
-repairs hold, slew and setup with new cells and routes the changed nets and the router's violations again, added
-1,671 hold cells and 109 repair cells, and its detailed routing's first pass left 24,896 violations; it was still
-running, with nothing written, when this was written (`runs/2026-12-25-top-route-16.rst`). On the routed top the
-core clock's arrivals spread from 445 ps (5%) to 704 ps (99%) at SS: the register tree's east half runs about
-50 ps behind its west half, and two branches of the clock gates' tree, one through a chain of up to five of the
-tree builder's latency buffers, run 100 to 200 ps late; these make the setup and port-skew misses. Runs top-route-14 and top-route-15, with
-the first three repairs, ended at global route (their records). The channel square between ways 1 and 5 where detailed
-routing of every earlier top left its last violations holds 1,106 signal pins in top-route-16's global route, against
-1,644 in top-route-14's; nothing was changed for it, and whether detailed routing agrees is not yet known. Until the
-top is signed off, the top's figures below are top-route-7-eco's, made from the RTL and constraints before these
-repairs.
+**Way partition: signed off.** Run way-route-14, built by `make signoff` from an empty build folder with the flow of
+`895534e`, gives SIGNOFF PASS at `l1d_way` at commit `87386a8`: 28 checks pass, and every recorded figure equals
+way-route-10's (commit `a86ad2e`), which the table gives.
 
-A `make signoff` build of commit `895534e` from an empty build folder, its database not read here, reported the
-top's DRC failing on four rules of the deck beyond a stock block's (M4 bends at 6 places, M4 and M5 end-to-end
-spacing twice each, one more rule not named in its summary), all but two of them in the channel square between
-ways 1 and 5 where detailed routing leaves its last violations. They stand in `signoff/pending` under
-`l1d_cache:drc`, not mended. The same build was started again here at 21:47 UTC on 26 December (runs way-route-14 and
-top-route-17, flow as at `895534e`; no flow file has changed since); every figure up to the ECO stages equals top-route-16's (330 router violations after segment 0), and the routing ECO stage was running when this was written (`runs/2026-12-26-top-route-17.rst`). Since `0d12323` the bench's
-`refill` run also fails on a load that is replayed where no replay cause of the specification applies, which a
-fault in the MSHR directory's reservation term had passed.
+**Top: not signed off with the current RTL and constraints.** Four repairs have no signed-off top layout yet: the
+RTL at `accade4` (a refilled way stays out of victim choice for 16 cycles from its tag write), `a1f05b3` (an
+uncorrectable event for each store that reads a poisoned forwarded word) and `000bdcc` with `6cc9405` (a forwarded
+word is decoded against the check flips that its source wrote), and the flow's constraints at `c1c547f` and
+`e96fc95` (rst_n and hresetn bounded into the synchronizers' asynchronous pins at 1,176 and 2,500 ps in every
+stage). Each RTL repair has a testbench case that fails on the RTL before it. The layout that carries all four is
+top-route-17 (flow of `895534e`; every figure through the flavour ECO stage equals top-route-16's): global route
+without overflow (1,109,731 um), setup -170.0 ps there; detailed routing's segment 0 left 330 violations; the flow's
+final report reads setup -103.8 ps. Sign-off groups run on top-route-16's routed database before its ECO stages (a
+partial run, not a sign-off) read setup -103.8 ps at SS, hold -50.3 ps at FF (scan inputs), 94 pins over the slew
+limit, port-register clock skew 177.8 ps and VSS drop 2.02%. The routing ECO stage, which repairs hold, slew and
+setup with new cells and routes the changed nets and the router's violations again, has not yet completed on this
+layout (`runs/2026-12-27-top-route-17-eco.rst`); so the top's rows of the table below still give top-route-7-eco's
+figures, made with the RTL and constraints before the four repairs, and `signoff/pending` says for each row which
+build its figure comes from.
 
-top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives
-SIGNOFF OPEN: 23 checks pass and six are open, each on a row of `signoff/pending`. It misses setup (-46.9 ps at SS,
-19 endpoints), hold at FF (-7.1 ps, 11 endpoints on the store inputs), slew (30 pins at SS, on long wires),
-port-register clock skew at FF (63.0 ps against 58.8), static drop on VSS (2.02%) and 12 violations that detailed
-routing left after its 30 iterations (routing and LVS are open on them). Flat timing across both levels misses (see
-the table). Later tops repeated top-route-7 through detailed routing (top-route-11 and top-route-13, whose routed
-database was lost with its build folder before its ECO stages); the routing ECO stage (`eco_route.tcl`) that the make
-flow runs after the routed top has not yet completed on any top laid out here. The probe rate with store commits running misses
-the requirement (see the table). The way with its SRAM clocks gated (way power 25.1 mW against 50.5) did not land; its
-record is `runs/2026-12-21-way-sram-gates.rst`. Every miss is in `signoff/pending` with its figure and reason, the
-figures of the sign-off runs are in `runs/signoff.csv`, and each run's record is listed in `runs/index.rst`.
+**Top DRC: cause read, mend in the flow, not yet shown on a GDS.** Sign-off's deck finds rules beyond a stock
+block's broken in the top's GDS (M4 bends, M4 and M5 end-to-end spacing, and more; `signoff/pending`,
+`l1d_cache:drc`). On top-route-17's flavour ECO GDS each of its 41 such markers lies on a violation that detailed
+routing reported and left: a signal wire shorted to a supply via stack's M4 pad reads as an M4 bend, the router's
+end-of-line spacings as M4.S.2. The reported faults of a `make signoff` build of `895534e` are of the same kinds in
+the same channel square, left by the routing ECO stage. Since `cd0c4f0` and `3cbe499` that stage routes again what
+its passes leave (from the router's own report: its nets with new guides, and a supply via stack that it touches
+removed) for up to two rounds. Whether it then ends without violations is not yet known.
+
+top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
+OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
+is in `signoff/pending` with its figure, run and reason; the figures of the sign-off runs are in `runs/signoff.csv`,
+and each run's record is listed in `runs/index.rst`.
 
 The figures below are from runs way-route-10 (commit `a86ad2e`) and top-route-7-eco (flow of `10247a0`, ECO stage,
 sign-off and flat timing at `e9958e3`; flat timing is run flat-final-5), unless a row names another run; the project's
-own checks were run on top-route-7-eco at `e9958e3`. **RTL freeze** is declared at commit `d5a0977`. The RTL changed
+own checks were run on top-route-7-eco at `e9958e3`. **RTL freeze** is declared at commit `d5a0977`; the RTL changed
 since at `c4743e9`, for finding R28 of the design review (a lookup that reads an uncorrectable tag ends in an error
 and allocates nothing), and at `accade4`, `a1f05b3`, `000bdcc` and `6cc9405` for the repairs above.
 
@@ -93,7 +75,7 @@ and allocates nothing), and at `accade4`, `a1f05b3`, `000bdcc` and `6cc9405` for
 | Cells | the requirements estimate about 184,000 | about 93,500 after synthesis (8 x 5,647 + 48,352), nothing padded or cut; planned counts of the specification 11,300 a way and 97,000 for the top | below the estimate |
 | SLVT share | at most 25% | 10.8% across both levels (way 13.5%, top 8.2%) (top-route-7-eco, way-route-10) | met |
 | Static IR drop | 1.5% per level | way 0.63% (way-route-10); top: VDD within the limit, VSS 2.02% over way 6, fed over its M9 straps with each way at 50.5 mW (top-route-7-eco; top-route-6: 2.13% and 2.11%) | way met, top missed on VSS |
-| DRC, LVS | sign-off | way clean (way-route-10); top DRC passes (the deck ran on a sample of 216 of the die's 1,080 windows), routing and LVS fail on 12 violations that detailed routing left after 30 iterations, two of them shorts (top-route-7-eco); the `make signoff` build of `895534e` reported four DRC rules failing at the top (see above) | way met, top open |
+| DRC, LVS | sign-off | way clean (way-route-10); top: a `make signoff` build of `895534e` failed the deck on four rules beyond a stock block's, and top-route-17's flavour ECO GDS (detailed routing's segment 0, 330 router violations) on five (41 markers in 216 of 1,080 windows, each on a router violation); top-route-7-eco: the deck passed on its sample, routing and LVS failed on 12 violations that detailed routing left, two of them shorts | way met, top open |
 | Scan shift through every chain | every chain intact and in order | way 4 chains of 154 or 155 flops, top 29 chains (16 through way pairs, 12 core of about 792 flops, 1 fabric), shifted in 857 cycles on the routed databases (top-route-7-eco, way-route-10) | met |
 | Four-state reset simulation | no control output unknown after reset | 27 control outputs known from the release on | met |
 | Netlist against the RTL (sign-off rtl) | every register paired, no difference | 7 of 7 items (top-route-7-eco) | met |
@@ -131,7 +113,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan and scan chain check (and that check failing on four bad
 copies of the placed way, `make checks-floorplan-selftest`) and an early sign-off run, and the top's synthesis with an
-early sign-off run. On a fresh clone of commit `f8f5b14` with an empty HOME, 12 steps passed and none failed.
+early sign-off run. On a fresh clone of commit `cd0c4f0` with an empty HOME, 12 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 3 to 7 h on 12 threads,
@@ -143,6 +125,10 @@ bad input. `make handoff HANDOFF_RUN_WAY=... HANDOFF_COMMIT_WAY=... HANDOFF_RUN_
 hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC) under
 `build/handoff/` with a manifest of each file's level, corner, checksum, run and commit. `make top-eco-selftest` shows the ECO stage's guards finding a moved cell, a changed function and a lost wire. Other
 targets: `make top-eco`, `make way-picture-final`, `make top-picture`, `make top-picture-final`, `make model`.
+Two scripts stay in the tree outside the build and CI: `flow/l1d_cache/route_clock_first.tcl` (the clock nets'
+own global route first, `L1D_CLOCK_FIRST=1`), which ran in top-route-9 at `9354acf` and top-route-10 at `835e47d`,
+and the segments after the first of `flow/l1d_cache/detail_route.tcl` (`TOP_DRT_SEGMENTS` above 1), which ran in
+top-route-13 at `f1923a6`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit as installed with the flow, Verilator, Icarus Verilog,
