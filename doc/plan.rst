@@ -924,8 +924,10 @@ the nearest VDD via: the routed top-route-7 read 14.1 mV (2.02%) on VSS and 8.3 
 Moving the M6 pair nearest each way's centre row up by 0.348 um, with its vias, so that the centre lies midway
 between a VSS and a VDD strap, 0.192 um from a via of each (``flow/l1d_cache/way_straps.tcl``), made sign-off's drop
 check alone read 8.24 mV (1.18%) on VSS and 8.22 mV on VDD on top-route-7's first ECO database. The ways' grid
-therefore starts its M6 pairs 1.698 um above a way's lower edge (``flow/l1d_cache/pdn.tcl``, runs top-route-8 on),
-and the routing ECO runs the same move as a check: it finds the pairs centred and leaves them. Over the ways the straps
+keeps its M6 pairs at 1.35 um above a way's lower edge (``flow/l1d_cache/pdn.tcl``): started at 1.698 um instead
+(runs top-route-8 to top-route-10), it changed the M6 resources over the ways and the global routes of the whole
+block, and detailed routing no longer converged. The routing ECO stage makes the move on the routed top, eight
+pairs of 78 shapes each by 0.348 um, and routes again the signal wires that the moved straps then cross. Over the ways the straps
 take about a quarter of M6's tracks and over 40% of M7's, where the top's buses run mostly on M6 and few wires run
 north and south. The kit defines no current-density rule and sign-off does not judge one.
 
@@ -958,11 +960,14 @@ views. The routed top goes through three ECO stages (``make top-eco-final``), an
   flavour where the setup slack through them stays at 10 ps. A swap of any other kind, a moved cell or a lost wire
   stops the stage.
 - ``eco_route`` (``flow/l1d_cache/eco_route.tcl``) adds and resizes cells and routes again only what changed: it
-  takes out the supply via stacks that the base run's router violations touch on M3, checks that the ways' centre
-  M6 pairs are centred (above) and moves one that is not, gives the writeback send clock's gates the next drive strength, repairs hold at FF to a 10 ps
+  takes out the supply via stacks that the base run's router violations touch on M3 or M4, moves the ways' centre
+  M6 pairs (above), gives the writeback send clock's gates the next drive strength, repairs hold at FF to a 10 ps
   margin with delay buffers in a session of the fast corner alone, then slew (to 95% of the flow's limit) and setup
   (to a 15 ps margin) in a session of the slow corner alone, legalises only new and resized cells, and routes their
-  nets and those of the violations again, one router pass at a time.
+  nets and those of the violations again, one router pass at a time. The violations that its passes leave, read
+  from the router's report, get the same treatment again (their nets routed from new guides, a stack that they
+  touch removed), for at most two rounds: each one is a fault in the GDS that sign-off's deck reads (a short to a
+  stack's M4 pad as an M4 bend, an end-of-line spacing as M4.S.2).
 - ``eco_final`` runs ``eco_vt.tcl`` again on that result, with one more step: the core clock's registers on the
   ports' nets are brought to within 50 ps of their mean arrival at FF (sign-off allows 58.8).
 
