@@ -88,4 +88,58 @@ routed wire). The router's first pass stopped once at a pin without access point
 top-route-16), the stage destroyed that net's wires and started it again, and the pass then left 24,896 violations
 in 13.6 minutes: the same count as top-route-16's, so the derating changed nothing that the first pass shows. Its
 violations are spread over every layer from M2 to M7 (shorts: 2,825 on M2, 2,354 on M3, 1,904 on M4, 1,229 on M5,
-1,067 on M6, 707 on M7). The first pass around violations took about 28 minutes and brought them to about 18,700.
+1,067 on M6, 707 on M7). The first pass around violations took about 28 minutes.
+
+.. list-table:: The router's violations after each pass (pass 0 visits the whole block; the others rip up around
+   violations, their costs doubling every five passes)
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 20
+     - 30
+   * - Violations
+     - 24,896
+     - 17,331
+     - 7,955
+     - 6,666
+     - 6,091
+     - 5,906
+     - 5,678
+     - 5,625
+     - 5,587
+
+From pass 5 on the count fell by well under 1% a pass: the passes stall. Pass 30 ended at 07:06 UTC. The router's
+report then (``6_1_eco_route_round1_drc.rpt``) holds 5,587 violations: 2,768 shorts, 1,913 end-of-line keep-outs,
+328 metal spacings, 268 end-of-line spacings, 247 cut spacings and 63 cut shorts; by layer M2 1,432, M3 1,246, M4
+1,167, M5 717, M6 468, M7 247 and 310 on cuts. 5,132 of them lie in the channel between the way rows (y 80 to
+140 um), the densest 20 um square at (220 to 240, 100 to 120) um with 674, by the core clock's root buffer; 667 name
+a net that the hold session changed, and 206 name a supply net. They name 2,904 signal nets, and 134 of them touch a
+supply via stack on M3 or M4.
+
+What this shows: the routing ECO stage cannot route its changed nets (3,779, most of them the hold session's 1,671
+new or resized cells in the channel) back into the routed top. Its first pass routes them over the wires already
+there, and passes that rip up only around violations leave about 5,600 in the channel, most of them between nets
+that the hold session did not change. The faults that the reported build's deck found (eleven markers in its sampled windows) are
+taken to be the few of these violations whose shapes break a geometric rule there: a short along one track merges
+two wires into one rectangle, which the deck does not flag, and shorts and opens are the routing and LVS checks'
+to find. That build's routing and LVS figures were not reported, so this is inferred, not read.
+
+Round 1 began at 07:10 UTC: 87 more supply via stacks removed (120 in all, from 33 in the first step), 2,904 wires
+destroyed and their nets marked for the incremental global route.
+
+Not yet known, and the next step
+--------------------------------
+
+Whether round 1 lowers the count, and the stage's result. The rounds were written for a few leftovers; at this size
+each takes out dozens of supply via stacks, a weakening of the grid that sign-off's drop check would have to judge,
+and they do not touch the cause. The cause is the size of the ECO on a routed top: a repair of this size needs the
+whole top routed again from its guides with the router's own schedule, or the hold repair moved ahead of detailed
+routing, where the flow's own repair after global routing runs, in a session of the fast corner alone as sign-off
+times it. Neither was run here.

@@ -36,14 +36,18 @@ layout (`runs/2026-12-27-top-route-17-eco.rst`); so the top's rows of the table 
 figures, made with the RTL and constraints before the four repairs, and `signoff/pending` says for each row which
 build its figure comes from.
 
-**Top DRC: cause read, mend in the flow, not yet shown on a GDS.** Sign-off's deck finds rules beyond a stock
+**Top DRC: cause read, not mended.** Sign-off's deck finds rules beyond a stock
 block's broken in the top's GDS (M4 bends, M4 and M5 end-to-end spacing, and more; `signoff/pending`,
 `l1d_cache:drc`). On top-route-17's flavour ECO GDS each of its 41 such markers lies on a violation that detailed
 routing reported and left: a signal wire shorted to a supply via stack's M4 pad reads as an M4 bend, the router's
 end-of-line spacings as M4.S.2. The reported faults of a `make signoff` build of `895534e` are of the same kinds in
-the same channel square, left by the routing ECO stage. Since `cd0c4f0` and `3cbe499` that stage routes again what
-its passes leave (from the router's own report: its nets with new guides, and a supply via stack that it touches
-removed) for up to two rounds. Whether it then ends without violations is not yet known.
+the same channel square, left by the routing ECO stage. On top-route-17 that stage's passes stall: its first pass
+leaves 24,896 violations and its thirtieth 5,587, 92% of them in the channel between the way rows, as it routes
+its 3,779 changed nets (most of them around the 1,671 cells that its hold repair adds) back into the routed top.
+Since `cd0c4f0` and `3cbe499` the stage routes again what its passes leave, from the router's own report, for up to
+two rounds; at this size that is not the mend, since each round removes dozens of supply via stacks (87 in the
+first). The cause is the ECO's size on a routed top; routing the whole top again after the ECO's repairs, or
+repairing hold before detailed routing, has not been run.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
 OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
