@@ -613,3 +613,14 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - 330 (router, segment 0)
      - not read
      - :doc:`2026-12-26-top-route-17`
+   * - top-route-17-eco
+     - ``l1d_cache``
+     - ``3cbe499`` (ECO stages on top-route-17)
+     - sign-off's drc alone on the flavour ECO stage's GDS: five rules beyond a stock block's, 41 markers, each on a router violation of segment 0; routing ECO stage with the flow's derating and rounds: first pass 24,896 violations (top-route-16's count), 5,587 after 30 passes, 92% in the channel; round 1 running when this was written (87 more supply via stacks removed)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,587 (router, routing ECO stage, after 30 passes)
+     - not read
+     - :doc:`2026-12-27-top-route-17-eco`

@@ -43,7 +43,7 @@ routing reported and left: a signal wire shorted to a supply via stack's M4 pad 
 end-of-line spacings as M4.S.2. The reported faults of a `make signoff` build of `895534e` are of the same kinds in
 the same channel square, left by the routing ECO stage. On top-route-17 that stage's passes stall: its first pass
 leaves 24,896 violations and its thirtieth 5,587, 92% of them in the channel between the way rows, as it routes
-its 3,779 changed nets (most of them around the 1,671 cells that its hold repair adds) back into the routed top.
+its 3,779 changed nets (3,223 of them from its hold repair, which adds or resizes 1,671 cells) back into the routed top.
 Since `cd0c4f0` and `3cbe499` the stage routes again what its passes leave, from the router's own report, for up to
 two rounds; at this size that is not the mend, since each round removes dozens of supply via stacks (87 in the
 first). The cause is the ECO's size on a routed top; routing the whole top again after the ECO's repairs, or
