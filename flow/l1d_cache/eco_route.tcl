@@ -19,8 +19,8 @@
 #   - static drop: the M6 supply pair nearest each way's centre row is moved, where it is not
 #     centred on the row, so that sign-off's drop analysis, which feeds a way's current in at its
 #     centre, finds a via of each net 0.192 um away (way_straps.tcl); VSS read 14.1 mV there on
-#     top-route-7. The top's grid (pdn.tcl) centres the pairs since then, and the move only
-#     checks it.
+#     top-route-7. The top's grid (pdn.tcl) starts the pairs 1.35 um above a way's edge, so
+#     the move shifts each way's centre pair by 0.348 um.
 # New and resized cells are legalised with every other cell locked; the nets whose pins changed
 # or whose cells moved lose their wires, and the router works on them and on what it must rip up
 # around them, in passes one at a time. Violations that the passes leave are read from the
@@ -63,12 +63,17 @@ proc read_lines {file} {
 if {[env_var_exists_and_non_empty L1D_ECO_ROUTE_HOLD]} {
   load_design 6_eco_in.odb 6_eco_in.sdc
   set ::clock_tree_built 1
-  read_sdc $::env(TOP_FUNC_SDC)
-  set_propagated_clock [all_clocks]
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in.spef
+  # The SDC is read after the extraction: sign-off's port budgets (at_mean_arrival) pick their
+  # reference register from the clock arrivals at the time the SDC is read, and read before the
+  # extraction they picked one that the extracted tree clocks 77.5 ps after the mean (top-route-17's
+  # flavour ECO database at FF: 410 output ports read a hold miss of up to 48.1 ps, against 128
+  # endpoints and -29.5 ps with the SDC read after the extraction, as sign-off reads it).
+  read_sdc $::env(TOP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
   # Nets that the session changes or adds are estimated from placement as the resizer edits
   # them; every other net keeps its extracted values. (An estimate of every net with the
   # extraction read over it stopped the resizer: EST-0104, inconsistent parasitics state.)
@@ -158,8 +163,6 @@ if {$::env(CORNERS) ne "slow"} {
 }
 load_design 6_1_hold.odb 6_eco_in.sdc
 set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -171,6 +174,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
+# the SDC after the extraction, as in the hold session
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
 # the hold session's buffers and gates stay: the setup repair may not take them out or resize
 # them (cleared after the repairs)
 set block [ord::get_db_block]

@@ -23,14 +23,19 @@ set ::clock_tree_built 1
 # A cell swap notifies the global router, which crashes (in addDirtyNet) unless its incremental
 # mode is open. It is never closed: no wire changes, so nothing is routed again.
 global_route -start_incremental
-read_sdc $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
+# The SDC is read after the extraction: sign-off's port budgets (at_mean_arrival) pick their
+# reference register from the clock arrivals at the time the SDC is read, and read before the
+# extraction they picked one that the extracted tree clocks 77.5 ps after the mean (top-route-17's
+# flavour ECO database at FF: 410 output ports read a hold miss of up to 48.1 ps, against 128
+# endpoints and -29.5 ps with the SDC read after the extraction, as sign-off reads it).
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
   puts [format "eco %s: setup %.1f ps (tns %.1f ps, %d endpoints), hold %.1f ps (tns %.1f ps, %d endpoints), slew violations %d, capacitance violations %d" \

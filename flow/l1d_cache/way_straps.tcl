@@ -8,8 +8,9 @@
 # row of every way lies 0.54 um along the way's 0.12 um M5 VSS pin from the nearest VSS via, and
 # 0.156 um from the nearest VDD via: VSS read 14.1 mV and VDD 8.3 mV (limit 10.5) on
 # top-route-7. With the pair moved, each net has a via 0.192 um from the centre. The grid now
-# starts the pairs at 1.698 um (pdn.tcl), which centres them: the move then finds a shift of
-# zero (within 2 database units), leaves the pair and says so, which checks the grid.
+# keeps the pairs at 1.35 um (pdn.tcl: at 1.698 um, which centres them, detailed routing of the
+# top no longer converged), so each way's centre pair moves by 0.348 um here. A pair that is
+# centred already (a shift within 2 database units) is left, and the move says so.
 #
 # way_straps_move: returns the list of {net layer x0 y0 x1 y1} rectangles (database units) of
 # the moved M6 straps (empty where every pair is centred already). It stops on a pair that is not a VSS and VDD strap side by side, and on a
