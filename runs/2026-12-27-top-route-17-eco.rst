@@ -137,27 +137,27 @@ destroyed and their nets marked for the incremental global route.
 Why the hold repair is so large
 -------------------------------
 
-A probe on the flavour ECO stage's database (OpenROAD with the fast corner alone, sign-off's functional SDC and the
-stage's extraction, as the hold session loads them) read hold -48.1 ps over 410 endpoints, TNS -9,787 ps (the hold
-session's own figure: -50.6 ps, 412). All but 13 of them are output ports: l2_wb_data 206, ld0_resp_data and
-ld1_resp_data 64 each, scan_out 21, and every response valid, hit, miss, replay, error, ready and MSHR bit. Sign-off's
-SDC times a port from the core clock's mean register arrival (a -reference_pin at the register nearest the mean),
-and on this database that register, rw_set[1], is clocked at 419.0 ps, behind three of the tree builder's delay
-buffers and the refill write gate, while the worst output's register, l2_wb_data[204], is clocked at 305.9 ps through
-the writeback send gate: the output changes 113 ps before the reference's edge, and 48.1 ps of the hold margin is
-missing. The hold session mends this with delay cells on every output path, 1,671 cells added or resized, most of
-them in the channel by the port registers, and that is the ECO that the router cannot take.
+A probe on the flavour ECO stage's database, loaded as the hold session loads it (OpenROAD with the fast corner
+alone, the stage's SDC, then sign-off's functional SDC, then the extraction), read hold -48.1 ps over 410 endpoints,
+TNS -9,787 ps (the hold session's own figure: -50.6 ps, 412). All but a few of them are output ports: l2_wb_data 206,
+ld0_resp_data and ld1_resp_data 64 each, scan_out 21, and every response valid, hit, miss, replay, error, ready and
+MSHR bit. Sign-off's SDC times a port from the core clock's mean register arrival, by a -reference_pin at a register
+that ``at_mean_arrival`` picks from the clock arrivals when the SDC is read. Read before the extraction, it picked
+rw_set[1], which the extracted tree clocks at 419.0 ps at FF, 77.5 ps after the mean of 341.5 ps; the worst output's
+register, l2_wb_data[204], is clocked at 305.9 ps. A second probe that reads the extraction first and the SDC after
+it, as sign-off reads them, read hold -29.5 ps over 128 endpoints (TNS -719 ps), 97 of them the store queue's and
+stage's registers, the rest refill, writeback and directory registers and three l2_wb_data endpoints. The hold session, and the flavour ECO stage and the routing ECO stage's main session alike, read the SDC
+before the extraction, so the hold session put 1,671 delay cells on 410 output paths that sign-off does not find
+missing, and that is the ECO that the router cannot take.
 
-So the cause behind the DRC faults is the top's clock tree: the port registers are clocked about 110 ps before the
-mean register arrival (sign-off's port-register skew read 177.8 ps at SS on top-route-16 before its ECO stages).
-Balanced there, the routing ECO stage would have only a few hold cells to place.
+The mend (``a6c6fd4``): the three sessions read the extraction first. The flavour ECO stage, the routing ECO stage and the last ECO stage run again on top-route-17
+from 07:20 UTC.
 
 Not yet known, and the next step
 --------------------------------
 
-Whether round 1 lowers the count, and the stage's result. The rounds were written for a few leftovers; at this size
-each takes out dozens of supply via stacks, a weakening of the grid that sign-off's drop check would have to judge,
-and they do not touch the cause. The cause is the size of the ECO on a routed top, and behind it the clock tree that clocks
-the port registers about 110 ps before the mean register arrival: the mend belongs in the clock tree stage
-(port registers and the mean brought together before routing), after which the routing ECO stage's hold repair
-stays small. Routing the whole top again after the ECO's repairs would be a second choice. Neither was run here.
+The first start's round 1 was stopped at 07:20 UTC, before its global route ended, for the run with the SDC read
+after the extraction; its result is not known. The rounds were written for a few leftovers: at the first start's
+size each took out dozens of supply via stacks, a weakening of the grid that sign-off's drop check would have to
+judge. How many cells the hold session adds now, and whether the router then ends without violations, is what the
+new run shows.

@@ -46,9 +46,11 @@ leaves 24,896 violations and its thirtieth 5,587, 92% of them in the channel bet
 its 3,779 changed nets (3,223 of them from its hold repair, which adds or resizes 1,671 cells) back into the routed top.
 Since `cd0c4f0` and `3cbe499` the stage routes again what its passes leave, from the router's own report, for up to
 two rounds; at this size that is not the mend, since each round removes dozens of supply via stacks (87 in the
-first). The ECO is that large because 410 output ports miss hold at FF (by up to 48.1 ps): sign-off's port budgets
-count from the core clock's mean register arrival, and the top's clock tree clocks the port registers about 110 ps
-before it. The mend belongs in the clock tree stage; it has not been made or run.
+first). The ECO was that large because the ECO stages read the SDC before the extraction: sign-off's port budgets
+then took as their reference a register that the extracted tree clocks 77.5 ps after the mean, and the hold
+repair put 1,671 delay cells on 410 output paths (hold -48.1 ps) where sign-off's reading, the SDC after the
+extraction, finds 128 endpoints at -29.5 ps. Since `a6c6fd4` the ECO stages read the extraction first; they were
+started again on top-route-17 at 07:20 UTC and had not ended when this was written.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
 OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
