@@ -120,7 +120,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and coverage checks at both levels, the mutant draws of both
 levels, the way's flow through placement with its floorplan and scan chain check (and that check failing on four bad
 copies of the placed way, `make checks-floorplan-selftest`) and an early sign-off run, and the top's synthesis with an
-early sign-off run. On a fresh clone of commit `cd0c4f0` with an empty HOME, 12 steps passed and none failed.
+early sign-off run. On a fresh clone of commit `98c544b` with an empty HOME, 12 steps passed and none failed.
 
 `make signoff` builds both levels from a clean checkout to GDS and views (`make way-views top-views`, the top through
 its ECO stage, several hours on 8 to 10 cores; the top's detailed routing alone takes about 3 to 7 h on 12 threads,
