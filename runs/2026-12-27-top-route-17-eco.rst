@@ -150,8 +150,39 @@ stage's registers, the rest refill, writeback and directory registers and three 
 before the extraction, so the hold session put 1,671 delay cells on 410 output paths that sign-off does not find
 missing, and that is the ECO that the router cannot take.
 
-The mend (``a6c6fd4``): the three sessions read the extraction first. The flavour ECO stage, the routing ECO stage and the last ECO stage run again on top-route-17
-from 07:20 UTC.
+The mend (``a6c6fd4``): the three sessions read the extraction first. The flavour ECO stage, the routing ECO stage and
+the last ECO stage run again on top-route-17 from 07:20 UTC.
+
+The ECO stages again (flow of ``a6c6fd4``)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (SDC before the extraction)
+     - now (SDC after it)
+   * - flavour ECO stage, before its swaps (both corners): setup at SS, hold at FF
+     - -103.8 ps over 1,764 endpoints (TNS -88,404 ps); -72.7 ps over 548
+     - -103.8 ps over 205 endpoints (TNS -6,086 ps, sign-off's figures on top-route-16's routed database); -74.1 ps
+       over 202
+   * - flavour ECO stage, after its swaps
+     - 1,472 cells swapped; setup -1,436.3 ps, hold -35.6 ps
+     - 547 cells swapped (SLVT 7.4% of logic cells); setup -92.7 ps (55 endpoints), hold -47.9 ps (97)
+   * - routing ECO stage, hold session (fast corner alone)
+     - -50.6 ps over 412 endpoints; 1,671 cells added or resized, 3,223 nets changed
+     - -27.3 ps over 60 endpoints, to +10.0 ps; 401 cells added or resized, 792 nets changed
+   * - routing ECO stage, main session (slow corner alone), before and after its repairs
+     - setup to +5.5 ps, 180 slew pins over the flow's 250 ps; 109 cells added, 50 resized
+     - setup -92.7 ps (87 endpoints) to -50.7 ps (32), 519 to 180 slew pins; 109 cells added, 55 resized; the
+       setup repair stopped short (RSZ-0062)
+   * - nets sent to the incremental global route
+     - 3,779
+     - 1,360
+
+The flavour ECO stage's intermediate setup figure after its setup swaps (-1,663.7 ps, then -92.7 ps after its hold
+swaps; -1,233.2 and -1,436.3 ps in the first start) was not read further. The flavour ECO stage's final report read
+a static drop of 2.35% (14.8 mV), the flow's own analysis, not sign-off's.
 
 Not yet known, and the next step
 --------------------------------

@@ -49,8 +49,12 @@ two rounds; at this size that is not the mend, since each round removes dozens o
 first). The ECO was that large because the ECO stages read the SDC before the extraction: sign-off's port budgets
 then took as their reference a register that the extracted tree clocks 77.5 ps after the mean, and the hold
 repair put 1,671 delay cells on 410 output paths (hold -48.1 ps) where sign-off's reading, the SDC after the
-extraction, finds 128 endpoints at -29.5 ps. Since `a6c6fd4` the ECO stages read the extraction first; they were
-started again on top-route-17 at 07:20 UTC and had not ended when this was written.
+extraction, finds 128 endpoints at -29.5 ps. Since `a6c6fd4` the ECO stages read the extraction first. Started
+again on top-route-17 at 07:20 UTC, the flavour ECO stage read sign-off's figures before its swaps (setup -103.8 ps
+over 205 endpoints), the routing ECO stage's hold repair added or resized 401 cells (hold -27.3 ps over 60 endpoints
+to +10.0 ps) and it sent 1,360 nets to routing, against 3,779; its setup repair stopped at -50.7 ps (32 endpoints,
+estimated before extraction). Its detailed routing had not ended when this was written, so whether the top's DRC
+now passes is not known.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
 OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
