@@ -188,7 +188,12 @@ Not yet known, and the next step
 --------------------------------
 
 The first start's round 1 was stopped at 07:20 UTC, before its global route ended, for the run with the SDC read
-after the extraction; its result is not known. The rounds were written for a few leftovers: at the first start's
-size each took out dozens of supply via stacks, a weakening of the grid that sign-off's drop check would have to
-judge. How many cells the hold session adds now, and whether the router then ends without violations, is what the
-new run shows.
+after the extraction; its result is not known. In the second start, the routing ECO stage's incremental global
+route was running at 08:15 UTC; its detailed routing, the last ECO stage, the GDS and sign-off had not run when
+this record was last written, so the top's DRC, timing and the other checks on this layout are not known.
+
+Not changed, and noticed: the flow's own stages read the SDC before their parasitics too. ``post_cts.tcl`` reads the
+flow's SDC (with the port budgets' reference picked from the tree's arrivals without wires) before
+``estimate_parasitics -placement``, and the SDC that it writes carries that reference register into global routing,
+detailed routing and the final report; ``abstract.tcl`` reads the way's SDC before the way's extraction when it
+writes the way's views. Changing either lays both levels or the top out again; neither was changed here.
