@@ -615,8 +615,8 @@ repair unless the record says otherwise. Area is the standard-cell area in um²,
      - :doc:`2026-12-26-top-route-17`
    * - top-route-17-eco
      - ``l1d_cache``
-     - ``3cbe499`` (ECO stages on top-route-17)
-     - sign-off's drc alone on the flavour ECO stage's GDS: five rules beyond a stock block's, 41 markers, each on a router violation of segment 0; routing ECO stage with the flow's derating and rounds: first pass 24,896 violations (top-route-16's count), 5,587 after 30 passes, 92% in the channel; round 1 running when this was written (87 more supply via stacks removed)
+     - ``3cbe499``, then ``a6c6fd4`` (ECO stages on top-route-17)
+     - sign-off's drc alone on the flavour ECO stage's GDS: five rules beyond a stock block's, 41 markers, each on a router violation of segment 0; routing ECO stage at ``3cbe499``: first pass 24,896 violations (top-route-16's count), 5,587 after 30 passes, 92% in the channel, stopped in its first round; the cause, the ECO sessions' SDC read before the extraction (410 spurious output hold misses, 1,671 hold cells); at ``a6c6fd4`` the flavour ECO stage reads sign-off's figures (setup -103.8 ps over 205 endpoints) and the hold repair adds 401 cells; its detailed routing not yet run when this was written
      - not read
      - not read
      - not read
