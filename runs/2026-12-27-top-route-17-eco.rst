@@ -188,9 +188,18 @@ Not yet known, and the next step
 --------------------------------
 
 The first start's round 1 was stopped at 07:20 UTC, before its global route ended, for the run with the SDC read
-after the extraction; its result is not known. In the second start, the routing ECO stage's incremental global
-route was running at 08:15 UTC; its detailed routing, the last ECO stage, the GDS and sign-off had not run when
-this record was last written, so the top's DRC, timing and the other checks on this layout are not known.
+after the extraction; its result is not known. In the second start the incremental global route took about 50
+minutes, the router's first pass stopped once at DRT-1231 on net15661 as before, and the pass then left 27,375
+violations (shorts: 2,686 on M2, 2,419 on M3, 2,111 on M4, 1,408 on M5, 1,228 on M6, 865 on M7), more than the
+first start's 24,896 with a third of its changed nets. So the first pass's count does not follow the ECO's size:
+the stage's way of routing (a first pass in the router's incremental mode over the whole routed top, then passes
+that rip up only around violations) disturbs the top far beyond the changed nets, and the smaller hold repair
+does not mend the DRC faults by itself. Its later passes, the last ECO stage, the GDS and sign-off had not run when
+this record was last written (09:15 UTC).
+
+The next step that these figures point to: after the ECO's repairs, route the whole top again from its guides with
+the router's own schedule (segment 0 of the base run went from 53,620 to 330 violations in 12 iterations and 79
+minutes; top-route-7's 30 iterations ended at 12), and keep the rounds for what that leaves. Not run here.
 
 Not changed, and noticed: the flow's own stages read the SDC before their parasitics too. ``post_cts.tcl`` reads the
 flow's SDC (with the port budgets' reference picked from the tree's arrivals without wires) before

@@ -53,8 +53,9 @@ extraction, finds 128 endpoints at -29.5 ps. Since `a6c6fd4` the ECO stages read
 again on top-route-17 at 07:20 UTC, the flavour ECO stage read sign-off's figures before its swaps (setup -103.8 ps
 over 205 endpoints), the routing ECO stage's hold repair added or resized 401 cells (hold -27.3 ps over 60 endpoints
 to +10.0 ps) and it sent 1,360 nets to routing, against 3,779; its setup repair stopped at -50.7 ps (32 endpoints,
-estimated before extraction). Its detailed routing had not ended when this was written, so whether the top's DRC
-now passes is not known.
+estimated before extraction). Its router's first pass still left 27,375 violations, so the stage's way of routing
+(a first pass over the whole routed top in the router's incremental mode, then passes around violations) is itself
+a cause; routing the whole top again after the ECO's repairs has not been run, and the top's DRC is not mended.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
 OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
