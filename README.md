@@ -36,26 +36,17 @@ layout (`runs/2026-12-27-top-route-17-eco.rst`); so the top's rows of the table 
 figures, made with the RTL and constraints before the four repairs, and `signoff/pending` says for each row which
 build its figure comes from.
 
-**Top DRC: cause read, not mended.** Sign-off's deck finds rules beyond a stock
-block's broken in the top's GDS (M4 bends, M4 and M5 end-to-end spacing, and more; `signoff/pending`,
-`l1d_cache:drc`). On top-route-17's flavour ECO GDS each of its 41 such markers lies on a violation that detailed
-routing reported and left: a signal wire shorted to a supply via stack's M4 pad reads as an M4 bend, the router's
-end-of-line spacings as M4.S.2. The reported faults of a `make signoff` build of `895534e` are of the same kinds in
-the same channel square, left by the routing ECO stage. On top-route-17 that stage's passes stall: its first pass
-leaves 24,896 violations and its thirtieth 5,587, 92% of them in the channel between the way rows, as it routes
-its 3,779 changed nets (3,223 of them from its hold repair, which adds or resizes 1,671 cells) back into the routed top.
-Since `cd0c4f0` and `3cbe499` the stage routes again what its passes leave, from the router's own report, for up to
-two rounds; at this size that is not the mend, since each round removes dozens of supply via stacks (87 in the
-first). The ECO was that large because the ECO stages read the SDC before the extraction: sign-off's port budgets
-then took as their reference a register that the extracted tree clocks 77.5 ps after the mean, and the hold
-repair put 1,671 delay cells on 410 output paths (hold -48.1 ps) where sign-off's reading, the SDC after the
-extraction, finds 128 endpoints at -29.5 ps. Since `a6c6fd4` the ECO stages read the extraction first. Started
-again on top-route-17 at 07:20 UTC, the flavour ECO stage read sign-off's figures before its swaps (setup -103.8 ps
-over 205 endpoints), the routing ECO stage's hold repair added or resized 401 cells (hold -27.3 ps over 60 endpoints
-to +10.0 ps) and it sent 1,360 nets to routing, against 3,779; its setup repair stopped at -50.7 ps (32 endpoints,
-estimated before extraction). Its router's first pass still left 27,375 violations, so the stage's way of routing
-(a first pass over the whole routed top in the router's incremental mode, then passes around violations) is itself
-a cause; routing the whole top again after the ECO's repairs has not been run, and the top's DRC is not mended.
+**Top DRC: cause read, not mended.** Sign-off's deck finds rules beyond a stock block's broken in the top's GDS (M4
+bends, M4 and M5 end-to-end spacing, and more; `signoff/pending`, `l1d_cache:drc`). Each such marker on
+top-route-17's flavour ECO GDS (41) lies on a violation that detailed routing reported and left: a signal wire
+shorted to a supply via stack's M4 pad reads as an M4 bend, an end-of-line spacing as M4.S.2. The routing ECO stage
+leaves thousands of them on top-route-17: its router's first pass, over the whole routed top in the router's
+incremental mode, leaves about 25,000 violations, and its passes around violations stall near 5,600 in the channel
+between the way rows; the rounds that route its leftovers again (`cd0c4f0`, `3cbe499`) remove dozens of supply via
+stacks at that size. Since `a6c6fd4` the ECO stages read the SDC after the extraction, as sign-off does, which
+brought the stage's hold repair from 1,671 cells to 401, but not its first pass (27,375 violations). Routing the
+whole top again after the ECO's repairs, with the router's own schedule, has not been run. The runs and figures
+are in `runs/2026-12-27-top-route-17-eco.rst`.
 
 top-route-7-eco (top-route-7 routed with the flow of `10247a0`, then the flavour ECO stage of `e9958e3`) gives SIGNOFF
 OPEN: 23 checks pass and six are open. The probe rate with store commits running misses the requirement. Every miss
